@@ -1,0 +1,500 @@
+.. ===========================================================================
+.. specification.rst  Convolution line accumulator, specification
+.. ===========================================================================
+
+==========================================
+Convolution Line Accumulator Specification
+==========================================
+
+1 Design
+========
+
+The convolution line accumulator (CLA) sits between the MAC array and the
+activation-and-pooling unit of one convolution core. In every cycle it can
+accept one column of kernel-row sums for 64 output channels, add them into
+INT32 partial-sum rows held in SRAM, and send each finished output row to the
+south. It is built in ASAP7 as four identical hardened partitions (``cla_part``,
+instances ``u_part0`` to ``u_part3`` from west to east) and a top level
+(``cla_top``) that holds the link control, the sequencer, the AXI4-Lite
+registers and the drain FIFO. The core clock ``clk`` runs at 1.485 GHz
+(673.4 ps) and the register clock ``aclk`` at 742.5 MHz (1,346.8 ps).
+
+Sign-off levels are ``cla_part``, ``cla_top_a`` (revision A) and
+``cla_top_b`` (revision B). Modes are ``func`` and ``shift``.
+
+The sizing parameter ``LANES`` (output channels per partition) is 16. The
+link and drain widths in this document are given for that value.
+
+2 Function
+==========
+
+2.1 Layers, rows and passes
+---------------------------
+
+A layer has H input rows (1 to 2,048) and P input-channel passes (1 to 64),
+both set in the ``LAYER`` register. For every input row r (0 to H-1) the MAC
+array sends P row-passes q = 0 to P-1 in order, and each row-pass is 128
+beats, one per column c = 0 to 127 in column order. A layer therefore has
+128 x H x P beats.
+
+A beat carries, for each output channel n (0 to 63) and kernel row k (0 to
+2), a signed 24-bit value in ``lnk_data[72n+24k+23 : 72n+24k]``. Kernel row k
+of input row r adds into output row y = r + 1 - k. Output rows -1 and H do
+not exist, so contributions to them are dropped.
+
+The partial sum of output row y, column c, channel n is the sum over all
+passes of kernel row 0 of input row y-1, kernel row 1 of input row y and
+kernel row 2 of input row y+1, each value sign-extended to 32 bits. The sum
+wraps modulo 2^32.
+
+2.2 Completion and drain order
+------------------------------
+
+Output row y is complete when the beat at column 127 of the last pass of
+input row y+1 is accepted, and output row H-1 when the beat at column 127 of
+the last pass of input row H-1 is accepted. That beat is the row's completing
+beat. The last beat of a layer completes rows H-2 and H-1 together (only row
+0 when H = 1).
+
+Every output row leaves the south port as 256 drain words. A word carries one
+half of one column: half 0 holds channels 8h+j of each partition for h = 0
+and half 1 for h = 1, with channel 16p+8h+j on
+``drn_data[256p+32j+31 : 256p+32j]`` (p = 0 to 3, j = 0 to 7). The tags
+``drn_row``, ``drn_col`` and ``drn_half`` name the output row, the column and
+the half of the word.
+
+Rows leave in the order in which they complete. Within a row, columns leave
+in order and half 0 of a column leaves before half 1. The two rows completed
+by the last beat of a layer (a row pair) leave in this order:
+
+1. row H-2, column 0, halves 0 and 1;
+2. row H-1, column 0, halves 0 and 1;
+3. row H-2, columns 1 to 127;
+4. row H-1, columns 1 to 127.
+
+This order gives both rows their first word within the latency bound and
+frees the buffer of row H-2 after 258 words, in time for the next layer
+(section 6.3).
+
+2.3 Tags
+--------
+
+Every accepted beat is expected at the position (r, q, c) that follows the
+previous accepted beat. The tags ``lnk_row`` and ``lnk_pass`` of each
+accepted beat are compared with r and q. A mismatch increments
+``TAG_ERRORS`` and sets ``IRQ_STATUS.TAG_ERROR``. The beat is then processed
+at the expected position: the tags never steer the datapath.
+
+2.4 Layer sequence
+------------------
+
+Layers follow each other without a gap. A layer opens when its first plan is
+prepared: immediately when no layer is open and ``CTRL.EN`` is 1, or, while
+a layer runs, when its last row-pass starts and ``CTRL.EN`` is 1. H and P are
+sampled from ``LAYER`` when the layer opens and held until it ends. Clearing
+``CTRL.EN`` lets an open layer run to its end and opens no further layer.
+
+A layer ends when its last drain word leaves the south port. That sets
+``IRQ_STATUS.LAYER_DONE`` and increments ``LAYERS_DONE``.
+
+3 Partition
+===========
+
+3.1 Row buffers
+---------------
+
+A partition holds 16 lanes (output channels 16p to 16p+15) and four row
+buffers B0 to B3. A buffer holds one output row of 128 columns x 16 lanes x
+32 bits. It is built from two parity banks (bank e = c mod 2), and a bank from
+two ``fakeram7_64x256`` macros: lane half A (lanes 0 to 7) and lane half B
+(lanes 8 to 15). Column c of half h lives in macro (b, c mod 2, h) at address
+c div 2, lane 8h+j in bits 32j+31 to 32j.
+
+Output row y of a layer uses buffer (base + y) mod 4. The row pointer base
+is 0 after reset and advances by H when a layer opens, so the rotation
+continues across layers.
+
+3.2 Row-pass plan
+-----------------
+
+For each row-pass the sequencer sends a plan of three slots, one per kernel
+row k. Slot k holds:
+
+* ``write``: output row y = r + 1 - k exists (0 <= y <= H-1);
+* ``first``: q = 0 and either k = 0 or (k = 1 and r = 0), so this is the first
+  contribution to row y and the slot writes without reading;
+* ``buffer``: (base + y) mod 4.
+
+A plan is 12 bits, slot k in bits 4k+3 to 4k as {write, first, buffer[1:0]}.
+The partition keeps two plan registers. ``seq_plan_load`` writes
+``seq_plan`` into the next-plan register. The beat at column 0 of a row-pass
+uses the next-plan register and copies it into the current-plan register,
+which serves columns 1 to 127. The sequencer loads the plan of row-pass N+1
+only after it has seen the first beat of row-pass N, and loads the first plan
+of a layer before its first beat can be accepted.
+
+3.3 Accumulation pipeline
+-------------------------
+
+Stages are counted from the cycle a in which a beat is accepted at the north
+port. The partition counts ``lnk_beat`` pulses modulo 128 for the column.
+
+.. table:: Accumulation pipeline
+
+   =====  ===========================================================
+   Cycle  Action
+   =====  ===========================================================
+   a      Beat accepted. Ingress register captures ``lnk_data`` at the
+          end of the cycle (it captures every cycle)
+   a+1    ``lnk_beat`` high. Plan and column select the macros; per-macro
+          control registers load the read (slots with ``write`` and not
+          ``first``)
+   a+2    Macros of bank c mod 2 of each reading slot's buffer are read
+          at the end of the cycle
+   a+3    Bank selection; read-data registers load at the end
+   a+4    4:1 read selection per slot, sign extension, 48 adders of 32
+          bits (zero in place of the old value for ``first``); sum
+          registers load. Per-macro control registers load the write
+   a+5    3:1 write steering per buffer drives the macros, which write at
+          the end of the cycle
+   =====  ===========================================================
+
+The read of a word happens at the end of cycle a+2 and its write-back at the
+end of cycle a+5, exactly three cycles later. Alignment registers carry the
+contribution from the ingress register to the adders (three stages). An
+assertion in the partition checks the distance, and another checks that no
+macro is read and written in the same cycle.
+
+3.4 Parity rule
+---------------
+
+Because three is odd, the write-back of the beat accepted three cycles
+earlier uses the other bank when the beats in between are back to back. Two
+beats accepted three cycles apart with exactly one accepted beat between them
+would read and write one bank in one cycle. The link control therefore
+refuses a beat in cycle t when the beat of cycle t-3 was accepted and exactly
+one of the cycles t-2 and t-1 accepted a beat (acceptance histories 1,1,0 and
+1,0,1, oldest first). An unbroken stream of beats is never refused by this
+rule.
+
+3.5 Drain reads
+---------------
+
+A drain read names a buffer, a column and a half. The top drives
+``drn_rd_en``, ``drn_rd_buf``, ``drn_rd_col`` and ``drn_rd_half`` from a
+register in cycle d+1 after deciding in cycle d. The partition loads the
+per-macro control register at the end of cycle d+1, reads macro
+(buffer, col mod 2, half) at the end of cycle d+2, loads the read-data
+register at the end of d+3 and the drain output register ``drn_data`` at the
+end of d+4. The word is on ``drn_data`` in cycle d+5. The top owns the
+schedule: it never asks for a read of a macro that the accumulation reads or
+writes in the same cycle (section 5.4).
+
+4 Link control
+==============
+
+The link control sits in the north corridor. It registers ``lnk_valid``,
+the tags and the acceptance ``lnk_valid & lnk_ready``. The acceptance register
+drives ``lnk_beat`` to each partition from a copy placed next to that
+partition. ``lnk_ready`` comes from a register:
+
+  lnk_ready(t) = ready(t) and not core_reset(t)
+
+  ready(t+1) = permit(t+1) and not (acc(t-2) and (acc(t-1) xor acc(t)))
+
+where acc(t) is the acceptance in cycle t and permit(t+1) the sequencer's
+permit for cycle t+1 (section 5.3). ``core_reset`` is the output of the core
+reset synchronizer, a register (section 7.2).
+
+The link control sends the sequencer, through two register stages in the
+central channel, the acceptance with the tags of the accepted beat and the
+registered ``lnk_valid`` level. The sequencer therefore knows in cycle a+3 of
+a beat accepted in cycle a, and sees ``lnk_valid`` of cycle t in cycle t+3.
+The permit returns the same way: a permit computed in cycle m decides
+``lnk_ready`` in cycle m+3.
+
+5 Sequencer
+===========
+
+5.1 Position and plans
+----------------------
+
+The sequencer keeps the layer position of the next expected beat, the row
+pointer and the plans. It opens layers (section 2.4), sends each partition
+the plan of the next row-pass, checks tags, schedules drains, decides the
+permit and controls the clock gates. It only uses the acceptances that reach
+it three cycles late.
+
+5.2 Drain jobs
+--------------
+
+When the sequencer sees a completing beat it queues a drain job: one row, or
+the row pair at the end of a layer. Jobs are issued one after another, one
+drain word per cycle at most, in the order of section 2.2. A word is decided
+in cycle d only when:
+
+* the number of words decided and not yet taken by the south port, counting
+  the port's takes up to cycle d-1, is below the queue capacity C_Q; and
+* the read does not hit a macro that the accumulation writes at the end of
+  cycle d+2. Those writes belong to the beat accepted in cycle d-3, which the
+  sequencer sees in cycle d, so the check is exact. A word that would hit is
+  decided in a later cycle.
+
+The tags of each word follow it in a pipeline of the same depth, so the word
+and its tags reach the drain FIFO together in cycle d+5.
+
+5.3 Permit
+----------
+
+The permit for cycle a = m+3 is computed in cycle m. The sequencer knows
+acceptances up to cycle m-3 and its own permits for cycles m-2 to m+2, so
+the beat accepted in cycle a, if any, is one of the positions p0 to p0+n,
+where p0 is the next unseen position and n the number of those permits. The
+permit is high only if every one of these candidate positions meets all of
+the rules below.
+
+1. Position. The position lies in an open layer whose row-pass plan has been
+   loaded, and the core is awake (section 7.4).
+2. First-write interlock. If the position's row-pass first-writes buffer X,
+   the drain sequence holds at most 8 undecided words up to and including
+   the last word of X, and the free capacity (C_Q minus the outstanding
+   words) covers them. The remaining reads of X are then decided
+   in the next cycles whatever ``drn_ready`` does, and they concern columns
+   124 to 127, which the first-write reaches more than 100 cycles later.
+3. Latency pacing. If the position is a completing beat, let B be the words
+   that must leave the south port before the first word of its row (words
+   decided and not yet taken, plus undecided words of earlier jobs) and U
+   the undecided part of B. For one row, B <= 15 and U <= 9. For a row pair,
+   B <= 13 and U <= 7. With ``drn_ready`` high from cycle m on, the first
+   word of each completed row then leaves by cycle a+12.
+
+The parity rule of section 3.4 is applied in the link control on top of the
+permit.
+
+5.4 Collision rules
+-------------------
+
+A drain read never meets an accumulation read on one macro, because a
+buffer is read by the accumulation only after its first-write of a new row,
+which rule 2 holds until its drain has been decided. A drain read can meet a
+first-write in its last few words, and rule 5.2 defers it by a cycle.
+
+6 Latency and throughput
+========================
+
+6.1 Latencies
+-------------
+
+The table below gives the fixed latencies, counted from the cycle in which
+the completing beat is accepted to the cycle in which the first word of the
+row is valid at the south port, with ``drn_ready`` high and an empty drain
+FIFO.
+
+.. table:: Latencies
+
+   ===============================================  =====  =======
+   Latency                                          Bound  Design
+   ===============================================  =====  =======
+   Read to write-back of one word                   3      3
+   Completing beat to first word, one row           12     9
+   Completing beat to first word, row H-2 of a pair 12     9
+   Completing beat to first word, row H-1 of a pair 12     11
+   ===============================================  =====  =======
+
+The first word of a row is decided in cycle a+3, read in the partition at the
+end of a+5, registered at the end of a+6 and a+7, and enters the south output
+register at the end of a+8.
+
+6.2 Throughput
+--------------
+
+With P of 2 or more, beats back to back and ``drn_ready`` high, the link is
+never refused and an output row leaves every 128 x P cycles. At P = 2 the
+south port is busy in every cycle. With P = 1 the south port limits a layer
+to one row every 256 cycles, and latency pacing holds the completing beats.
+A south stall at P = 2 is never recovered within the layer, so latency pacing
+turns it into a link stall of the same length.
+
+The sustained-workload run of the testbench prints
+``FIGURE row_pass_cycles``, the cycles from the first to the last accepted
+beat of the run, plus one, divided by the number of row-passes accepted, and
+``FIGURE drain_latency_cycles``, the largest latency of any row in the run,
+including the last two rows of every layer.
+
+6.3 Buffer turnover
+-------------------
+
+At P = 2 the drain of row y is decided in cycles a+3 to a+258 after its
+completing beat, and the next first-write of its buffer is accepted in cycle
+a+257 at the earliest. In cycle a+254, when the permit for a+257 is decided,
+four words are undecided, so rule 2 passes. At the end of a layer the pair
+order of section 2.2 leaves row H-2 with two undecided words at that point,
+so the next layer is not held either.
+
+7 Clocks, resets, gating, scan and Vt
+=====================================
+
+7.1 Clocks
+----------
+
+``clk`` (673.4 ps) and ``aclk`` (1,346.8 ps) enter on the west edge. ``aclk``
+is divided from the core clock outside the block and its rising edges
+coincide with every second rising edge of ``clk`` at the ports. Paths between
+the two clocks are timed as synchronous. In ``shift`` both clock ports carry
+the 100 MHz scan clock.
+
+``clk`` runs as a trunk along the south band with one branch to each
+partition's clock pin at the middle of its south edge and one up the central
+channel to the link control. Each partition's tree is built to a fixed
+insertion delay that the top's tree allows for, so that port registers at
+both levels sit within 30 ps of the mean arrival. The ``aclk`` tree serves the
+west end of the band and is balanced to ``clk`` at the crossing registers.
+
+7.2 Resets
+----------
+
+``rst_n`` and ``aresetn`` are active low. Each passes through a two-flop
+synchronizer in its own clock, behind the wrapper ``cla_reset_sync``, which
+synchronizes both assertion and release, so that no port output or flop
+changes at an arbitrary time. In ``test_mode`` the wrapper passes the pin
+through. All flops reset synchronously, and every port closes from the
+synchronizer's registered output, in the same cycle as or before the logic
+behind it. Each partition receives a registered copy of the synchronized core
+reset on its ``rst_n`` and registers it again before use.
+
+.. table:: Resets
+
+   ==============  ==============  ===============================================
+   Reset           Minimum length  Effect
+   ==============  ==============  ===============================================
+   ``rst_n``       16 ``clk``      Link control, sequencer, partitions, drain FIFO,
+                   cycles          status, interrupt status and counters return
+                                   to their reset state. No layer is open, base is
+                                   0 and drain words in flight are dropped. The
+                                   AXI registers keep their values
+   ``aresetn``     8 ``aclk``      AXI interface and the registers ``CTRL``,
+                   cycles          ``LAYER`` and ``IRQ_ENABLE`` return to their
+                                   reset values. A layer that is open runs to its
+                                   end with the size it sampled
+   ==============  ==============  ===============================================
+
+The core reset length covers the synchronizer (2 cycles), the registered copy
+and the partition's own register (2), the clock gates (1), and the longest
+pipeline that it clears, the drain path (6), with margin. While a reset is
+asserted, the ports of its domain accept nothing: ``lnk_ready`` and
+``drn_valid`` are low during a core reset, and ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+during an AXI reset.
+
+7.3 Clock gates
+---------------
+
+Every clock gate is a ``cla_clock_gate`` wrapper around the kit's ICG, with
+its test enable on ``scan_en``. Each partition has a root gate at its clock
+entry, enabled by ``seq_clk_en``, and the drain FIFO datapath has its own
+branch gate. Leaf gates cover each pipeline stage and register group. Every
+gate is held open while the reset of the flops behind it is asserted.
+
+7.4 Idle and wake-up
+--------------------
+
+Idle is clocks running and the link idle, whether or not a layer is open.
+The sequencer counts cycles in which it sees no acceptance, no ``lnk_valid``
+and no drain activity (no job, no outstanding word). After 32 such cycles it
+drops the permit, waits 12 cycles for beats in flight to clear, and then
+closes the partitions' root gates and the FIFO branch gate. Any acceptance or
+``lnk_valid`` seen before the gates close cancels the sleep.
+
+While asleep the permit is low. The registered ``lnk_valid`` level, seen
+three cycles late, is the wake request: the sequencer opens the gates and
+allows the permit four cycles later. When idle only the link control, the
+sequencer, the AXI registers and the clock roots toggle. Idle macros have
+their enables low.
+
+7.5 Scan
+--------
+
+Scan is full scan with eight chains per partition (``scan_in[7:0]``,
+``scan_out[7:0]``) and four at the top. Top chains 8p to 8p+7 are partition
+p's; chains 32 to 35 are the top's own, with the ``aclk`` flops on chain 35.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. The two synchronizers stay out of the chains. ASAP7's
+scan flop has only an inverting output, so a chain inverts at each flop.
+
+7.6 Vt
+------
+
+Cells are LVT, with SLVT only where timing needs it (at most 25% of the cells
+at each level) and RVT where slack allows for leakage.
+
+8 Memories
+==========
+
+All 72 macros are ``fakeram7_64x256`` (64 words of 256 bits, single port,
+33.25 x 46.8 um, pins on one long edge on M4): 16 in each partition and 8 in
+the drain FIFO. Each is instanced through ``cla_sram_64x256``. The kit ships
+an empty stub, so ``rtl/fakeram7_64x256.sv`` is the project's behavioural
+model: a write with ``ce_in`` and ``we_in`` stores ``wd_in`` at the rising
+edge, and a read with ``ce_in`` and without ``we_in`` gives the word on
+``rd_out`` after the edge, which holds until the next read. Each macro is
+taken as 3 mW for IR drop.
+
+9 Drain FIFO
+============
+
+9.1 Organisation
+----------------
+
+The drain FIFO holds half a row (64 columns of 2,048 bits) in eight macros.
+For partition p, macro F[p][A] holds lanes 0 to 7 and F[p][B] lanes 8 to 15.
+Words alternate between halves, because every job starts with half 0 and has
+an even number of words. Word k of the stream since reset (counted modulo
+128) therefore lives in the four A macros for even k and in the four B macros
+for odd k, at address (k mod 128) div 2. The four A macros act as one 1,024-bit
+sub-FIFO and the four B macros as the other.
+
+The queue from the partitions' outputs to the south port has the output
+register O at the south pins, the ring of 128 slots in the macros and one
+skid register S. Its capacity C_Q is 129 words (the ring and O). The
+sequencer never has more than C_Q words decided and not yet taken, so a word
+always finds room when it arrives.
+
+9.2 Operation
+-------------
+
+In each cycle a sub-FIFO is read, written or idle, never read and written:
+
+* O is taken when ``drn_valid`` and ``drn_ready`` are both high, and then
+  loads the next word: the oldest ring word if there is one, else the
+  arriving word (bypass).
+* Each sub-FIFO keeps its oldest unread word on the macros' read outputs,
+  which hold between reads. When O takes that word, or when a word is written
+  into an empty sub-FIFO, the sub-FIFO reads its next word in the following
+  cycle. These prefetch reads depend only on registered state.
+* An arriving word that does not bypass, and the word in S, are written into
+  their slots unless their sub-FIFO is being read. A word that cannot be
+  written waits in S. S and the arriving word always belong to different
+  sub-FIFOs, and at most one sub-FIFO is read in a cycle, so one skid
+  register is enough.
+
+A word that reaches an empty queue while O is empty or being taken enters O at
+the end of that cycle, one cycle before it is valid at the port. While the
+output streams, the FIFO takes in only what it sends out, and it fills only
+while the south port takes no words.
+
+9.3 Tags
+--------
+
+The ring holds only data. The output register's tags are generated by a
+second copy of the drain order (``cla_drain_order``), which advances on every
+word that enters O, from a queue of the jobs that the sequencer has started.
+The last job of a layer carries a flag, and ``LAYER_DONE`` is set when the
+last word of that job is taken.
+
+9.4 Clock gating
+----------------
+
+The ring control, S and the macro clocks sit behind the FIFO branch gate,
+which is open while the queue holds or expects a word, during reset, and
+while the core is awake. O and its tag logic are on the band's own clock with
+a leaf gate.

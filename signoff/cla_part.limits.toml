@@ -1,0 +1,30 @@
+# cla_part: limits of the specification for one partition
+kind = "block"
+kit = "asap7"
+cells = 120000                     # ceiling: twice the 60,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.5                  # this level's share; with the top's 1.4, under 3%
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6734                 # 1.485 GHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.020]
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 3.0
