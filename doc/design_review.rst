@@ -70,4 +70,8 @@ the test or run that covers it.
    R21    serious   Asynchronous reset assertion reached the MAC    Both assertion and release synchronized;      ``resets``, crossings check
                     array's setup window and live flops through     ports and logic reset from the registered
                     paths excluded from timing                      output, timed normally (specification 7.2)
+   R22    minor     A south stall in the three cycles before a      None without a refusal at every layer end at  ``stalls``, ``random``
+                    completing beat delays that row's first word    P = 2; the bound is stated with ``drn_ready``
+                    past 12 cycles (found by the testbench)         high from three cycles before the completing
+                                                                    beat (specification 6.1)
    =====  ========  ==============================================  ==============================================  ===================================

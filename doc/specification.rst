@@ -305,6 +305,14 @@ The first word of a row is decided in cycle a+3, read in the partition at the
 end of a+5, registered at the end of a+6 and a+7, and enters the south output
 register at the end of a+8.
 
+The bound of 12 cycles holds for every row whose completing beat is accepted
+in cycle a while ``drn_ready`` is high from cycle a-3 until the row's first
+word is taken. The permit for cycle a is decided in cycle a-3 from the words
+still ahead of the row, so a south stall in cycles a-3 to a-1 is not seen in
+time and can delay that row's first word by up to the length of the stall,
+at most three cycles. Holding every completing beat against such a stall
+would refuse one beat at the end of every layer at P = 2.
+
 6.2 Throughput
 --------------
 

@@ -1,0 +1,81 @@
+{
+  "top": "cla_part",
+  "files": [
+    "rtl/cla_part.sv",
+    "rtl/cla_part_slot.sv",
+    "rtl/cla_sram_64x256.sv",
+    "rtl/cla_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6734,
+      "target_ns": 0.6734
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cla_tb",
+    "files": [
+      "rtl/cla_reset_sync.sv",
+      "rtl/cla_link_ctrl.sv",
+      "rtl/cla_seq_layer.sv",
+      "rtl/cla_seq_permit.sv",
+      "rtl/cla_seq_drain.sv",
+      "rtl/cla_seq_sleep.sv",
+      "rtl/cla_sequencer.sv",
+      "rtl/cla_drain_order.sv",
+      "rtl/cla_drain_fifo.sv",
+      "rtl/cla_axi_regs.sv",
+      "rtl/cla_core_regs.sv",
+      "rtl/cla_top.sv",
+      "tb/cla_tb_pkg.sv",
+      "tb/cla_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=layers",
+      "+test=bubbles",
+      "+test=stalls",
+      "+test=tags",
+      "+test=axi",
+      "+test=resets",
+      "+test=sleep",
+      "+test=case",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cla_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cla_part/config.mk",
+    "sdc": [
+      "sdc/cla_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
