@@ -65,7 +65,8 @@
       "+test=sleep",
       "+test=case",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -53,7 +53,8 @@
       "+test=sleep",
       "+test=case",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"
