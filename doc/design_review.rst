@@ -74,4 +74,8 @@ the test or run that covers it.
                     completing beat delays that row's first word    P = 2; the bound is stated with ``drn_ready``
                     past 12 cycles (found by the testbench)         high from three cycles before the completing
                                                                     beat (specification 6.1)
+   R23    serious   A one-row layer after a layer of two or more    None within the requirements: its 256 words  ``layers`` (H = 6, 1, 1 at P = 1 to
+                    rows at P = 2 completes its row 256 cycles      cannot leave behind the pair's 512 within 12  3); the workload runs H = 1, 6, 5
+                    after the row pair, while the pair's 512 words  cycles, so latency pacing holds the link for  and the refusal is listed as a miss
+                    still leave (found by the testbench)            about 250 cycles
    =====  ========  ==============================================  ==============================================  ===================================
