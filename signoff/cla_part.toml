@@ -26,3 +26,46 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets, derived from the top's in the partition budgets document
+[[timing.port]]
+name      = ["lnk_data"]
+modes     = ["func"]
+input_ns  = [-0.020, 0.355]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["lnk_beat", "rst_n", "seq_*", "drn_rd_*", "scan_en", "test_mode", "scan_in"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.190]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["drn_data"]
+modes     = ["func"]
+output_ns = [-0.020, 0.190]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [-0.020, 0.190]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["clk"]
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [-0.020, 2.5]
+output_ns = [-0.020, 2.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0

@@ -1,0 +1,163 @@
+# ===========================================================================
+# Makefile  Partition flow from RTL to global route
+# ===========================================================================
+
+include tools/flow.mk
+-include flow/cla_top/top.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all synth-part floorplan-part place-part groute-part part-arr1 part-arr2 \
+        pictures-part clean-part FORCE
+all: groute-part
+
+STAMP := sh flow/content_stamp.sh
+
+# ---------------------------------------------------------------------------
+# Partition settings
+# ---------------------------------------------------------------------------
+
+PART_BUILD       := build/cla_part
+PART_ARRANGEMENT ?= 1
+PART_STAGE_DIR    = $(PART_BUILD)/arr$(PART_ARRANGEMENT)
+PART_SYNTH_DIR   := $(PART_BUILD)/synth
+PART_NETLIST     := $(PART_SYNTH_DIR)/cla_part.v
+
+PART_RTL := rtl/cla_part.sv rtl/cla_part_slot.sv rtl/cla_clock_gate.sv rtl/cla_sram_64x256.sv
+PART_SDC := sdc/cla_part.sdc
+
+# DFFHQx4 and DFFLQx4 show Q, DFFASRHQNx1 has asynchronous controls: none of
+# them has a scan twin. The rest is the platform's own list, which it would
+# otherwise set over the design's, so the list goes on make's command line.
+# Synthesis also bars the scan flops, which come in after the floorplan.
+# Layout must not, or repair can neither size them nor change their Vt.
+PART_NO_TWIN      := DFFHQx4* DFFLQx4* DFFASRHQNx1*
+PART_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* ICG* $(PART_NO_TWIN)
+PART_SYNTH_DONT_USE := $(PART_DONT_USE) SDF*
+PART_VT_ORDER := LVT SLVT RVT
+PART_MACROS   := fakeram7_64x256
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth-part: $(PART_NETLIST)
+
+$(PART_SYNTH_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT_FILE) -- \
+	    "$(PART_SYNTH_DONT_USE)" "$(PART_VT_ORDER)" "$(PART_MACROS)" "$$($(GATESYN) --version)"
+
+$(PART_NETLIST): $(PART_SYNTH_DIR)/inputs.sha256
+	SYNTH_TOP=cla_part SYNTH_RTL_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) \
+	SYNTH_OUT_DIR=$(PART_SYNTH_DIR) SYNTH_DONT_USE="$(PART_SYNTH_DONT_USE)" \
+	SYNTH_VT_ORDER="$(PART_VT_ORDER)" SYNTH_MACROS="$(PART_MACROS)" THREADS=$(THREADS) \
+	$(SYNTH_COMMAND) > $(PART_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(PART_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(PART_SYNTH_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# Each stage runs the stock flow's own steps unconditionally. Whether a stage
+# runs at all is decided here, by the content of its inputs.
+PART_CONFIG := flow/cla_part/config.mk
+PART_FLOW   := flow/cla_part
+
+FLOORPLAN_HOOKS := $(addprefix $(PART_FLOW)/,geometry.tcl floorplan.tcl scan_swap.tcl pins.tcl \
+                   macro_place.tcl pdn.tcl)
+PLACE_HOOKS     := $(addprefix $(PART_FLOW)/,geometry.tcl place_regions.tcl post_global_place.tcl \
+                   scan_stitch.tcl place_repair.tcl)
+GROUTE_HOOKS    := $(addprefix $(PART_FLOW)/,post_cts.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) \
+    PROJECT_ROOT=$(CURDIR) \
+    PART_NETLIST=$(CURDIR)/$(PART_NETLIST) \
+    PART_ARRANGEMENT=$(PART_ARRANGEMENT) \
+    DONT_USE_CELLS='$(PART_DONT_USE)' \
+    WORK_HOME=$(CURDIR)/$(PART_STAGE_DIR) \
+    RESULTS_DIR=$(CURDIR)/$(PART_STAGE_DIR) \
+    LOG_DIR=$(CURDIR)/$(PART_STAGE_DIR)/logs \
+    REPORTS_DIR=$(CURDIR)/$(PART_STAGE_DIR)/reports \
+    OBJECTS_DIR=$(CURDIR)/$(PART_STAGE_DIR)/objects \
+    $(ORFS_TOOL_VARS)
+
+STAGE_SETTINGS = "arrangement $(PART_ARRANGEMENT)" "$(PART_DONT_USE)" "$$($(LAYPNR) -version)"
+
+floorplan-part: $(PART_STAGE_DIR)/2_floorplan.odb
+place-part:     $(PART_STAGE_DIR)/3_place.odb
+groute-part:    $(PART_STAGE_DIR)/5_1_grt.odb
+
+$(PART_STAGE_DIR)/floorplan.sha256: $(PART_NETLIST) FORCE
+	@$(STAMP) $@ $(PART_NETLIST) $(PART_SDC) $(PART_CONFIG) $(FLOORPLAN_HOOKS) -- $(STAGE_SETTINGS)
+
+$(PART_STAGE_DIR)/2_floorplan.odb: $(PART_STAGE_DIR)/floorplan.sha256
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(PART_STAGE_DIR)/2_floorplan)
+
+$(PART_STAGE_DIR)/place.sha256: $(PART_STAGE_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(PART_STAGE_DIR)/cla_part_geometry.tcl $(PART_CONFIG) $(PLACE_HOOKS) -- $(STAGE_SETTINGS)
+
+$(PART_STAGE_DIR)/3_place.odb: $(PART_STAGE_DIR)/place.sha256
+	$(ORFS) do-place
+	$(call write_def,$(PART_STAGE_DIR)/3_place)
+	$(call region_report,3_place,regions_place.txt)
+	$(call timing_report,3_place,0,0,timing_place.txt)
+
+$(PART_STAGE_DIR)/groute.sha256: $(PART_STAGE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(PART_CONFIG) $(GROUTE_HOOKS) -- $(STAGE_SETTINGS)
+
+$(PART_STAGE_DIR)/5_1_grt.odb: $(PART_STAGE_DIR)/groute.sha256
+	$(ORFS) do-cts do-grt
+	$(call write_def,$(PART_STAGE_DIR)/5_1_grt)
+	$(call region_report,5_1_grt,regions_groute.txt)
+	$(call timing_report,5_1_grt,1,1,timing_groute.txt)
+	report=$(PART_STAGE_DIR)/reports/congestion_post_recover_power.rpt; \
+	[ -f $$report ] || report=$(PART_STAGE_DIR)/reports/congestion.rpt; \
+	python3 $(PART_FLOW)/congestion_map.py $$report $(PART_STAGE_DIR)/2_floorplan.def \
+	    $(PART_STAGE_DIR)/reports/congestion.png
+
+# DEF copies for the tools that cannot read the layout tool's database
+define write_def
+STAGE_ODB=$(1).odb STAGE_DEF=$(1).def $(PNR_BATCH) flow/cla_part/write_def.tcl > $(1).def.log 2>&1
+endef
+
+# Utilization of each region, and functional timing at both corners
+define region_report
+STAGE_ODB=$(PART_STAGE_DIR)/$(1).odb PART_FLOW_DIR=flow/cla_part \
+    $(PNR_BATCH) flow/cla_part/region_report.tcl > $(PART_STAGE_DIR)/reports/$(2)
+endef
+
+define timing_report
+STAGE_ODB=$(PART_STAGE_DIR)/$(1).odb PART_SDC=$(PART_SDC) CLOCK_TREE_BUILT=$(2) STAGE_ROUTED=$(3) \
+    TOOL_TIMING_HOOK=$(TIMING_HOOK) $(PNR_BATCH) flow/cla_part/timing_report.tcl > $(PART_STAGE_DIR)/reports/$(4)
+endef
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+pictures-part: $(PART_STAGE_DIR)/reports/place.png
+
+$(PART_STAGE_DIR)/reports/place.png: $(PART_STAGE_DIR)/3_place.odb
+	STAGE_DEF=$(PART_STAGE_DIR)/3_place.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=$@ \
+	    $(VIEW_BATCH) flow/cla_part/picture.tcl > $@.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Trial arrangements
+# ---------------------------------------------------------------------------
+
+part-arr1:
+	$(MAKE) --no-print-directory groute-part PART_ARRANGEMENT=1
+
+part-arr2:
+	$(MAKE) --no-print-directory groute-part PART_ARRANGEMENT=2
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+clean-part:
+	rm -rf $(PART_BUILD)
+
+FORCE:

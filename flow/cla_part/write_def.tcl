@@ -1,0 +1,6 @@
+# ===========================================================================
+# write_def.tcl  DEF copy of a stage database for other tools
+# ===========================================================================
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
