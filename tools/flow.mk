@@ -1,0 +1,42 @@
+# ===========================================================================
+# flow.mk  Tool names, versions and options of the flow
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Tools
+# ---------------------------------------------------------------------------
+
+GATESYN        ?= gatesyn
+LAYPNR         ?= /usr/local/bin/laypnr
+POPPY          ?= poppy
+EQCHECK        ?= eqcheck
+OPENROAD_VIEW  ?= openroad
+
+# ---------------------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------------------
+
+# Every tool call is pinned to this count, so that two flows side by side
+# stay within the machine share given to this work.
+THREADS        ?= 4
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_SCRIPT_FILE  = tools/synth.tcl
+SYNTH_COMMAND      = $(GATESYN) $(SYNTH_SCRIPT_FILE)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The stock flow runs on the layout tool through OPENROAD_EXE. Its own
+# picture commands are missing, so pictures are drawn from DEF by openroad.
+ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+PNR_BATCH      = $(LAYPNR) -exit -threads $(THREADS)
+VIEW_BATCH     = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEW) -no_init -exit -threads $(THREADS)
+
+# Reports of the layout tool's own, sourced by the project's reports
+TIMING_HOOK    = tools/failing_paths.tcl
