@@ -1,0 +1,17 @@
+run,date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,notes
+P01,2026-12-25,cla_part,place,-391.9,-370007,-15.7,,,6352.4,,arrangement 2; first full-size placement without setup repair; buffer selects broadcast from single registers
+P02a,2026-12-25,cla_part,place,-35.3,-618.1,-26.3,,,6234.2,,arrangement 1; selects copied per lane; setup repair after placement
+P02b,2026-12-25,cla_part,place,-55.9,-2878.5,-16.8,,,6331.7,,arrangement 2; same settings as P02a
+G03a,2026-12-25,cla_part,groute,,,,38343,,,,arrangement 1; all overflow against the adjusted capacity with free tracks left
+G03b,2026-12-25,cla_part,groute,,,,67057,,,,arrangement 2; GRT-0116; 3428 nets across the middle against 2767 tracks
+G04a,2026-12-25,cla_part,place,-38.7,-179.5,-27.9,,,6284.5,38282,arrangement 1; straps at 10.8 um; chains ordered by clock gate; ingress registers drifted 221 um from their pins
+G04a,2026-12-25,cla_part,groute,-314.3,-147093.1,-50.9,23207,,7629.3,55200,arrangement 1; all overflow with free tracks left; worst ends are clock gate enables
+G04b,2026-12-25,cla_part,groute,,,,63877,,,,arrangement 2; GRT-0116; 3628 nets across the middle against 2895 tracks
+G05,2026-12-25,cla_part,place,38.5,0.0,-12.8,,,6385.4,,arrangement 1; link registers fenced in the north band; rejected
+G05,2026-12-25,cla_part,groute,,,,267847,,,,arrangement 1; GRT-0116; the fence kept out the logic between its registers and 10648 nets crossed its edge
+G06a,2026-12-25,cla_part,place,-34.5,-836.4,-24.6,,,6231.3,38987,arrangement 1; ingress registers fixed under their pins
+G06a,2026-12-25,cla_part,groute,-345.7,-148745.7,-56.3,32789,,7437.0,52361,arrangement 1; all overflow with free tracks left; north band 95% and south band 88% after hold repair
+G06b,2026-12-25,cla_part,place,-54.8,-2813.0,-24.5,,,6281.7,39395,arrangement 2; same settings as G06a
+G06b,2026-12-25,cla_part,groute,,,,88862,,,,arrangement 2; GRT-0116; 3885 nets across the middle against 2895 tracks; 2688 gcell edges short of tracks
+G07,2026-12-25,cla_part,place,-6.9,-17.0,-21.9,,,6172.1,37689,arrangement 1; both bands capped at 62% during global placement; scan flops free for repair
+G07,2026-12-25,cla_part,groute,-232.7,-99716.1,-18.6,40334,,7701.6,54283,arrangement 1; routed with 3180 gcell edges short of free tracks after hold repair; worst ends behind the tree are clock gate enables and early registers
