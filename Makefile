@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 -include flow/cla_top/top.mk
+include flow/checks/checks.mk
 
 .DEFAULT_GOAL := all
 

@@ -1,0 +1,83 @@
+# ===========================================================================
+# checks.mk  Floorplan and scan checks of the placed levels
+# ===========================================================================
+
+ifndef VIEW_BATCH
+include tools/flow.mk
+endif
+
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-faults
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+PLATFORM_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LEFS    ?= $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L SL R,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_LEF_DIR)/fakeram7_64x256.lef
+
+PART_ARRANGEMENT   ?= 1
+PART_CHECK_DIR     ?= build/cla_part/arr$(PART_ARRANGEMENT)
+PART_CHECK_DEF     ?= $(PART_CHECK_DIR)/3_place.def
+PART_CHECK_CONFIG  ?= flow/cla_part/config.mk
+PART_CHECK_REGIONS ?= $(dir $(PART_CHECK_DEF))cla_part_geometry.tcl
+
+TOP_REVISION     ?= A
+TOP_CHECK_DEF    ?= build/cla_top/rev$(TOP_REVISION)/3_place.def
+TOP_CHECK_CONFIG ?= flow/cla_top/config.mk
+PART_LEF         ?= build/cla_part/views/cla_part.lef
+
+CHECK_DIR ?= build/checks
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# The script runs on DEF, because the viewer cannot read the layout tool's
+# database. A run passes only if it exits cleanly and its last line is PASS,
+# so that a crash or a cut-short report fails too.
+define floorplan_check
+@mkdir -p $(CHECK_DIR)
+@CHECK_DEF=$(1) CHECK_CONFIG=$(2) CHECK_GEOMETRY=$(3) CHECK_LEFS="$(4)" \
+    $(VIEW_BATCH) flow/checks/floorplan_check.tcl > $(CHECK_DIR)/$(5).log 2>&1; \
+    status=$$?; \
+    grep -E "^(FIGURE|VIOLATION|NOTE|PASS|FAIL)|ERROR|Error" $(CHECK_DIR)/$(5).log; \
+    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/$(5).log)" = PASS ]
+endef
+
+check-floorplan-part: $(PART_CHECK_DEF) $(PART_CHECK_CONFIG) $(PART_CHECK_REGIONS)
+	$(call floorplan_check,$(PART_CHECK_DEF),$(PART_CHECK_CONFIG),$(PART_CHECK_REGIONS),$(PLATFORM_LEFS),floorplan_part)
+
+check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_CHECK_CONFIG) $(PART_LEF)
+	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top)
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Every faulty copy of the good layouts must fail, and with its own
+# violation, which each fault's settings name.
+FAULT_DIR ?= $(CHECK_DIR)/faults
+
+check-floorplan-faults: $(PART_CHECK_DEF) $(PART_CHECK_REGIONS) $(TOP_CHECK_DEF) $(PART_LEF)
+	@python3 tests/faults/make_faults.py --part-def $(PART_CHECK_DEF) --part-config $(PART_CHECK_CONFIG) \
+	    --part-regions $(PART_CHECK_REGIONS) --top-def $(TOP_CHECK_DEF) --top-config $(TOP_CHECK_CONFIG) \
+	    --output $(FAULT_DIR) > /dev/null
+	@missed=0; \
+	for settings in $(FAULT_DIR)/*/check.env; do \
+	    . $$settings; \
+	    folder=$$(dirname $$settings); \
+	    lefs="$(PLATFORM_LEFS)"; \
+	    [ $$FAULT_LEVEL = top ] && lefs="$$lefs $(PART_LEF)"; \
+	    CHECK_DEF=$$CHECK_DEF CHECK_CONFIG=$$CHECK_CONFIG CHECK_GEOMETRY=$$CHECK_GEOMETRY CHECK_LEFS="$$lefs" \
+	        $(VIEW_BATCH) flow/checks/floorplan_check.tcl > $$folder/check.log 2>&1; \
+	    status=$$?; \
+	    found=$$(grep "^VIOLATION" $$folder/check.log | grep -F -m 1 "$$FAULT_EXPECTED"); \
+	    if [ $$status -ne 0 ] && [ "$$(tail -n 1 $$folder/check.log)" = FAIL ] && [ -n "$$found" ]; then \
+	        echo "caught  $$(basename $$folder): $$found"; \
+	    else \
+	        echo "missed  $$(basename $$folder)"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	[ $$missed -eq 0 ]

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# stage_gate.py  Flow stage slack and overflow against the open list
+# ===========================================================================
+"""Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [GROUTE_LOG]"""
+
+import re
+import sys
+from pathlib import Path
+
+
+def open_keys(pending):
+    keys = set()
+    for line in Path(pending).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def summary(report):
+    text = Path(report).read_text()
+    block = text.split("== summary", 1)
+    if len(block) < 2:
+        raise SystemExit(f"FAIL {report}: no summary section")
+    figures = {}
+    for name in ("worst slack max", "worst slack min"):
+        match = re.search(rf"^{name}\s+(-?[0-9.]+)\s*$", block[1], re.M)
+        if not match:
+            raise SystemExit(f"FAIL {report}: no '{name}' line")
+        figures[name] = float(match.group(1))
+    return figures
+
+
+def overflow(log):
+    text = Path(log).read_text()
+    totals = re.findall(r"^Total\s.*/\s*\d+\s*/\s*(\d+)\s*$", text, re.M)
+    if not totals:
+        raise SystemExit(f"FAIL {log}: no overflow total")
+    return int(totals[-1])
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit(__doc__)
+    pending, prefix, report = sys.argv[1:4]
+    keys = open_keys(pending)
+    misses = []
+
+    # Setup and hold
+    figures = summary(report)
+    for name, kind in (("worst slack max", "setup"), ("worst slack min", "hold")):
+        key = f"{prefix}_{kind}"
+        value = figures[name]
+        print(f"FIGURE {key}_ps {value}")
+        if value < 0 and key not in keys:
+            misses.append(f"{key}: {value} ps and no open row")
+
+    # Global route overflow
+    if len(sys.argv) == 5:
+        key = f"{prefix}_overflow"
+        value = overflow(sys.argv[4])
+        print(f"FIGURE {key} {value}")
+        if value > 0 and key not in keys:
+            misses.append(f"{key}: {value} and no open row")
+
+    for miss in misses:
+        print(f"FAIL {miss}")
+    print("FAIL" if misses else "PASS")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
