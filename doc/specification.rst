@@ -264,9 +264,36 @@ the rules below.
 3. Latency pacing. If the position is a completing beat, let B be the words
    that must leave the south port before the first word of its row (words
    decided and not yet taken, plus undecided words of earlier jobs) and U
-   the undecided part of B. For one row, B <= 15 and U <= 9. For a row pair,
-   B <= 13 and U <= 7. With ``drn_ready`` high from cycle m on, the first
-   word of each completed row then leaves by cycle a+12.
+   the undecided part of B. B and U must meet the bounds of the table below,
+   which depend on whether the ring of the drain FIFO holds words in cycle m
+   (section 9.2). With ``drn_ready`` high from cycle m on, the first word of
+   each completed row then leaves by cycle a+12.
+
+The bounds of rule 3 are listed below.
+
+.. table:: Latency pacing bounds
+
+   ===================================  ===============  ================
+   Completing beat                      Ring empty       Ring holds words
+   ===================================  ===============  ================
+   One row                              B <= 15, U <= 9  B <= 15, U <= 7
+   One row, head job exposed            B <= 15, U <= 7  B <= 15, U <= 7
+   Row pair                             B <= 13, U <= 7  B <= 12, U <= 4
+   ===================================  ===============  ================
+
+Behind an empty ring every word enters O in the cycle in which it arrives, so
+the bounds on U have the row's first word decided by cycle a+6, or by a+4 for
+a pair because row H-1 starts two words later, and B is then never more than
+U + 6. A word that arrives while the ring holds words is written and read back
+before it enters O, up to two cycles later, so one row needs its first word
+decided by a+4, and a pair needs an empty ring when its first word arrives in
+cycle a+8, which B <= 12 and U <= 4 ensure.
+
+The head job is exposed when the plan of the next row-pass is not yet loaded
+or first-writes a buffer that the head job still reads. The first beats of
+that row-pass can then defer the head job's last reads by a cycle each, and
+U <= 7 has those reads decided by cycle a+3, before the first such beat is
+seen.
 
 The parity rule of section 3.4 is applied in the link control on top of the
 permit.
@@ -292,18 +319,20 @@ FIFO.
 
 .. table:: Latencies
 
-   ===============================================  =====  =======
-   Latency                                          Bound  Design
-   ===============================================  =====  =======
-   Read to write-back of one word                   3      3
-   Completing beat to first word, one row           12     9
-   Completing beat to first word, row H-2 of a pair 12     9
-   Completing beat to first word, row H-1 of a pair 12     11
-   ===============================================  =====  =======
+   ================================================  =====  =======
+   Latency                                           Bound  Design
+   ================================================  =====  =======
+   Read to write-back of one word                    3      3
+   Completing beat to first word, one row            12     9
+   Completing beat to first word, row H-2 of a pair  12     9
+   Completing beat to first word, row H-1 of a pair  12     11
+   ================================================  =====  =======
 
 The first word of a row is decided in cycle a+3, read in the partition at the
 end of a+5, registered at the end of a+6 and a+7, and enters the south output
-register at the end of a+8.
+register at the end of a+8. A word that arrives while the ring of the drain
+FIFO holds words enters the output register up to two cycles later than by
+the bypass (section 9.2), and the pacing bounds of section 5.3 allow for this.
 
 The bound of 12 cycles holds for every row whose completing beat is accepted
 in cycle a while ``drn_ready`` is high from cycle a-3 until the row's first
@@ -489,6 +518,14 @@ A word that reaches an empty queue while O is empty or being taken enters O at
 the end of that cycle, one cycle before it is valid at the port. While the
 output streams, the FIFO takes in only what it sends out, and it fills only
 while the south port takes no words.
+
+The ring holds words when a word has arrived and not yet entered O, whether it
+is in the macros or in S. A word that arrives in cycle t while the ring holds
+words is written at the end of t, read at the end of t+1 and enters O at the
+end of t+2 at the earliest, so it is valid at the port in cycle t+3 instead of
+t+1. After a south stall the ring stays in use for as long as the output
+streams. The FIFO gives the sequencer the registered state of whether the ring
+holds words, and latency pacing uses it in the same cycle (section 5.3).
 
 9.3 Tags
 --------

@@ -27,7 +27,8 @@ module cla_drain_fifo #(
   output logic                 drn_half,
 
   output logic                 take,
-  output logic                 layer_done
+  output logic                 layer_done,
+  output logic                 ring_busy
 );
 
   localparam int WIDTH     = PARTS * 256;
@@ -147,6 +148,10 @@ module cla_drain_fifo #(
   assign count_if_free    = queue_count + {7'd0, arrive && !queue_empty} - {7'd0, ring_ready};
   assign count_if_held    = queue_count + {7'd0, arrive};
   assign queue_empty_next = out_free ? count_if_free == 8'd0 : count_if_held == 8'd0;
+
+  // The pacing needs the occupancy of this very cycle, so the flag is taken
+  // from the register itself and not from a copy one cycle later
+  assign ring_busy = !queue_empty;
 
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin

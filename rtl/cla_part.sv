@@ -560,7 +560,7 @@ module cla_part #(
     for (genvar e = 0; e < 2; e++) begin : g_check_bank
       for (genvar h = 0; h < 2; h++) begin : g_check_half
         a_single_claim : assert property (
-          @(posedge clk_root) disable iff (reset)
+          @(posedge clk_root) disable iff (rst_q !== 1'b1)
           !(read_claim[b][e] && write_claim[b][e])
           && !(read_claim[b][e] && drain_claim[b][e][h])
           && !(write_claim[b][e] && drain_claim[b][e][h])
@@ -568,19 +568,19 @@ module cla_part #(
       end
 
       a_write_after_read : assert property (
-        @(posedge clk_root) disable iff (reset)
+        @(posedge clk_root) disable iff (rst_q !== 1'b1)
         $past(read_claim[b][e], 3) |-> write_claim[b][e] && stage_column[4][6:1] == $past(column[6:1], 3)
       );
 
       a_read_before_write : assert property (
-        @(posedge clk_root) disable iff (reset)
+        @(posedge clk_root) disable iff (rst_q !== 1'b1)
         write_claim[b][e] && refill_buffer[b] |-> $past(read_claim[b][e], 3)
       );
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_check_read
       a_single_bank : assert property (
-        @(posedge clk_root) disable iff (reset)
+        @(posedge clk_root) disable iff (rst_q !== 1'b1)
         !(macro_enable[b][0][h] && !macro_write[b][0][h] && macro_enable[b][1][h] && !macro_write[b][1][h])
       );
     end

@@ -22,6 +22,7 @@ module cla_seq_drain #(
   input  logic                  seen_parity,
 
   input  logic                  take,
+  input  logic                  ring_busy,
 
   output logic [PARTS-1:0]      drn_rd_en,
   output logic [PARTS-1:0][1:0] drn_rd_buf,
@@ -243,9 +244,20 @@ module cla_seq_drain #(
     end
   end
 
-  assign pace_single_ok       = backlog <= 12'd15 && undecided <= 12'd9;
+  // A word that arrives behind words of the ring is written and read back
+  // before the output register takes it, up to two cycles later than the
+  // bypass, so a busy ring tightens the bounds
+  always_comb begin
+    if (ring_busy) begin
+      pace_single_ok = backlog <= 12'd15 && undecided <= 12'd7;
+      pace_pair_ok   = backlog <= 12'd12 && undecided <= 12'd4;
+    end else begin
+      pace_single_ok = backlog <= 12'd15 && undecided <= 12'd9;
+      pace_pair_ok   = backlog <= 12'd13 && undecided <= 12'd7;
+    end
+  end
+
   assign pace_single_tight_ok = undecided <= 12'd7;
-  assign pace_pair_ok         = backlog <= 12'd13 && undecided <= 12'd7;
 
   // Undecided words up to the last read of each buffer. Only the head job
   // can end a buffer within 8 words, because every job is 256 words or more

@@ -19,6 +19,7 @@ module cla_sequencer #(
   input  logic [5:0]             layer_p_m1,
 
   input  logic                   take,
+  input  logic                   ring_busy,
 
   output logic                   permit,
 
@@ -129,6 +130,7 @@ module cla_sequencer #(
     .seen_plan            (seen_plan),
     .seen_parity          (column[0]),
     .take                 (take),
+    .ring_busy            (ring_busy),
     .drn_rd_en            (drn_rd_en),
     .drn_rd_buf           (drn_rd_buf),
     .drn_rd_col           (drn_rd_col),

@@ -226,6 +226,7 @@ module cla_top (
   logic                   start_last;
   logic [10:0]            start_row;
   logic [10:0]            start_row_second;
+  logic                   ring_busy;
 
   cla_sequencer #(
     .PARTS    (PARTS),
@@ -241,6 +242,7 @@ module cla_top (
     .layer_h_m1       (layer_h_m1),
     .layer_p_m1       (layer_p_m1),
     .take             (take),
+    .ring_busy        (ring_busy),
     .permit           (permit),
     .seq_clk_en       (seq_clk_en),
     .fifo_clk_en      (fifo_clk_en),
@@ -378,7 +380,8 @@ module cla_top (
     .drn_col          (drn_col),
     .drn_half         (drn_half),
     .take             (take),
-    .layer_done       (layer_done)
+    .layer_done       (layer_done),
+    .ring_busy        (ring_busy)
   );
 
   // The top's own chains are stitched after placement
