@@ -1,0 +1,267 @@
+.. ===========================================================================
+.. floorplan.rst  Floorplans of the top and the partition
+.. ===========================================================================
+
+===============
+CLA Floorplans
+===============
+
+1 Top
+=====
+
+1.1 Arrangement
+---------------
+
+The top ``cla_top`` is a rectangle more than twice as wide as it is tall. Its
+four partitions stand in one row, ``u_part0`` in the west to ``u_part3`` in
+the east, with plain channels between them. A corridor along the north edge
+holds the link control, the ``lnk_beat`` copies and the port buffers of the
+link. Below the partitions, the south band holds the top's own logic and the
+eight macros of the drain FIFO, and at its foot a strip that revision B gives
+up. Signals are routed up to M7, and the power grid uses M7 to M9 above the
+rails and straps of the standard cells.
+
+The regions are listed below from north to south.
+
+.. table:: Regions of the top, revision A
+
+   ==============  ======================  =========================================
+   Region          Height                  Contents
+   ==============  ======================  =========================================
+   Corridor        about 5.4 um            Link control, ``lnk_beat`` copies, link
+                                           port buffers; link wires to the
+                                           partitions' north pins
+   Partition row   partition height        ``u_part0`` to ``u_part3``, channels,
+                                           west and east margins
+   FIFO row        51.30 um                Eight ``fakeram7_64x256`` with halos,
+                                           band logic between them
+   Strip           s, section 1.4          No rows; wires to the south pins only
+   ==============  ======================  =========================================
+
+The floorplan scripts read the outline and the pins of ``cla_part`` and the
+size of ``fakeram7_64x256`` from their LEF views. Every size below is
+derived from them, and section 1.6 gives the results for the partition's
+outlines.
+
+1.2 Grid
+--------
+
+Partitions are placed on an x grid of 1.728 um, the least common multiple of
+the site width (0.054 um) and the pitches of M3 (0.036 um), M5 (0.048 um) and
+M7 (0.064 um). A partition pin on a track of its own block therefore lies on
+a track of the top. Heights are whole rows of 0.27 um.
+
+1.3 Width
+---------
+
+The partition row sets the width. With a partition width w, a margin of at
+least 10 um at the west and east edges and channels of at least 10 um, all
+rounded up to the grid:
+
+* x(0) = ceil(10 / 1.728) x 1.728 = 10.368 um,
+* x(p+1) = ceil((x(p) + w + 10) / 1.728) x 1.728,
+* W = ceil((x(3) + w + 10) / 1.728) x 1.728.
+
+A channel must not exceed 12 um, and the floorplan script stops if the
+rounding would give more.
+
+1.4 South band
+--------------
+
+The band's height is fixed by the FIFO macros. The FIFO row holds a macro
+(46.8 um) with a halo of 2.16 um above and below it, in whole rows:
+
+  h(row) = ceil((46.8 + 2 x 2.16) / 0.27) x 0.27 = 51.30 um.
+
+The eight macros and their halos (2.16 um on each side) keep out
+
+  A(keep) = 8 x (33.25 + 2 x 2.16) x 51.30 = 15,418.7 um\ :sup:`2`.
+
+The free area of the band is the band's area less A(keep). The strip is 15%
+of revision A's free area, which the strip itself belongs to:
+
+  s = 0.15 x (W x (h(row) + s) - A(keep)) / W,
+
+  s = (0.15 / 0.85) x (h(row) - A(keep) / W),
+
+rounded to the nearest row. The band is s + h(row) high and has no spare
+rows: it is the FIFO row and the strip.
+
+The band's utilization target of 55% cannot be met, because the macros fix
+its height and the partition row fixes its width. The utilization reached is
+reported as a figure of each placed run (``band_utilization_pct``), against
+the free area above.
+
+1.5 Height
+----------
+
+The corridor is about 5.4 um (20 rows) above the partitions, and the die top
+is rounded up to a row:
+
+  H = ceil((s + h(row) + h + 5.4) / 0.27) x 0.27,
+
+where h is the partition height. The core ends 0.54 um below the north edge,
+so that the M5 straps of the corridor stop short of the link pins.
+
+West pins must lie above the southern fifth of revision B's west edge.
+Revision B's west edge runs from the strip's top, s above revision A's south
+edge, to the die top, so the floor is
+
+  y(floor) = s + 0.2 x (H - s)
+
+above revision A's south edge.
+
+1.6 Main sizes
+--------------
+
+The table below gives the sizes that these rules derive for the two
+arrangements of the partition's floorplan. Arrangement 2 comes closest to an
+aspect ratio of two.
+
+.. table:: Main sizes of the top by partition arrangement
+
+   ===============================  ===================  ===================
+   Size                             Arrangement 1        Arrangement 2
+   ===============================  ===================  ===================
+   Partition outline (um)           173.664 x 227.88     158.976 x 246.78
+   Partition x (um)                 10.368, 195.264,     10.368, 179.712,
+                                    380.16, 565.056      349.056, 518.4
+   Channel (um)                     11.232               10.368
+   Die width W (um)                 749.952              687.744
+   A(keep) / W (um)                 20.56                22.419
+   Strip s (um)                     5.40 (20 rows)       5.13 (19 rows)
+   Band height (um)                 56.70                56.43
+   Band free area (um\ :sup:`2`)    27,103.6             23,390.7
+   Strip share of free area         14.94%               15.08%
+   Die height H (um)                289.98               308.61
+   Corridor (um)                    5.40                 5.40
+   Aspect ratio                     2.59                 2.23
+   Revision B die (um)              749.952 x 284.58     687.744 x 303.48
+   West floor y(floor) (um)         62.316               65.826
+   Logic column per partition (um)  102.84               88.16
+   ===============================  ===================  ===================
+
+1.7 Macros
+----------
+
+The two FIFO macros of partition p stand in the band below that partition's
+lane halves. F[p][A] is placed flush with the partition's west edge in
+orientation FN, with its pins on its east edge, and F[p][B] flush with the
+partition's east edge in orientation N, with its pins on its west edge. Both
+macros therefore face the logic column under the middle of the partition.
+No macro is rotated by 90 degrees.
+
+Macros and partitions are fixed before the tap cells are placed. Rows end
+0.54 um from every macro, and the rows in the rest of each FIFO macro's halo
+are removed, up to the band's top edge.
+
+1.8 Pins
+--------
+
+The pins are placed by script, edge by edge. The table below gives their
+rules.
+
+.. table:: Pins of the top
+
+   ======  ===============================  ======  ========================================
+   Edge    Ports                            Layers  Place
+   ======  ===============================  ======  ========================================
+   North   ``lnk_data``                     M3, M5  Straight above the partition pin that
+                                                    the bit drives, on its layer
+   North   ``lnk_valid``, ``lnk_ready``,    M3, M5  Over the central channel, in a row of
+           ``lnk_row``, ``lnk_pass``                0.144 um slots
+   South   ``drn_data[256p+255:256p]``      M3, M5  Under the logic column of partition p,
+                                                    in bit order from west to east
+   South   ``drn_valid``, ``drn_ready``,    M3, M5  Under the central channel, in a row of
+           ``drn_row``, ``drn_col``,                0.144 um slots
+           ``drn_half``
+   West    AXI, clocks, resets, ``irq``,    M4      From 1 um above y(floor) upwards,
+           ``scan_en``, ``test_mode``,              every fourth track
+           ``scan_in``, ``scan_out``
+   ======  ===============================  ======  ========================================
+
+The drain word stays within the logic column, because in revision B the FIFO
+macros stand only a halo above the south edge and leave no room for the word
+beneath them. South pins skip the places of the M5 straps, which reach the
+south edge. The clocks are the lowest west pins, closest to the band where
+the trunk of ``clk`` runs.
+
+1.9 Power grid
+--------------
+
+The grid is given below by layer. Each strap pair holds VDD and VSS.
+
+.. table:: Power grid of the top
+
+   =====  ========  ==========  ============  ==========  ==============================
+   Layer  Width     Pitch (um)  Offset (um)   Direction   Connection
+          (um)
+   =====  ========  ==========  ============  ==========  ==============================
+   M1     0.018     rows        0             horizontal  rails of the cells
+   M2     0.018     rows        0             horizontal  rails, to M1 and to M5
+   M5     0.12      5.4         0.3           vertical    to M6; to the FIFO macros' M4
+                                                          supply pins
+   M6     0.288     5.4         0.513         horizontal  to M7
+   M7     0.544     10.8        1.0           vertical    to the partitions' M6 supply
+                                                          pins and to M8
+   M8     1.6       21.6        2.0           horizontal  to M9
+   M9     1.6       21.6        2.0           vertical    supply pins of the top
+   =====  ========  ==========  ============  ==========  ==============================
+
+The straps below M7 are cut around every partition, whose abstract blocks M1
+to M6. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8
+to M9 a cut pitch of 0.114 um, because the default via arrays break the
+deck's via spacing rules above M6.
+
+1.10 Placement
+--------------
+
+Standard cells are placed in the corridor, the channels, the margins and the
+band. The strip has no rows, so no cell or tap lands there, and revision B
+can remove it without moving the band's logic. The link port buffers take
+the corridor straight below their pins.
+
+Three kinds of registers are held in regions, because the placer would
+otherwise pull them towards their common drivers. The regions are listed
+below.
+
+.. table:: Placement regions of the top
+
+   ==========================  ===============================  =========================================
+   Region                      Cells                            Box
+   ==========================  ===============================  =========================================
+   ``u_partP_lnk_beat``        beat copy of partition p and     Corridor, 5.4 um either side of the
+                               its buffers                      partition's ``lnk_beat`` pin
+   ``u_partP_rst_n``           reset copy of partition p and    Band, 10.8 um below the partition and
+                               its buffers                      5.4 um either side of its ``rst_n`` pin
+   ``link_control``            other registers of the link      Corridor, 20 um either side of the
+                               control                          middle of the central channel
+   ==========================  ===============================  =========================================
+
+The regions hold their own cells and leave room for others. The settings of
+the placement stage are given below.
+
+.. table:: Placement settings of the top
+
+   ===============================  =====  ======================================
+   Setting                          Value  Reason
+   ===============================  =====  ======================================
+   Target density                   0.55   keeps the band logic near its macros
+                                           and pins in a band far larger than it
+   Row halo at macros (um)          0.54   pin access at the partitions' edges
+   Halo of the FIFO macros (um)     2.16   room for the 521 pins on M4
+   Timing and routability driven    on
+   Setup repair after placement     on     hold waits for the clock tree
+   ===============================  =====  ======================================
+
+1.11 Revision B
+---------------
+
+Revision B uses the same scripts. Its die starts at the strip's top edge, at
+y = s, and every other coordinate is that of revision A: the partitions, the
+macros, the north and west pins and the x positions and order of the south
+pins. The horizontal tracks are moved onto revision A's, so that the west
+pins stay on track.
+
+2 Partition
+===========

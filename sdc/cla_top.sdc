@@ -1,0 +1,126 @@
+# ===========================================================================
+# cla_top.sdc  Functional constraints of the top, in ps and fF
+# ===========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+set clk_period  673.4
+set aclk_period 1346.8
+
+# aclk is divided from clk outside the block and rises with every second clk
+# edge at the ports, so the two clocks are timed as synchronous and no clock
+# groups are set.
+create_clock -name clk  -period $clk_period  -waveform [list 0 [expr {$clk_period / 2}]]  [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2}]] [get_ports aclk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------------
+
+# Functional mode holds scan shift off and keeps the reset synchronizers in
+# circuit.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macro has a typical view alone, so it takes the wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+set link_inputs    [get_ports {lnk_valid lnk_data[*] lnk_row[*] lnk_pass[*]}]
+set link_outputs   [get_ports lnk_ready]
+set drain_inputs   [get_ports drn_ready]
+set drain_outputs  [get_ports {drn_valid drn_data[*] drn_row[*] drn_col[*] drn_half}]
+set axi_inputs     [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*]
+                               s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*]
+                               s_axi_rready}]
+set axi_outputs    [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                               s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set scan_inputs    [get_ports {scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+
+set_load 3.0 $link_outputs
+set_load 3.0 $drain_outputs
+set_load 5.0 $axi_outputs
+set_load 5.0 $scan_outputs
+
+# ---------------------------------------------------------------------------
+# Link port on clk
+# ---------------------------------------------------------------------------
+
+set clk_outside [at_mean_arrival clk]
+
+set_input_delay  {*}$clk_outside -max 300 $link_inputs
+set_input_delay  {*}$clk_outside -min 0   $link_inputs
+set_output_delay {*}$clk_outside -max 300 $link_outputs
+set_output_delay {*}$clk_outside -min 0   $link_outputs
+
+# ---------------------------------------------------------------------------
+# Drain port on clk
+# ---------------------------------------------------------------------------
+
+set_input_delay  {*}$clk_outside -max 270 $drain_inputs
+set_input_delay  {*}$clk_outside -min 0   $drain_inputs
+set_output_delay {*}$clk_outside -max 270 $drain_outputs
+set_output_delay {*}$clk_outside -min 0   $drain_outputs
+
+# ---------------------------------------------------------------------------
+# Register port and interrupt on aclk
+# ---------------------------------------------------------------------------
+
+set aclk_outside [at_mean_arrival aclk]
+
+set_input_delay  {*}$aclk_outside -max 740 $axi_inputs
+set_input_delay  {*}$aclk_outside -min 0   $axi_inputs
+set_output_delay {*}$aclk_outside -max 740 $axi_outputs
+set_output_delay {*}$aclk_outside -min 0   $axi_outputs
+
+# ---------------------------------------------------------------------------
+# Scan pins on clk
+# ---------------------------------------------------------------------------
+
+# The chains shift only in the shift mode, which times these ports against
+# the specification's budgets. Here the scan inputs are held off by scan_en
+# and the scan outputs show registers that nothing outside samples, but the
+# partitions' views cannot see scan_en, so both sides are false paths.
+set_input_delay  {*}$clk_outside -max 300 $scan_inputs
+set_input_delay  {*}$clk_outside -min 0   $scan_inputs
+set_output_delay {*}$clk_outside -max 300 $scan_outputs
+set_output_delay {*}$clk_outside -min 0   $scan_outputs
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+set_input_delay {*}$clk_outside  0 [get_ports rst_n]
+set_input_delay {*}$aclk_outside 0 [get_ports aresetn]
+
+# Both reset pins are asynchronous and reach only the first stage of their
+# synchronizers here. Their wire is bounded to one period of the clock that
+# samples them, and the hold check is dropped.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]
