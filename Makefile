@@ -9,7 +9,7 @@ include flow/checks/checks.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth-part floorplan-part place-part groute-part part-arr1 part-arr2 \
-        pictures-part clean-part FORCE
+        pictures-part views-part clean-part FORCE
 all: groute-part
 
 STAMP := sh flow/content_stamp.sh
@@ -135,6 +135,36 @@ STAGE_ODB=$(PART_STAGE_DIR)/$(1).odb PART_SDC=$(PART_SDC) CLOCK_TREE_BUILT=$(2) 
 endef
 
 # ---------------------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------------------
+
+# The views come from the placed partition with ideal clocks. Their SDC
+# leaves out the driving cell, which write_timing_model would otherwise
+# count into every arc.
+PART_VIEW_STAGE ?= 3_place
+PART_VIEW_DIR   ?= $(PART_BUILD)/views
+
+views-part: $(PART_VIEW_DIR)/cla_part.lef
+
+$(PART_VIEW_DIR)/views.sha256: $(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb FORCE
+	@mkdir -p $(PART_VIEW_DIR)
+	@$(STAMP) $@ $< flow/cla_part/views.tcl $(PART_SDC) -- "$$($(LAYPNR) -version)"
+
+$(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
+	grep -v "set_driving_cell" $(PART_SDC) > $(PART_VIEW_DIR)/views.sdc
+	for corner in FF TT; do \
+	    STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=0 \
+	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_$$corner.lib \
+	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=0 \
+	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_SS.lib VIEW_LEF=$@.tmp \
+	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_SS.log 2>&1
+	cp $(PART_VIEW_DIR)/cla_part_SS.lib $(PART_VIEW_DIR)/cla_part_slow.lib
+	cp $(PART_VIEW_DIR)/cla_part_FF.lib $(PART_VIEW_DIR)/cla_part_fast.lib
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 
@@ -162,3 +192,35 @@ clean-part:
 	rm -rf $(PART_BUILD)
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 8
+PENDING       := signoff/pending
+CI_OUT        := build/ci
+
+.PHONY: ci ci-model ci-bench ci-flow ci-checks ci-early ci-equiv
+
+ci: ci-model ci-bench ci-flow ci-checks ci-early ci-equiv
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-bench:
+	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
+	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
+
+ci-flow: groute-part views-part place-top report-top
+	python3 flow/stage_gate.py $(PENDING) part_place $(PART_STAGE_DIR)/reports/timing_place.txt
+	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
+
+ci-checks: check-floorplan-part check-floorplan-top
+
+ci-early:
+	$(SIGNOFF) run signoff/cla_part.toml --early $(PART_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part.early
+	$(SIGNOFF) run signoff/cla_top_a.toml --early $(TOP_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a.early
+
+ci-equiv: equiv-part equiv-top
