@@ -48,7 +48,6 @@ module cla_top (
 );
 
   localparam int PARTS    = 4;
-  localparam int LANES    = 16;
   localparam int CAPACITY = 129;
 
   // ---------------------------------------------------------------------------
@@ -271,9 +270,7 @@ module cla_top (
 
   logic [PARTS*256-1:0] part_data;
 
-  cla_part #(
-    .LANES (LANES)
-  ) u_part0 (
+  cla_part u_part0 (
     .lnk_data      (lnk_data[1152*0 +: 1152]),
     .lnk_beat      (lnk_beat[0]),
     .clk           (clk),
@@ -292,9 +289,7 @@ module cla_top (
     .scan_out      (scan_out[8*0 +: 8])
   );
 
-  cla_part #(
-    .LANES (LANES)
-  ) u_part1 (
+  cla_part u_part1 (
     .lnk_data      (lnk_data[1152*1 +: 1152]),
     .lnk_beat      (lnk_beat[1]),
     .clk           (clk),
@@ -313,9 +308,7 @@ module cla_top (
     .scan_out      (scan_out[8*1 +: 8])
   );
 
-  cla_part #(
-    .LANES (LANES)
-  ) u_part2 (
+  cla_part u_part2 (
     .lnk_data      (lnk_data[1152*2 +: 1152]),
     .lnk_beat      (lnk_beat[2]),
     .clk           (clk),
@@ -334,9 +327,7 @@ module cla_top (
     .scan_out      (scan_out[8*2 +: 8])
   );
 
-  cla_part #(
-    .LANES (LANES)
-  ) u_part3 (
+  cla_part u_part3 (
     .lnk_data      (lnk_data[1152*3 +: 1152]),
     .lnk_beat      (lnk_beat[3]),
     .clk           (clk),
