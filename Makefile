@@ -216,6 +216,7 @@ ci-bench:
 ci-flow: groute-part views-part place-top report-top
 	python3 flow/stage_gate.py $(PENDING) part_place $(PART_STAGE_DIR)/reports/timing_place.txt
 	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
+	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_STAGE_DIR)/reports/place_figures.txt
 
 ci-checks: check-floorplan-part check-floorplan-top
 

@@ -22,12 +22,22 @@ def summary(report):
     text = Path(report).read_text()
     block = text.split("== summary", 1)
     if len(block) < 2:
-        raise SystemExit(f"FAIL {report}: no summary section")
+        return placement_figures(report, text)
     figures = {}
     for name in ("worst slack max", "worst slack min"):
         match = re.search(rf"^{name}\s+(-?[0-9.]+)\s*$", block[1], re.M)
         if not match:
             raise SystemExit(f"FAIL {report}: no '{name}' line")
+        figures[name] = float(match.group(1))
+    return figures
+
+
+def placement_figures(report, text):
+    figures = {}
+    for name, figure in (("worst slack max", "clk_setup_wns_ps"), ("worst slack min", "clk_hold_wns_ps")):
+        match = re.search(rf"^figure:\s+{figure}\s+(-?[0-9.]+)\s*$", text, re.M)
+        if not match:
+            raise SystemExit(f"FAIL {report}: neither a summary section nor '{figure}'")
         figures[name] = float(match.group(1))
     return figures
 

@@ -43,14 +43,16 @@ define floorplan_check
     $(VIEW_BATCH) flow/checks/floorplan_check.tcl > $(CHECK_DIR)/$(5).log 2>&1; \
     status=$$?; \
     grep -E "^(FIGURE|VIOLATION|NOTE|PASS|FAIL)|ERROR|Error" $(CHECK_DIR)/$(5).log; \
-    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/$(5).log)" = PASS ]
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/$(5).log)" = PASS ]; then exit 0; fi; \
+    [ "$$(tail -n 1 $(CHECK_DIR)/$(5).log)" = FAIL ] && \
+    python3 flow/checks/open_violations.py signoff/pending $(6) $(CHECK_DIR)/$(5).log
 endef
 
 check-floorplan-part: $(PART_CHECK_DEF) $(PART_CHECK_CONFIG) $(PART_CHECK_REGIONS)
-	$(call floorplan_check,$(PART_CHECK_DEF),$(PART_CHECK_CONFIG),$(PART_CHECK_REGIONS),$(PLATFORM_LEFS),floorplan_part)
+	$(call floorplan_check,$(PART_CHECK_DEF),$(PART_CHECK_CONFIG),$(PART_CHECK_REGIONS),$(PLATFORM_LEFS),floorplan_part,part_floorplan)
 
 check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_CHECK_CONFIG) $(PART_LEF)
-	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top)
+	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top,top_floorplan)
 
 # ---------------------------------------------------------------------------
 # Faults
