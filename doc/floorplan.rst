@@ -265,3 +265,11 @@ pins stay on track.
 
 2 Partition
 ===========
+
+The partition is built in arrangement 1: each lane half's datapath stands in
+the channel between its two banks, and the outline is 173.664 x 227.88 um.
+Its sizes and the sizing of its regions are derived in the partition budgets
+document, section 5. Arrangement 2 (158.976 x 246.78 um) would give the top
+an aspect ratio of 2.23, but its global route fails, because every adder
+reads and writes all four macro rows and the narrow channels carry too few
+vertical tracks for those nets (runs G06 and G07).
