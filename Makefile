@@ -206,8 +206,11 @@ CI_OUT        := build/ci
 
 ci: ci-model ci-bench ci-flow ci-checks ci-early ci-equiv
 
+# The system interpreter, whose test runner comes from the distribution
+PYTHON_TEST ?= /usr/bin/python3
+
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	$(PYTHON_TEST) -m pytest -q tests/test_model.py
 
 ci-bench:
 	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
