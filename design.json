@@ -73,7 +73,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cla_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "cla_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -13,6 +13,13 @@ gds   = "build/cla_top/final/cla_top.gds"
 name  = "fakeram7_64x256"
 model = ["rtl/fakeram7_64x256.sv"]
 
+# The hardened partition, from its own level's views
+[[macro]]
+name  = "cla_part"
+lef   = "build/cla_part/views/cla_part.lef"
+gds   = "build/cla_part/final/cla_part.gds"
+lib   = { slow = "build/cla_part/views/cla_part_slow.lib", fast = "build/cla_part/views/cla_part_fast.lib", typical = "build/cla_part/views/cla_part_TT.lib" }
+
 [[mode]]
 name = "func"
 sdc  = ["sdc/cla_top.sdc"]
