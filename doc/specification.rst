@@ -187,8 +187,10 @@ per-macro control register at the end of cycle d+1, reads macro
 (buffer, col mod 2, half) at the end of cycle d+2, loads the read-data
 register at the end of d+3 and the drain output register ``drn_data`` at the
 end of d+4. The word is on ``drn_data`` in cycle d+5. The top owns the
-schedule: it never asks for a read of a macro that the accumulation reads or
-writes in the same cycle (section 5.4).
+schedule: it never asks for a read of a buffer that the accumulation reads in
+the same cycle, because both banks of a buffer half share one read-data
+register, and never for a read of a macro that the accumulation writes in
+the same cycle (section 5.4).
 
 4 Link control
 ==============

@@ -69,3 +69,10 @@ input_ns  = [-0.020, 2.5]
 output_ns = [-0.020, 2.5]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
+
+# Partition bench, driving plans, beats and drain reads at the ports
+[[extra_bench]]
+top       = "cla_part_tb"
+files     = ["tb/cla_tb_pkg.sv", "tb/cla_part_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"

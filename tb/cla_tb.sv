@@ -1528,9 +1528,6 @@ module cla_tb;
     expect_register(ADDRESS_LAYERS_DONE, 32'd0, 32'hFFFF_FFFF, label);
   endtask
 
-  // Every run starts from random inputs and takes both resets at their
-  // minimum lengths, with the first register read queued for the first
-  // cycle after the release.
   task automatic random_phase(int count);
     start_mode = 1'b1;
     core_armed = 1'b0;
@@ -1538,13 +1535,30 @@ module cla_tb;
     clocks(count);
   endtask
 
+  // Both pins are low from time 0, so that no flop leaves its start state
+  // before the reset has acted. They rise together after the 16th clk edge,
+  // which gives both resets exactly their minimum lengths.
+  task automatic first_reset_release(real offset, int edges);
+    start_mode = 1'b0;
+    idle_inputs();
+    clocks(edges);
+    #(offset * period_ns);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+  endtask
+
+  // Every run starts from random inputs inside the first reset, with the
+  // first register read queued for the first cycle after the release. The
+  // main thread has already waited for the first edge.
   task automatic start_run();
     int status_id;
-    random_phase(3 + random_below(4));
+    int edges;
+    edges = 3 + random_below(4);
+    random_phase(edges);
     drain_mode = DRAIN_RANDOM;
     drain_low_percent = 50;
     status_id = queue_read(ADDRESS_STATUS);
-    both_resets_pulse(0.2 + 0.1 * real'(random_below(3)));
+    first_reset_release(0.2 + 0.1 * real'(random_below(3)), 15 - edges);
     drain_mode = DRAIN_HIGH;
     wait_request(status_id, 200);
     if (request_data[status_id % REQUESTS] !== 32'd0)
@@ -1764,6 +1778,19 @@ module cla_tb;
     plan_stall(3, 3, 300);
     plan_stall(3, 300, 300);
     plan_stall(4, 255, 200);
+    run_sequence();
+
+    // Short layers behind stalled drains, reusing buffers from layer to layer
+    sequence_clear();
+    sequence_add(1, 1);
+    sequence_add(2, 1);
+    sequence_add(1, 2);
+    sequence_add(2, 1);
+    sequence_add(1, 1);
+    sequence_add(1, 1);
+    plan_stall(0, 3, 300);
+    plan_stall(2, 250, 300);
+    plan_stall(4, 0, 200);
     run_sequence();
 
     // A stalled drain keeps the core awake
@@ -2063,13 +2090,26 @@ module cla_tb;
     layers_done_check("after a core reset");
   endtask
 
-  task automatic axi_reset_in_write(int delay, bit read_kind);
+  // With hold_response the master holds s_axi_bready or s_axi_rready low
+  // until the reset is in force, so that the response is still waiting when
+  // the AXI side enters reset. It must not complete there.
+  task automatic axi_reset_in_write(int delay, bit read_kind, bit hold_response = 1'b0);
     int id;
     int after_id;
     bit [31:0] written;
-    id = read_kind ? queue_read(ADDRESS_LAYER) : queue_write(ADDRESS_LAYER, layer_word(9, 9), 4'hF);
+    if (hold_response)
+      response_delay_percent = 100;
+    if (read_kind)
+      id = queue_read(ADDRESS_LAYER);
+    else
+      id = queue_write(ADDRESS_LAYER, layer_word(9, 9), 4'hF);
     while (read_kind ? read_state == READ_IDLE : write_state == WRITE_IDLE)
       @(posedge clk);
+    if (hold_response) begin
+      while (read_kind ? !(read_state == READ_RESPONSE && read_response_seen)
+                       : !(write_state == WRITE_RESPONSE && write_response_seen))
+        @(posedge clk);
+    end
     clocks(delay);
     fork
       begin
@@ -2079,6 +2119,13 @@ module cla_tb;
         after_id = queue_read(ADDRESS_LAYER);
         #(0.7 * period_ns);
         aresetn = 1'b1;
+      end
+      begin
+        if (hold_response) begin
+          while (!axi_reset_held)
+            @(posedge clk);
+          response_delay_percent = 0;
+        end
       end
     join
     wait_request(id, 200);
@@ -2109,6 +2156,7 @@ module cla_tb;
     core_reset_in_traffic(offsets[2], 1, 400);
     drain_mode = DRAIN_HIGH;
     core_reset_in_traffic(offsets[3], 0, 767);
+    core_reset_in_traffic(0.45, 0, 513);
 
     // AXI reset alone in a layer, at two points: the layer runs to its end
     // and none follows
@@ -2147,6 +2195,12 @@ module cla_tb;
     for (int delay = 0; delay < 6; delay++) begin
       axi_reset_in_write(delay, 1'b0);
       axi_reset_in_write(delay, 1'b1);
+    end
+
+    // AXI reset while a write response and a read response wait for ready
+    for (int delay = 0; delay < 2; delay++) begin
+      axi_reset_in_write(delay, 1'b0, 1'b1);
+      axi_reset_in_write(delay, 1'b1, 1'b1);
     end
 
     // Core reset at its minimum length with the AXI reset at a different
@@ -2519,8 +2573,8 @@ module cla_tb;
   initial begin
     int seed;
     bench_defaults();
-    rst_n = 1'b1;
-    aresetn = 1'b1;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
     test_mode = 1'b0;
     idle_inputs();
     lnk_data = '0;
