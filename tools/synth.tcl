@@ -85,14 +85,15 @@ if {[llength $clock_gates]} {
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize
+file mkdir $out_dir
+synthesize -stages $out_dir/stages
 
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 
-file mkdir $out_dir
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
