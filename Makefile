@@ -228,3 +228,5 @@ ci-early:
 	$(SIGNOFF) run signoff/cla_top_a.toml --early $(TOP_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a.early
 
 ci-equiv: equiv-part equiv-top
+
+include tools/equivalence.mk
