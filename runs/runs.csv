@@ -17,3 +17,4 @@ G07,2026-12-25,cla_part,place,-6.9,-17.0,-21.9,,,6172.1,37689,arrangement 1; bot
 G07,2026-12-25,cla_part,groute,-232.7,-99716.1,-18.6,40334,,7701.6,54283,arrangement 1; routed with 3180 gcell edges short of free tracks after hold repair; worst ends behind the tree are clock gate enables and early registers
 T01a,2026-12-25,cla_top_a,place,8.8,0.0,7.1,,,2211.1,18887,partition views arrangement 1 placed with ideal clocks; band utilization 6.3%; die 749.952 x 289.98 um aspect 2.59 outside the floorplan check window; partition drain and scan outputs break the slew limit
 T01b,2026-12-25,cla_top_b,place,2.7,0.0,7.2,,,2198.8,18758,revision B of T01a; die starts at y = 5.40 um; north and west pins unchanged; south pins keep x and order
+S01,2026-12-25,cla_part+cla_top_a,signoff,,,,,,,,lock design bench mutants and early sign-off at both levels; partition mutants 90% with its own bench (83.3% by the top's bench alone)
