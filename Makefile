@@ -202,9 +202,11 @@ SIGNOFF_CORES ?= 8
 PENDING       := signoff/pending
 CI_OUT        := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-checks ci-early ci-equiv
+.PHONY: ci ci-model ci-bench ci-xcheck ci-flow ci-checks ci-early ci-equiv
 
-ci: ci-model ci-bench ci-flow ci-checks ci-early ci-equiv
+ci: ci-model ci-bench ci-xcheck ci-flow ci-checks ci-early ci-equiv
+
+ci-xcheck: xcheck xcheck-fault
 
 # The system interpreter, whose test runner comes from the distribution
 PYTHON_TEST ?= /usr/bin/python3
@@ -230,3 +232,4 @@ ci-early:
 ci-equiv: equiv-part equiv-top
 
 include tools/equivalence.mk
+include tools/sim.mk
