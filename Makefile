@@ -219,11 +219,12 @@ ci-bench:
 	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
 
 ci-flow: groute-part views-part place-top report-top
+	$(MAKE) --no-print-directory place-top TOP_REVISION=B
 	python3 flow/stage_gate.py $(PENDING) part_place $(PART_STAGE_DIR)/reports/timing_place.txt
 	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
 	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_STAGE_DIR)/reports/place_figures.txt
 
-ci-checks: check-floorplan-part check-floorplan-top
+ci-checks: check-floorplan-part check-floorplan-top check-pins check-pins-faults
 
 ci-early:
 	$(SIGNOFF) run signoff/cla_part.toml --early $(PART_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part.early

@@ -6,7 +6,7 @@ ifndef VIEW_BATCH
 include tools/flow.mk
 endif
 
-.PHONY: check-floorplan-part check-floorplan-top check-floorplan-faults
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-faults check-pins check-pins-faults
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -80,6 +80,29 @@ check-floorplan-faults: $(PART_CHECK_DEF) $(PART_CHECK_REGIONS) $(TOP_CHECK_DEF)
 	        echo "caught  $$(basename $$folder): $$found"; \
 	    else \
 	        echo "missed  $$(basename $$folder)"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	[ $$missed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Pin comparison between the outlines
+# ---------------------------------------------------------------------------
+
+PINS_A_DEF ?= build/cla_top/revA/3_place.def
+PINS_B_DEF ?= build/cla_top/revB/3_place.def
+
+check-pins: $(PINS_A_DEF) $(PINS_B_DEF)
+	python3 flow/checks/pin_compare.py $(PINS_A_DEF) $(PINS_B_DEF)
+
+# Each bad copy of revision B must fail the comparison.
+check-pins-faults: $(PINS_A_DEF) $(PINS_B_DEF)
+	@python3 tests/faults/pin_faults.py $(PINS_B_DEF) $(CHECK_DIR)/pin_faults > /dev/null
+	@missed=0; \
+	for bad in $(CHECK_DIR)/pin_faults/*.def; do \
+	    if python3 flow/checks/pin_compare.py $(PINS_A_DEF) $$bad > $$bad.log 2>&1; then \
+	        echo "missed  $$(basename $$bad)"; missed=$$((missed + 1)); \
+	    else \
+	        echo "caught  $$(basename $$bad): $$(grep -m 1 ^VIOLATION $$bad.log)"; \
 	    fi; \
 	done; \
 	[ $$missed -eq 0 ]
