@@ -68,7 +68,7 @@ FLOORPLAN_HOOKS := $(addprefix $(PART_FLOW)/,geometry.tcl floorplan.tcl scan_swa
                    macro_place.tcl pdn.tcl)
 PLACE_HOOKS     := $(addprefix $(PART_FLOW)/,geometry.tcl place_regions.tcl post_global_place.tcl \
                    scan_stitch.tcl place_repair.tcl)
-GROUTE_HOOKS    := $(addprefix $(PART_FLOW)/,post_cts.tcl)
+GROUTE_HOOKS    := $(addprefix $(PART_FLOW)/,pre_cts.tcl post_cts.tcl pre_global_route.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) \

@@ -18,3 +18,12 @@ G07,2026-12-25,cla_part,groute,-232.7,-99716.1,-18.6,40334,,7701.6,54283,arrange
 T01a,2026-12-25,cla_top_a,place,8.8,0.0,7.1,,,2211.1,18887,partition views arrangement 1 placed with ideal clocks; band utilization 6.3%; die 749.952 x 289.98 um aspect 2.59 outside the floorplan check window; partition drain and scan outputs break the slew limit
 T01b,2026-12-25,cla_top_b,place,2.7,0.0,7.2,,,2198.8,18758,revision B of T01a; die starts at y = 5.40 um; north and west pins unchanged; south pins keep x and order
 S01,2026-12-25,cla_part+cla_top_a,signoff,,,,,,,,lock design bench mutants and early sign-off at both levels; partition mutants 90% with its own bench (83.3% by the top's bench alone)
+C01a,2026-12-25,cla_part,place,-23.4,-99.2,-15.3,,,6219.4,37504,arrangement 1; M5 clock wire values and BUFx12f tree; SRAM clocks off the tree; delay cells free; BUFx12f at drn_data and scan_out pins; drain registers fixed under their pins
+C01a,2026-12-25,cla_part,groute,,,,51075,,,,arrangement 1; drain word inputs -190.9 ps after routing; incremental route stopped with GRT-0232; drain registers left to the placer since
+C01b,2026-12-25,cla_part,place,-82.9,-1201.7,-21.9,,,6221.1,37690,as C01a with drain registers free; port buffers moved after setup repair
+C01b,2026-12-25,cla_part,groute,,,,35138,,,,arrangement 1; GRT-0116 at the first route; 745 gcell edges short of tracks; 2418 nets across the half B row 2 channel against 2345 tracks
+C01c,2026-12-25,cla_part,place,-14.7,-122.0,-21.8,,,6233.7,37849,port buffers ahead of setup repair
+C01c,2026-12-25,cla_part,groute,,,,19868,,,,M5 and M6 routing reserve 15%; GRT-0116 at the first route; 6 gcell edges short of tracks
+C02a,2026-12-25,cla_part,groute,-220.5,-64705.5,-4.3,18429,,7423.1,51857,flow configuration; route accepted with overflow; root gate set between macro rows 1 and 2; tree 369-397 ps; 4 gcell edges short at the end; root gate enable -98.3
+C02b,2026-12-25,cla_part,groute,-258.7,-62976.2,-12.8,20026,,7569.5,53566,clock gate copies with all gate cells free; tree 302-341 ps in 14 levels; root gate met; drain gate branch 200 ps late; rejected
+C02c,2026-12-25,cla_part,groute,-187.5,-146351.0,-46.2,22951,,7358.9,50323,C02a without the root gate move; 4606 gcell edges short at the end; route is sensitive to small placement changes

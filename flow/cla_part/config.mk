@@ -70,11 +70,23 @@ export PRE_GLOBAL_PLACE_TCL   = $(PART_FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PART_FLOW_DIR)/place_repair.tcl
 
+# Drives the top's load on drn_data and scan_out, about 38 fF
+export PART_PORT_BUFFER       = BUFx12f_ASAP7_75t_L
+
 # ---------------------------------------------------------------------------
 # Clock tree and global route
 # ---------------------------------------------------------------------------
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PART_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
+export PART_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL             = $(PART_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(PART_FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(PART_FLOW_DIR)/pre_global_route.tcl
+
+# The stage ends with its overflow reported rather than stopping, so that the
+# routed timing and congestion can be read
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                 -allow_congestion -verbose
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
