@@ -27,3 +27,5 @@ C01c,2026-12-25,cla_part,groute,,,,19868,,,,M5 and M6 routing reserve 15%; GRT-0
 C02a,2026-12-25,cla_part,groute,-220.5,-64705.5,-4.3,18429,,7423.1,51857,flow configuration; route accepted with overflow; root gate set between macro rows 1 and 2; tree 369-397 ps; 4 gcell edges short at the end; root gate enable -98.3
 C02b,2026-12-25,cla_part,groute,-258.7,-62976.2,-12.8,20026,,7569.5,53566,clock gate copies with all gate cells free; tree 302-341 ps in 14 levels; root gate met; drain gate branch 200 ps late; rejected
 C02c,2026-12-25,cla_part,groute,-187.5,-146351.0,-46.2,22951,,7358.9,50323,C02a without the root gate move; 4606 gcell edges short at the end; route is sensitive to small placement changes
+C02a,2026-12-25,cla_part,place,-14.7,-122.0,-21.8,,,6334.5,,flow configuration of C02a at placement, reproduced by make ci in a clean checkout of commit 7084605
+T02a,2026-12-25,cla_top_a,place,13.6,0.0,6.9,,,,18409,top on the views of C02a's placed partition, reproduced by make ci in a clean checkout of commit 7084605; band utilization 6.2%; aspect 2.59
