@@ -224,7 +224,7 @@ between, and every output comes from a register.
    ``lnk_beat``        in    1      north   ingress register holds an accepted beat
    ``clk``             in    1      south   core clock, middle of the edge
    ``rst_n``           in    1      south   registered copy of the synchronized core reset
-   ``seq_clk_en``      in    1      south   root clock gate enable
+   ``seq_clk_en``      in    1      south   root clock gate enable, for the next cycle
    ``seq_plan_load``   in    1      south   load ``seq_plan`` into the next-plan register
    ``seq_plan``        in    12     south   plan of the next row-pass
    ``drn_rd_en``       in    1      south   drain read request

@@ -430,8 +430,12 @@ during an AXI reset.
 
 Every clock gate is a ``cla_clock_gate`` wrapper around the kit's ICG, with
 its test enable on ``scan_en``. Each partition has a root gate at its clock
-entry, enabled by ``seq_clk_en``, and the drain FIFO datapath has its own
-branch gate. Leaf gates cover each pipeline stage and register group. Every
+entry, enabled by ``seq_clk_en`` through a register beside the gate, and the
+drain FIFO datapath has its own branch gate. The root gate is clocked ahead
+of every register below it, so its enable cannot come from the port within
+the cycle. The sequencer loads each partition's enable register from its
+next mode, so the partition's root gate opens and closes in the same cycle
+as the FIFO's branch gate. Leaf gates cover each pipeline stage and register group. Every
 gate is held open while the reset of the flops behind it is asserted.
 
 7.4 Idle and wake-up

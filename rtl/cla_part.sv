@@ -47,6 +47,7 @@ module cla_part #(
 
   logic rst_q;
   logic reset;
+  logic clk_en_q;
   logic clk_root;
 
   always_ff @(posedge clk) begin
@@ -55,9 +56,16 @@ module cla_part #(
 
   assign reset = !rst_q;
 
+  // The root gate is clocked well ahead of the registers below it, so its
+  // enable is registered next to it rather than taken from the port. The
+  // top raises seq_clk_en a cycle early to make up for this register.
+  always_ff @(posedge clk) begin
+    clk_en_q <= seq_clk_en;
+  end
+
   cla_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (seq_clk_en | reset),
+    .enable      (clk_en_q | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_root)
   );

@@ -96,7 +96,9 @@ module cla_seq_sleep #(
 
   // One register per partition, placed next to its clock entry, loaded from
   // the registered mode. They reset open, so every gate runs while the flops
-  // behind it are reset.
+  // behind it are reset. Each partition registers its enable once more at
+  // its root gate, so its register here is loaded from the next mode, a
+  // cycle ahead of the FIFO's.
   (* keep = "true" *) logic [PARTS-1:0] part_enable;
   (* keep = "true" *) logic             fifo_enable;
 
@@ -106,7 +108,7 @@ module cla_seq_sleep #(
       fifo_enable <= 1'b1;
       asleep      <= 1'b0;
     end else begin
-      part_enable <= {PARTS{mode != MODE_SLEEP}};
+      part_enable <= {PARTS{mode_next != MODE_SLEEP}};
       fifo_enable <= mode != MODE_SLEEP;
       asleep      <= mode == MODE_SLEEP;
     end
