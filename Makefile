@@ -8,7 +8,8 @@ include flow/checks/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth-part floorplan-part place-part groute-part part-arr1 part-arr2 \
+PHONY_PART := route-part final-part
+.PHONY: all synth-part floorplan-part place-part groute-part $(PHONY_PART) part-arr1 part-arr2 \
         pictures-part views-part clean-part FORCE
 all: groute-part
 
@@ -88,6 +89,8 @@ STAGE_SETTINGS = "arrangement $(PART_ARRANGEMENT)" "$(PART_DONT_USE)" "$$($(LAYP
 floorplan-part: $(PART_STAGE_DIR)/2_floorplan.odb
 place-part:     $(PART_STAGE_DIR)/3_place.odb
 groute-part:    $(PART_STAGE_DIR)/5_1_grt.odb
+route-part:     $(PART_STAGE_DIR)/5_route.odb
+final-part:     $(PART_STAGE_DIR)/6_final.gds
 
 $(PART_STAGE_DIR)/floorplan.sha256: $(PART_NETLIST) FORCE
 	@$(STAMP) $@ $(PART_NETLIST) $(PART_SDC) $(PART_CONFIG) $(FLOORPLAN_HOOKS) -- $(STAGE_SETTINGS)
@@ -117,6 +120,24 @@ $(PART_STAGE_DIR)/5_1_grt.odb: $(PART_STAGE_DIR)/groute.sha256
 	[ -f $$report ] || report=$(PART_STAGE_DIR)/reports/congestion.rpt; \
 	python3 $(PART_FLOW)/congestion_map.py $$report $(PART_STAGE_DIR)/2_floorplan.def \
 	    $(PART_STAGE_DIR)/reports/congestion.png
+
+# Detailed routing, antenna repair and fill cells
+ROUTE_HOOKS := $(addprefix $(PART_FLOW)/,pre_detail_route.tcl post_detail_route.tcl)
+
+$(PART_STAGE_DIR)/route.sha256: $(PART_STAGE_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(PART_CONFIG) $(wildcard $(ROUTE_HOOKS)) -- $(STAGE_SETTINGS)
+
+$(PART_STAGE_DIR)/5_route.odb: $(PART_STAGE_DIR)/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(PART_STAGE_DIR)/5_route)
+
+# Final report, netlist and GDS
+$(PART_STAGE_DIR)/final.sha256: $(PART_STAGE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(PART_CONFIG) -- $(STAGE_SETTINGS)
+
+$(PART_STAGE_DIR)/6_final.gds: $(PART_STAGE_DIR)/final.sha256
+	$(ORFS) do-finish do-gds
+	$(call write_def,$(PART_STAGE_DIR)/6_final)
 
 # DEF copies for the tools that cannot read the layout tool's database
 define write_def
