@@ -24,6 +24,7 @@ PART_ARRANGEMENT ?= 1
 PART_STAGE_DIR    = $(PART_BUILD)/arr$(PART_ARRANGEMENT)
 PART_SYNTH_DIR   := $(PART_BUILD)/synth
 PART_NETLIST     := $(PART_SYNTH_DIR)/cla_part.v
+PART_FINAL_DIR   := $(PART_BUILD)/final
 
 PART_RTL := rtl/cla_part.sv rtl/cla_part_slot.sv rtl/cla_clock_gate.sv rtl/cla_sram_64x256.sv
 PART_SDC := sdc/cla_part.sdc
@@ -130,14 +131,22 @@ $(PART_STAGE_DIR)/route.sha256: $(PART_STAGE_DIR)/5_1_grt.odb FORCE
 $(PART_STAGE_DIR)/5_route.odb: $(PART_STAGE_DIR)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(PART_STAGE_DIR)/5_route)
+	$(call timing_report,5_route,1,2,timing_route.txt)
 
 # Final report, netlist and GDS
+$(PART_STAGE_DIR)/6_final.odb $(PART_STAGE_DIR)/6_final.v: $(PART_STAGE_DIR)/6_final.gds
 $(PART_STAGE_DIR)/final.sha256: $(PART_STAGE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(PART_CONFIG) -- $(STAGE_SETTINGS)
 
 $(PART_STAGE_DIR)/6_final.gds: $(PART_STAGE_DIR)/final.sha256
 	$(ORFS) do-finish do-gds
 	$(call write_def,$(PART_STAGE_DIR)/6_final)
+	mkdir -p $(PART_FINAL_DIR)
+	cp $(PART_STAGE_DIR)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+	cp $(PART_STAGE_DIR)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+	cp $(PART_STAGE_DIR)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+	cp $(PART_STAGE_DIR)/6_final.sdc $(PART_FINAL_DIR)/cla_part.sdc
+	if [ -f $(PART_STAGE_DIR)/6_final.spef ]; then cp $(PART_STAGE_DIR)/6_final.spef $(PART_FINAL_DIR)/cla_part.spef; fi
 
 # DEF copies for the tools that cannot read the layout tool's database
 define write_def
@@ -159,10 +168,11 @@ endef
 # Views for the top
 # ---------------------------------------------------------------------------
 
-# The views come from the placed partition with ideal clocks. Their SDC
-# leaves out the driving cell, which write_timing_model would otherwise
-# count into every arc.
-PART_VIEW_STAGE ?= 3_place
+# The views come from the final partition, with its tree and extracted
+# wires. Their SDC leaves out the driving cell, which write_timing_model
+# would otherwise count into every arc.
+PART_VIEW_STAGE ?= 6_final
+PART_VIEW_TREE  := $(if $(filter 6_final 5_route,$(PART_VIEW_STAGE)),1,0)
 PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef
@@ -174,11 +184,11 @@ $(PART_VIEW_DIR)/views.sha256: $(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb FORCE
 $(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
 	grep -v "set_driving_cell" $(PART_SDC) > $(PART_VIEW_DIR)/views.sdc
 	for corner in FF TT; do \
-	    STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=0 \
+	    STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
 	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_$$corner.lib \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=0 \
+	STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
 	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_SS.lib VIEW_LEF=$@.tmp \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_SS.log 2>&1
 	cp $(PART_VIEW_DIR)/cla_part_SS.lib $(PART_VIEW_DIR)/cla_part_slow.lib
@@ -255,3 +265,5 @@ ci-equiv: equiv-part equiv-top
 
 include tools/equivalence.mk
 include tools/sim.mk
+include tools/flat_timing.mk
+include tools/scan_sim.mk

@@ -29,3 +29,8 @@ C02b,2026-12-25,cla_part,groute,-258.7,-62976.2,-12.8,20026,,7569.5,53566,clock 
 C02c,2026-12-25,cla_part,groute,-187.5,-146351.0,-46.2,22951,,7358.9,50323,C02a without the root gate move; 4606 gcell edges short at the end; route is sensitive to small placement changes
 C02a,2026-12-25,cla_part,place,-14.7,-122.0,-21.8,,,6334.5,,flow configuration of C02a at placement, reproduced by make ci in a clean checkout of commit 7084605
 T02a,2026-12-25,cla_top_a,place,13.6,0.0,6.9,,,,18409,top on the views of C02a's placed partition, reproduced by make ci in a clean checkout of commit 7084605; band utilization 6.2%; aspect 2.59
+C02d,2026-12-25,cla_part,route,,,,,802,,,detailed route of C02a's global route at 8 threads; 802 violations left and open nets; the router stopped as the count fell too slowly; a second try with wires off track also left 802
+C03,2026-12-25,cla_part,place,-9.6,-17.8,-18.5,,,,,root gate enable registered in the partition; delay cells barred from setup repair
+C03,2026-12-25,cla_part,groute,-158.1,-128843.9,-4.9,64907,,7893.5,,5248 gcell edges short at the end; horizontal overflow on M6 over the macros beside both channels in macro rows 1 and 2; worst ends alignment gate enable from lnk_beat and macro addresses
+C04,2026-12-25,cla_part,place,5.7,0.0,-19.6,,,6321.7,,channels sized at 50% utilization; die 181.44 x 226.80 um
+C04,2026-12-25,cla_part,groute,-303.0,-215026.8,1.4,72548,,7222.8,,0 gcell edges short at the end; setup repair run alone was taken back whole for its hold cost (RSZ-9930); rejected

@@ -43,6 +43,11 @@ export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 # Region sizing, with the hold buffers counted per macro input net and per
 # link bit
 export PART_UTILIZATION       = 0.62
+
+# The channels are sized by their vertical wires rather than by their cells.
+# At 62% every adder's reads and writes of the four macro rows overflowed the
+# channels at mid height and spilled onto M6 over the macros (runs C02, C03).
+export PART_CHANNEL_UTILIZATION = 0.50
 export PART_HOLD_BUFFERS      = 5
 export PART_LINK_HOLD_BUFFERS = 4
 
@@ -90,3 +95,12 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
                                  -allow_congestion -verbose
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# The first full pass keeps a route with open nets, so that every later stage
+# is measured. The open nets and the router's violations are listed.
+export PART_KEEP_UNCLEAN_ROUTE = 1
+export POST_DETAIL_ROUTE_TCL   = $(PART_FLOW_DIR)/post_detail_route.tcl

@@ -156,7 +156,8 @@ foreach bterm [$block getBTerms] {
 
 lassign [part_master_size [[lindex $macros 0] getMaster]] macro_w macro_h
 set geometry [part_geometry $::env(PART_ARRANGEMENT) $::env(PART_UTILIZATION) \
-    [array get ::part_area] $macro_w $macro_h $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    [array get ::part_area] $macro_w $macro_h $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+    $::env(PART_CHANNEL_UTILIZATION)]
 
 set width  [dict get $geometry width]
 set height [dict get $geometry height]

@@ -51,7 +51,9 @@ set ::part_columns {
 
 # areas: cell area in um2 by region name (north, south, channel_B_H,
 # datapath_H). Returns the die, the macro places and the region boxes.
-proc part_geometry {arrangement utilization areas macro_w macro_h halo_x halo_y} {
+proc part_geometry {arrangement utilization areas macro_w macro_h halo_x halo_y {channel_utilization {}}} {
+
+    if {$channel_utilization eq {}} { set channel_utilization $utilization }
 
     set area [dict create north 0.0 south 0.0 datapath_0 0.0 datapath_1 0.0]
     foreach h {0 1} {
@@ -71,7 +73,7 @@ proc part_geometry {arrangement utilization areas macro_w macro_h halo_x halo_y}
         if {$arrangement == 1} {
             set content [expr {$content + [dict get $area datapath_$h]}]
         }
-        set free [expr {$content / $utilization / (4 * $macro_h)}]
+        set free [expr {$content / $channel_utilization / (4 * $macro_h)}]
         set channel($h) [part_snap_up [expr {$free + 2 * $halo_x}] $::part_grid_x]
     }
 

@@ -44,10 +44,16 @@ set ::clock_tree_built 1
 source $::env(PART_SDC)
 
 # Delay cells give more hold delay a cell than buffers, so the SRAM inputs
-# and the link take fewer cells and nets
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# and the link take fewer cells and nets. Setup repair must not take them
+# as buffers: run C02a had two of them on its worst path, 130 ps of it.
+# SLVT delay cells stay barred: they give the least delay and counted
+# 2,886 of the partition's SLVT cells in run C05.
+repair_timing_helper -setup
 
-repair_timing_helper
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose

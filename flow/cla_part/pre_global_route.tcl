@@ -7,7 +7,12 @@
 # ---------------------------------------------------------------------------
 
 # The stage bars every cell of the *xp* pattern again before its repair, so
-# the pattern is replaced by the names it stands for, less the delay cells.
+# the pattern is replaced by the names it stands for, less the LVT and RVT
+# delay cells (SLVT ones give the least delay for the most leakage). Slew
+# repair must not take them as buffers (two of them lay on the worst
+# path of run C02a), so they are barred again around it below. Setup and
+# hold stay in one repair: run C04 repaired setup alone first, and that
+# repair was taken back whole for the hold slack that it cost.
 set barred {}
 foreach pattern $::env(DONT_USE_CELLS) {
     if {$pattern ne "*xp*_ASAP7*"} {
@@ -16,7 +21,7 @@ foreach pattern $::env(DONT_USE_CELLS) {
     }
     foreach cell [get_lib_cells $pattern] {
         set name [get_name $cell]
-        if {![string match HB*xp67_* $name]} { lappend barred $name }
+        if {![regexp {^HB\w*xp67_ASAP7_75t_[LR]$} $name]} { lappend barred $name }
     }
 }
 set ::env(DONT_USE_CELLS) [lsort -unique $barred]
@@ -46,5 +51,8 @@ rename repair_design_helper stock_repair_design_helper
 proc repair_design_helper {} {
     set ::clock_tree_built 1
     source $::env(PART_SDC)
+    set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+    set_dont_use $delay_cells
     stock_repair_design_helper
+    unset_dont_use $delay_cells
 }

@@ -30,7 +30,11 @@ if {$::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(PART_SDC)
 source $platform/setRC.tcl
 
-if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
+# STAGE_ROUTED is 1 after global routing and 2 after detailed routing
+set routed [expr {[info exists ::env(STAGE_ROUTED)] ? $::env(STAGE_ROUTED) : 0}]
+if {$routed == 2} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$routed == 1} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

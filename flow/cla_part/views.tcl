@@ -22,7 +22,11 @@ if {$::env(CLOCK_TREE_BUILT)} {
 }
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(CLOCK_TREE_BUILT)} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Views
 write_timing_model $::env(VIEW_LIB)
