@@ -25,8 +25,15 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ---------------------------------------------------------------------------
 
 # Functional mode holds scan shift off and keeps the reset synchronizers in
-# circuit.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# circuit. The layout flow sets SCAN_CONTROLS_FREE, which frees scan_en, so
+# that the shift paths between the flops are repaired for hold as well.
+# test_mode stays held there, because the synchronizers' bypass would put
+# the reset pins, unbudgeted, in front of every port and register.
+if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # ---------------------------------------------------------------------------
 # Derates
@@ -107,8 +114,23 @@ set_input_delay  {*}$clk_outside -max 300 $scan_inputs
 set_input_delay  {*}$clk_outside -min 0   $scan_inputs
 set_output_delay {*}$clk_outside -max 300 $scan_outputs
 set_output_delay {*}$clk_outside -min 0   $scan_outputs
-set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs
+if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
+    set_false_path -from $scan_inputs
+    set_false_path -to $scan_outputs
+} else {
+    # In the flow only setup is dropped, so that the chain ends get hold
+    # repair against the shift mode's budgets.
+    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -to $scan_outputs
+}
+
+# The shift enable settles over many cycles of the 100 MHz shift clock, so
+# the flow repairs its tree for hold and slew but not for setup. Its hold
+# budget is that of the shift mode.
+if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+    set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Resets

@@ -17,6 +17,13 @@ export TOP_REVISION   ?= A
 export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
 export SDC_FILE             = $(PROJECT_ROOT)/sdc/cla_top.sdc
 
+# The hook after the tree reads the constraints again, when SDC_FILE is no
+# longer set
+export TOP_SDC_FILE         = $(SDC_FILE)
+
+# Scan controls stay free in the flow, so that shift paths are repaired too
+export SCAN_CONTROLS_FREE   = 1
+
 # ---------------------------------------------------------------------------
 # Libraries and corners
 # ---------------------------------------------------------------------------
@@ -47,6 +54,7 @@ export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 
 # Rows stop this far from every macro. The FIFO macros get the rest of their
 # halo by row cutting in the macro placement hook.
@@ -63,11 +71,64 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN                  = 1
 export GPL_ROUTABILITY_DRIVEN             = 1
+export POST_GLOBAL_PLACE_TCL              = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL              = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The reset synchronizers keep their plain flops and stay out of the chains.
+# Chains 32 to 34 take the clk flops and chain 35 the aclk flops.
+export TOP_SCAN_EXCLUDE    = u_core_reset_sync.* u_axi_reset_sync.*
+export TOP_SCAN_CHAINS     = 32 33 34
+export TOP_SCAN_ACLK_CHAIN = 35
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The FIFO macros stay on the tree builder's macro tree. Taken off and hung
+# beside their nearest register, they were clocked up to 190 ps late,
+# because the registers behind the FIFO branch gate sit far from them
+# (1 to take them off).
+export TOP_FIFO_CLOCKS_OFF    = 0
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_DELAY_BUFFER       = BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# aclk is delayed at its root until its mean register arrival lies within
+# this many ps of clk's
+export TOP_ACLK_BALANCE_PS    = 10
+
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+
+# The stage ends with its overflow reported rather than stopping, so that the
+# routed timing and congestion can be read
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                              -allow_congestion -verbose
+
+# ---------------------------------------------------------------------------
+# Final report and GDS
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+
+# The kit's FIFO macro has no layout. The partition's layout joins the merge
+# once its level has written it, and until then its cell stays empty.
+PART_GDS ?=
+export ADDITIONAL_GDS  = $(PART_GDS)
+export GDS_ALLOW_EMPTY = $(if $(PART_GDS),fakeram.*,fakeram.*|cla_part)

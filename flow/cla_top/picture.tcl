@@ -18,9 +18,13 @@ read_def $::env(PICTURE_DEF)
 # ---------------------------------------------------------------------------
 
 # Cells are far smaller than a pixel at this size and show only in the
-# detailed view. Supplies and the layers above M4 are left out.
+# detailed view. Supplies and the layers above M4 are left out, and a routed
+# picture keeps the signal layers up to M7.
 set hidden {Nets/Power Nets/Ground {Shape Types/Pins}
             Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9}
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+    set hidden {Nets/Power Nets/Ground {Shape Types/Pins} Layers/M8 Layers/M9}
+}
 set options [list -display_option [list {Misc/Detailed view} true]]
 foreach control $hidden {
   lappend options -display_option [list $control false]

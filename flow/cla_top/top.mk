@@ -1,8 +1,10 @@
 # ===========================================================================
-# top.mk  Top level flow from RTL to placement
+# top.mk  Top level flow from RTL to GDS
 # ===========================================================================
 
-.PHONY: synth-top floorplan-top place-top report-top picture-top clean-top
+.PHONY: synth-top floorplan-top place-top report-top picture-top clean-top \
+        cts-top groute-top route-top final-top reports-top picture-route-top \
+        check-scan-top check-scan-top-faults
 
 # ---------------------------------------------------------------------------
 # Top settings
@@ -57,7 +59,21 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
 # ---------------------------------------------------------------------------
 
 TOP_CONFIG := flow/cla_top/config.mk
-TOP_HOOKS   = $(wildcard flow/cla_top/*.tcl)
+TOP_FLOW   := flow/cla_top
+
+TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl \
+                       pdn.tcl scan_swap.tcl)
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,geometry.tcl scan_stitch.tcl place_repair.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
+TOP_GROUTE_HOOKS    := $(TOP_FLOW)/pre_global_route.tcl
+TOP_FINAL_HOOKS     := $(TOP_FLOW)/pre_final_report.tcl
+
+# The partition's layout joins the GDS merge once its level has written it
+PART_GDS ?= build/cla_part/final/cla_part.gds
+TOP_PART_GDS = $(wildcard $(PART_GDS))
+
+# Revision A's results go where its sign-off reads them
+TOP_FINAL_DIR = $(TOP_BUILD)/$(if $(filter A,$(TOP_REVISION)),final,final_$(shell echo $(TOP_REVISION) | tr A-Z a-z))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
@@ -66,6 +82,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PART_LEF=$(abspath $(PART_LEF)) \
     PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW)) \
     PART_LIB_FAST=$(abspath $(PART_LIB_FAST)) \
+    PART_GDS=$(if $(TOP_PART_GDS),$(abspath $(TOP_PART_GDS))) \
     DONT_USE_CELLS='$(TOP_DONT_USE)' \
     WORK_HOME=$(abspath $(TOP_STAGE_DIR)) \
     RESULTS_DIR=$(abspath $(TOP_STAGE_DIR)) \
@@ -88,18 +105,61 @@ picture-top:   $(TOP_STAGE_DIR)/reports/place.png
 
 $(TOP_STAGE_DIR)/floorplan.sha256: $(TOP_NETLIST) FORCE
 	@mkdir -p $(TOP_STAGE_DIR)
-	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(PART_VIEWS) -- $(TOP_STAGE_SETTINGS)
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) $(PART_VIEWS) -- $(TOP_STAGE_SETTINGS)
 
 $(TOP_STAGE_DIR)/2_floorplan.odb: $(TOP_STAGE_DIR)/floorplan.sha256
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 	$(call top_def,$(TOP_STAGE_DIR)/2_floorplan)
 
 $(TOP_STAGE_DIR)/place.sha256: $(TOP_STAGE_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_CONFIG) $(TOP_HOOKS) -- $(TOP_STAGE_SETTINGS)
+	@$(STAMP) $@ $< $(TOP_CONFIG) $(TOP_PLACE_HOOKS) -- $(TOP_STAGE_SETTINGS)
 
 $(TOP_STAGE_DIR)/3_place.odb: $(TOP_STAGE_DIR)/place.sha256
 	$(TOP_ORFS) do-place
 	$(call top_def,$(TOP_STAGE_DIR)/3_place)
+
+# Clock trees, FIFO macro clocks, aclk balance and timing repair
+cts-top:    $(TOP_STAGE_DIR)/4_cts.odb
+groute-top: $(TOP_STAGE_DIR)/5_1_grt.odb
+route-top:  $(TOP_STAGE_DIR)/5_route.odb
+final-top:  $(TOP_FINAL_DIR)/cla_top.gds
+
+$(TOP_STAGE_DIR)/cts.sha256: $(TOP_STAGE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_HOOKS) -- $(TOP_STAGE_SETTINGS)
+
+$(TOP_STAGE_DIR)/4_cts.odb: $(TOP_STAGE_DIR)/cts.sha256
+	$(TOP_ORFS) do-cts
+	$(call top_def,$(TOP_STAGE_DIR)/4_cts)
+
+# Global route with routed repair
+$(TOP_STAGE_DIR)/groute.sha256: $(TOP_STAGE_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_CONFIG) $(TOP_GROUTE_HOOKS) -- $(TOP_STAGE_SETTINGS)
+
+$(TOP_STAGE_DIR)/5_1_grt.odb: $(TOP_STAGE_DIR)/groute.sha256
+	$(TOP_ORFS) do-grt
+	$(call top_def,$(TOP_STAGE_DIR)/5_1_grt)
+
+# Detailed routing, antenna repair and fill cells
+$(TOP_STAGE_DIR)/route.sha256: $(TOP_STAGE_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CONFIG) -- $(TOP_STAGE_SETTINGS)
+
+$(TOP_STAGE_DIR)/5_route.odb: $(TOP_STAGE_DIR)/route.sha256
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_def,$(TOP_STAGE_DIR)/5_route)
+
+# Final report, netlist, DEF and GDS. The partition's GDS counts as an input
+# once it exists, so its arrival redoes the merge.
+$(TOP_STAGE_DIR)/final.sha256: $(TOP_STAGE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(TOP_PART_GDS) -- $(TOP_STAGE_SETTINGS) \
+	    "partition layout $(if $(TOP_PART_GDS),merged,empty)"
+
+$(TOP_STAGE_DIR)/6_final.gds: $(TOP_STAGE_DIR)/final.sha256
+	$(TOP_ORFS) do-finish do-gds
+
+$(TOP_FINAL_DIR)/cla_top.gds: $(TOP_STAGE_DIR)/6_final.gds
+	@mkdir -p $(TOP_FINAL_DIR)
+	cp $(TOP_STAGE_DIR)/6_final.def $(TOP_FINAL_DIR)/cla_top.def
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -114,6 +174,66 @@ $(TOP_STAGE_DIR)/reports/place.png: $(TOP_STAGE_DIR)/3_place.odb
 	PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(PART_LEF)" \
 	PICTURE_DEF=$(TOP_STAGE_DIR)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=1400 \
 	$(VIEW_BATCH) flow/cla_top/picture.tcl > $@.log 2>&1
+
+# Routed picture with the signal layers up to M7
+picture-route-top: $(TOP_STAGE_DIR)/reports/final.png
+
+$(TOP_STAGE_DIR)/reports/final.png: $(TOP_STAGE_DIR)/6_final.gds
+	PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(PART_LEF)" \
+	PICTURE_DEF=$(TOP_STAGE_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1400 PICTURE_ROUTED=1 \
+	$(VIEW_BATCH) flow/cla_top/picture.tcl > $@.log 2>&1
+
+# Figures of a stage: slack at both corners, trees, scan enable and cells.
+# The final figures add the router's and the chains' own.
+TOP_REPORTS := $(addprefix $(TOP_STAGE_DIR)/reports/,figures_4_cts.txt figures_5_1_grt.txt figures_6_final.txt)
+
+reports-top: $(TOP_REPORTS)
+
+$(TOP_STAGE_DIR)/reports/figures_4_cts.txt:   REPORT_PARASITICS = placement
+$(TOP_STAGE_DIR)/reports/figures_5_1_grt.txt: REPORT_PARASITICS = global_routing
+$(TOP_STAGE_DIR)/reports/figures_6_final.txt: REPORT_PARASITICS = extraction
+
+$(TOP_STAGE_DIR)/reports/figures_4_cts.txt:   $(TOP_STAGE_DIR)/4_cts.odb
+$(TOP_STAGE_DIR)/reports/figures_5_1_grt.txt: $(TOP_STAGE_DIR)/5_1_grt.odb
+$(TOP_STAGE_DIR)/reports/figures_6_final.txt: $(TOP_STAGE_DIR)/6_final.gds
+
+$(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/scan_check.py flow/cla_top/route_figures.py
+	$(eval stage := $(patsubst figures_%.txt,%,$(notdir $@)))
+	STAGE_ODB=$(TOP_STAGE_DIR)/$(stage).odb TOP_SDC_FILE=$(TOP_SDC) REPORT_PARASITICS=$(REPORT_PARASITICS) \
+	    PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) \
+	    $(PNR_BATCH) flow/cla_top/report_stage.tcl > $(TOP_STAGE_DIR)/reports/report_$(stage).log 2>&1
+	grep -E "^figure:" $(TOP_STAGE_DIR)/reports/report_$(stage).log > $@.tmp
+	python3 flow/cla_top/scan_check.py $(TOP_STAGE_DIR)/$(stage).def | grep "^figure:" >> $@.tmp
+	python3 flow/cla_top/route_figures.py $(TOP_STAGE_DIR) $(stage) >> $@.tmp
+	mv $@.tmp $@
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Scan chain check
+# ---------------------------------------------------------------------------
+
+TOP_SCAN_DEF ?= $(TOP_STAGE_DIR)/3_place.def
+
+check-scan-top: $(TOP_SCAN_DEF)
+	python3 flow/cla_top/scan_check.py $(TOP_SCAN_DEF)
+
+# Each bad copy of the stitched layout must fail, with the violation that
+# its fault names.
+check-scan-top-faults: $(TOP_SCAN_DEF)
+	@rm -rf $(TOP_STAGE_DIR)/scan_faults
+	@python3 flow/cla_top/scan_faults.py $(TOP_SCAN_DEF) $(TOP_STAGE_DIR)/scan_faults
+	@missed=0; \
+	for bad in $(TOP_STAGE_DIR)/scan_faults/*.def; do \
+	    expected=$$(cat $${bad%.def}.expect); \
+	    if python3 flow/cla_top/scan_check.py $$bad > $$bad.log 2>&1; then \
+	        echo "missed  $$(basename $$bad)"; missed=$$((missed + 1)); \
+	    elif grep -q "^VIOLATION $$expected" $$bad.log; then \
+	        echo "caught  $$(basename $$bad): $$(grep -m 1 "^VIOLATION $$expected" $$bad.log)"; \
+	    else \
+	        echo "wrong   $$(basename $$bad): $$(grep -m 1 -E '^VIOLATION|Error' $$bad.log)"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	[ $$missed -eq 0 ]
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -1,0 +1,47 @@
+# ===========================================================================
+# pre_cts.tcl  Clock wires and FIFO macro clock pins before the tree
+# ===========================================================================
+
+# The platform prices clock wires at 51 ohm/um. The trunks are routed on M4
+# to M6, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# FIFO macro clock pins
+# ---------------------------------------------------------------------------
+
+# The tree builder puts SRAMs and partitions on one macro tree and balances
+# it against the registers with the partitions' insertion delay, which would
+# clock the SRAMs that much early too. The SRAM clock pins are taken off
+# here and driven from the register tree once it is built, next to the
+# nearest register on the same net. The partitions stay on the macro tree.
+set block [ord::get_db_block]
+set ::top_macro_clocks {}
+
+foreach macro [$block getInsts] {
+    if {!$::env(TOP_FIFO_CLOCKS_OFF)} break
+    if {![string match fakeram* [[$macro getMaster] getName]]} continue
+    set clock_pin [$macro findITerm clk]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set box [$clock_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {^SDF|^DFF} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend registers [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$inst getName]]
+    }
+    if {[llength $registers] == 0} {
+        error "pre_cts: no register shares the clock net of [$macro getName]"
+    }
+    set nearest [lindex [lsort -integer -index 0 $registers] 0 1]
+
+    $clock_pin disconnect
+    lappend ::top_macro_clocks [list [$macro getName] $nearest $pin_x $pin_y]
+}
+puts "pre_cts: [llength $::top_macro_clocks] FIFO macro clock pins taken off the tree"

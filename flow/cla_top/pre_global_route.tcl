@@ -1,0 +1,32 @@
+# ===========================================================================
+# pre_global_route.tcl  Delay cells and port budgets for routed repair
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Delay cells
+# ---------------------------------------------------------------------------
+
+# The stage bars every cell of the *xp* pattern before its repair. Delay
+# cells are freed for hold repair alone, since setup and slew repair take
+# them as buffers on the worst paths.
+rename repair_timing_helper stock_repair_timing_helper
+proc repair_timing_helper {args} {
+    stock_repair_timing_helper -setup {*}$args
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    stock_repair_timing_helper -hold {*}$args
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Routed clock wires move the mean arrival that the port budgets count from,
+# so the constraints are read again once the routes are estimated, before
+# the stage's first repair.
+rename repair_design_helper stock_repair_design_helper
+proc repair_design_helper {} {
+    set ::clock_tree_built 1
+    source $::env(TOP_SDC_FILE)
+    stock_repair_design_helper
+}
