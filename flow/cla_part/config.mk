@@ -104,3 +104,4 @@ export SETUP_SLACK_MARGIN      = 0
 # is measured. The open nets and the router's violations are listed.
 export PART_KEEP_UNCLEAN_ROUTE = 1
 export POST_DETAIL_ROUTE_TCL   = $(PART_FLOW_DIR)/post_detail_route.tcl
+export PRE_FINAL_REPORT_TCL    = $(PART_FLOW_DIR)/pre_final_report.tcl

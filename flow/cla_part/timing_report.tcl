@@ -33,7 +33,11 @@ source $platform/setRC.tcl
 # STAGE_ROUTED is 1 after global routing and 2 after detailed routing
 set routed [expr {[info exists ::env(STAGE_ROUTED)] ? $::env(STAGE_ROUTED) : 0}]
 if {$routed == 2} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # An unclean route is refused by extraction, and takes estimates
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        puts "== extraction refused ($message), global route estimates used"
+        estimate_parasitics -global_routing
+    }
 } elseif {$routed == 1} {
     estimate_parasitics -global_routing
 } else {

@@ -23,7 +23,11 @@ if {$::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 if {$::env(CLOCK_TREE_BUILT)} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # An unclean route is refused by extraction, and takes estimates
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        puts "views: extraction refused ($message), global route estimates used"
+        estimate_parasitics -global_routing
+    }
 } else {
     estimate_parasitics -placement
 }
