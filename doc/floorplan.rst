@@ -73,6 +73,11 @@ The band's height is fixed by the FIFO macros. The FIFO row holds a macro
 
   h(row) = ceil((46.8 + 2 x 2.16) / 0.27) x 0.27 = 51.30 um.
 
+Each macro's origin is raised from the row grid to the next multiple of
+the M4 pitch (7.56 um becomes 7.584 um in revision A), because its M4 pins
+lie on the kit's tracks only from such an origin. Placed on the row grid,
+every FIFO pin missed its track by half a pitch and had no access point.
+
 The eight macros and their halos (2.16 um on each side) keep out
 
   A(keep) = 8 x (33.25 + 2 x 2.16) x 51.30 = 15,418.7 um\ :sup:`2`.
