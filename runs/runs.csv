@@ -34,3 +34,7 @@ C03,2026-12-25,cla_part,place,-9.6,-17.8,-18.5,,,,,root gate enable registered i
 C03,2026-12-25,cla_part,groute,-158.1,-128843.9,-4.9,64907,,7893.5,,5248 gcell edges short at the end; horizontal overflow on M6 over the macros beside both channels in macro rows 1 and 2; worst ends alignment gate enable from lnk_beat and macro addresses
 C04,2026-12-25,cla_part,place,5.7,0.0,-19.6,,,6321.7,,channels sized at 50% utilization; die 181.44 x 226.80 um
 C04,2026-12-25,cla_part,groute,-303.0,-215026.8,1.4,72548,,7222.8,,0 gcell edges short at the end; setup repair run alone was taken back whole for its hold cost (RSZ-9930); rejected
+C05,2026-12-25,cla_part,groute,-204.3,-64019.4,-3.0,,,,,as C04 with setup and hold repaired together at global route; 7 gcell edges short at the end; worst ends write data into macro row 0 and sum registers
+C05,2026-12-25,cla_part,route,,,,,699,,,detailed route stopped as the count fell too slowly; extraction refused the route (RCX-0577, 357 faults); a second call restarted from the guides and was stopped at 254265 violations
+C06,2026-12-25,cla_part,groute,-181.4,-59299.6,-5.3,,,,,as C05 with SLVT delay cells barred; 4 gcell edges short at the end
+C06,2026-12-25,cla_part,route,,,,,1149,,,most violations where the channels meet the gaps between macro rows (more nets than tracks) and M6 shorts
