@@ -5,6 +5,7 @@
 include tools/flow.mk
 -include flow/cla_top/top.mk
 include flow/checks/checks.mk
+include flow/eco/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -265,5 +266,6 @@ ci-equiv: equiv-part equiv-top
 
 include tools/equivalence.mk
 include tools/sim.mk
+include tools/idle_power.mk
 include tools/flat_timing.mk
 include tools/scan_sim.mk

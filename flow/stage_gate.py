@@ -2,7 +2,7 @@
 # ===========================================================================
 # stage_gate.py  Flow stage slack and overflow against the open list
 # ===========================================================================
-"""Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [GROUTE_LOG]"""
+"""Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [GROUTE_LOG | ROUTE_DRC_REPORT]"""
 
 import re
 import sys
@@ -50,6 +50,14 @@ def overflow(log):
     return int(totals[-1])
 
 
+def router_violations(report):
+    text = Path(report).read_text()
+    count = len(re.findall(r"^violation type:", text, re.M))
+    if text.strip() and count == 0:
+        raise SystemExit(f"FAIL {report}: not a router violation report")
+    return count
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
@@ -66,8 +74,14 @@ def main():
         if value < 0 and key not in keys:
             misses.append(f"{key}: {value} ps and no open row")
 
-    # Global route overflow
-    if len(sys.argv) == 5:
+    # Global route overflow, or the router's violations after detailed route
+    if len(sys.argv) == 5 and sys.argv[4].endswith(".rpt"):
+        key = f"{prefix}_drc"
+        value = router_violations(sys.argv[4])
+        print(f"FIGURE {key} {value}")
+        if value > 0 and key not in keys:
+            misses.append(f"{key}: {value} violations and no open row")
+    elif len(sys.argv) == 5:
         key = f"{prefix}_overflow"
         value = overflow(sys.argv[4])
         print(f"FIGURE {key} {value}")
