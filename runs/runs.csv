@@ -38,3 +38,6 @@ C05,2026-12-25,cla_part,groute,-204.3,-64019.4,-3.0,,,,,as C04 with setup and ho
 C05,2026-12-25,cla_part,route,,,,,699,,,detailed route stopped as the count fell too slowly; extraction refused the route (RCX-0577, 357 faults); a second call restarted from the guides and was stopped at 254265 violations
 C06,2026-12-25,cla_part,groute,-181.4,-59299.6,-5.3,,,,,as C05 with SLVT delay cells barred; 4 gcell edges short at the end
 C06,2026-12-25,cla_part,route,,,,,1149,,,most violations where the channels meet the gaps between macro rows (more nets than tracks) and M6 shorts
+C07,2026-12-25,cla_part,groute,-192.4,-35797.7,0.5,,,,,as C06 with the rows of macros 4.32 um apart; die 181.44 x 234.36 um; 20 gcell edges short at the end
+C07,2026-12-25,cla_part,route,,,,,5769,,,violations at the channel ends of the gaps between macro rows rose fivefold; rejected
+C06,2026-12-25,cla_part,route,-172.9,-49471.1,3.2,,1149,,,route kept with its violations; timing on global route estimates since extraction refuses the shorts; fill cells and GDS written
