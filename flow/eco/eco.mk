@@ -1,0 +1,129 @@
+# ===========================================================================
+# eco.mk  Repair round on the routed databases of both levels
+# ===========================================================================
+
+.PHONY: eco-top eco-part check-eco-record check-eco-record-faults
+
+ECO_SCRIPT := flow/eco/eco.tcl
+ECO_RECORD := flow/eco/eco_record.py
+ECO_FILES   = $(ECO_SCRIPT) $(ECO_RECORD) flow/eco/eco.mk
+
+# Router passes of the round, empty for the stock count
+ECO_DROUTE_ARGS ?=
+
+# Settings that the stock flow derives from the platform and the level's
+# configuration, fetched from it so that the round loads what the flow loads
+ECO_FLOW_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS RCX_RULES DONT_USE_CELLS PLATFORM_DIR \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+
+# ---------------------------------------------------------------------------
+# Round
+# ---------------------------------------------------------------------------
+
+# $(1) stock flow call of the level, $(2) source stage folder, $(3) source
+# stage, $(4) variant folder, $(5) constraints. The variant starts as a copy
+# of the source folder's reports and objects, and takes the repaired layout
+# as its fill stage, from which the stock flow writes the final report, DEF
+# and GDS.
+define eco_round
+mkdir -p $(4)/logs
+cp -r $(2)/objects $(2)/reports $(4)/
+rm -f $(4)/reports/figures_6_final.txt $(4)/reports/final.png
+cp $(2)/$(3).sdc $(4)/6_1_fill.sdc
+$(1) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(4)/eco_settings.txt
+setting() { sed -n "s/^$$1: //p" $(4)/eco_settings.txt; }; \
+ECO_INPUT_ODB=$(2)/$(3).odb ECO_OUTPUT_ODB=$(4)/6_1_fill.odb ECO_REPORTS_DIR=$(4)/reports \
+ECO_SDC=$(5) ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
+ECO_FILL_CELLS="$$(setting FILL_CELLS)" ECO_RCX_RULES="$$(setting RCX_RULES)" \
+ECO_DONT_USE="$$(setting DONT_USE_CELLS)" ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
+ECO_DROUTE_ARGS="$(ECO_DROUTE_ARGS)" ECO_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" ECO_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
+ECO_HOLD_MARGIN="$$(setting HOLD_SLACK_MARGIN)" ECO_SETUP_MARGIN="$$(setting SETUP_SLACK_MARGIN)" \
+$(PNR_BATCH) $(ECO_SCRIPT) > $(4)/logs/eco.log 2>&1 || (tail -20 $(4)/logs/eco.log; exit 1)
+python3 $(ECO_RECORD) $(4)/logs/eco.log > $(4)/reports/eco_record.txt
+@cat $(4)/reports/eco_record.txt
+$(1) WORK_HOME=$(abspath $(4)) RESULTS_DIR=$(abspath $(4)) LOG_DIR=$(abspath $(4))/logs \
+    REPORTS_DIR=$(abspath $(4))/reports OBJECTS_DIR=$(abspath $(4))/objects do-6_report do-gds
+endef
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+# The round reads the final database of the revision's stage folder unless
+# told otherwise (ECO_TOP_STAGE = 5_route)
+ECO_TOP_SOURCE    ?= $(TOP_STAGE_DIR)
+ECO_TOP_STAGE     ?= 6_final
+ECO_TOP_DIR       ?= $(TOP_STAGE_DIR)_eco
+ECO_TOP_FINAL_DIR ?= $(TOP_FINAL_DIR)
+
+# The final stage writes the database along with the GDS
+$(TOP_STAGE_DIR)/6_final.odb $(TOP_STAGE_DIR)/6_final.sdc: $(TOP_STAGE_DIR)/6_final.gds
+
+eco-top: $(ECO_TOP_DIR)/6_final.gds
+
+$(ECO_TOP_DIR)/eco.sha256: $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc FORCE
+	@mkdir -p $(ECO_TOP_DIR)
+	@$(STAMP) $@ $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc \
+	    $(TOP_SDC) $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(ECO_FILES) $(PART_VIEWS) $(TOP_PART_GDS) -- \
+	    $(TOP_STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$$($(LAYPNR) -version)"
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/eco.sha256
+	$(call eco_round,$(TOP_ORFS),$(ECO_TOP_SOURCE),$(ECO_TOP_STAGE),$(ECO_TOP_DIR),$(TOP_SDC))
+	mkdir -p $(ECO_TOP_FINAL_DIR)
+	cp $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_FINAL_DIR)/cla_top.def
+	cp $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_FINAL_DIR)/cla_top.gds
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+
+# This file is read ahead of the partition's settings, so the folders that
+# name targets are spelled out here
+PART_ARRANGEMENT   ?= 1
+ECO_PART_STAGE_DIR := build/cla_part/arr$(PART_ARRANGEMENT)
+ECO_PART_SOURCE    ?= $(ECO_PART_STAGE_DIR)
+ECO_PART_STAGE     ?= 6_final
+ECO_PART_DIR       ?= $(ECO_PART_STAGE_DIR)_eco
+ECO_PART_FINAL_DIR ?= $(PART_FINAL_DIR)
+
+$(ECO_PART_STAGE_DIR)/6_final.sdc: $(ECO_PART_STAGE_DIR)/6_final.gds
+
+eco-part: $(ECO_PART_DIR)/6_final.gds
+
+$(ECO_PART_DIR)/eco.sha256: $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).odb $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).sdc FORCE
+	@mkdir -p $(ECO_PART_DIR)
+	@$(STAMP) $@ $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).odb $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).sdc \
+	    $(PART_SDC) $(PART_CONFIG) $(PART_FLOW)/pre_final_report.tcl $(ECO_FILES) -- \
+	    $(STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)"
+
+$(ECO_PART_DIR)/6_final.gds: $(ECO_PART_DIR)/eco.sha256
+	$(call eco_round,$(ORFS),$(ECO_PART_SOURCE),$(ECO_PART_STAGE),$(ECO_PART_DIR),$(PART_SDC))
+	mkdir -p $(ECO_PART_FINAL_DIR)
+	cp $(ECO_PART_DIR)/6_final.def $(ECO_PART_FINAL_DIR)/cla_part.def
+	cp $(ECO_PART_DIR)/6_final.gds $(ECO_PART_FINAL_DIR)/cla_part.gds
+	cp $(ECO_PART_DIR)/6_final.v $(ECO_PART_FINAL_DIR)/cla_part.v
+	cp $(ECO_PART_DIR)/6_1_fill.sdc $(ECO_PART_FINAL_DIR)/cla_part.sdc
+	if [ -f $(ECO_PART_DIR)/6_final.spef ]; then cp $(ECO_PART_DIR)/6_final.spef $(ECO_PART_FINAL_DIR)/cla_part.spef; fi
+
+# ---------------------------------------------------------------------------
+# Record check
+# ---------------------------------------------------------------------------
+
+ECO_CHECK_LOG ?= $(ECO_TOP_DIR)/logs/eco.log
+ECO_CHECK_DIR ?= build/eco/record_faults
+
+check-eco-record: $(ECO_CHECK_LOG)
+	python3 $(ECO_RECORD) $(ECO_CHECK_LOG)
+
+# Each bad copy of a round's log must be refused by the record
+check-eco-record-faults: $(ECO_CHECK_LOG)
+	@python3 $(ECO_RECORD) --plant $(ECO_CHECK_DIR) $(ECO_CHECK_LOG)
+	@missed=0; \
+	for bad in $(ECO_CHECK_DIR)/*.log; do \
+	    if python3 $(ECO_RECORD) $$bad > $$bad.out 2>&1; then \
+	        echo "missed  $$(basename $$bad)"; missed=$$((missed + 1)); \
+	    else \
+	        echo "caught  $$(basename $$bad): $$(tail -1 $$bad.out)"; \
+	    fi; \
+	done; \
+	[ $$missed -eq 0 ]
