@@ -40,3 +40,10 @@ VIEW_BATCH     = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEW) -no_init -exit -thre
 
 # Reports of the layout tool's own, sourced by the project's reports
 TIMING_HOOK    = tools/failing_paths.tcl
+
+# ---------------------------------------------------------------------------
+# Versions, stamped into every stage's inputs
+# ---------------------------------------------------------------------------
+
+SYNTH_VERSION  = $(GATESYN) --version
+PNR_VERSION    = $(LAYPNR) -version
