@@ -49,7 +49,7 @@ synth-part: $(PART_NETLIST)
 
 $(PART_SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT_FILE) -- \
-	    "$(PART_SYNTH_DONT_USE)" "$(PART_VT_ORDER)" "$(PART_MACROS)" "$$($(GATESYN) --version)"
+	    "$(PART_SYNTH_DONT_USE)" "$(PART_VT_ORDER)" "$(PART_MACROS)" "$$($(SYNTH_VERSION))"
 
 $(PART_NETLIST): $(PART_SYNTH_DIR)/inputs.sha256
 	SYNTH_TOP=cla_part SYNTH_RTL_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) \
@@ -86,7 +86,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OBJECTS_DIR=$(CURDIR)/$(PART_STAGE_DIR)/objects \
     $(ORFS_TOOL_VARS)
 
-STAGE_SETTINGS = "arrangement $(PART_ARRANGEMENT)" "$(PART_DONT_USE)" "$$($(LAYPNR) -version)"
+STAGE_SETTINGS = "arrangement $(PART_ARRANGEMENT)" "$(PART_DONT_USE)" "$$($(PNR_VERSION))"
 
 floorplan-part: $(PART_STAGE_DIR)/2_floorplan.odb
 place-part:     $(PART_STAGE_DIR)/3_place.odb
@@ -180,7 +180,7 @@ views-part: $(PART_VIEW_DIR)/cla_part.lef
 
 $(PART_VIEW_DIR)/views.sha256: $(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb FORCE
 	@mkdir -p $(PART_VIEW_DIR)
-	@$(STAMP) $@ $< flow/cla_part/views.tcl $(PART_SDC) -- "$$($(LAYPNR) -version)"
+	@$(STAMP) $@ $< flow/cla_part/views.tcl $(PART_SDC) -- "$$($(PNR_VERSION))"
 
 $(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
 	grep -v "set_driving_cell" $(PART_SDC) > $(PART_VIEW_DIR)/views.sdc

@@ -65,7 +65,7 @@ $(ECO_TOP_DIR)/eco.sha256: $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOUR
 	@mkdir -p $(ECO_TOP_DIR)
 	@$(STAMP) $@ $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc \
 	    $(TOP_SDC) $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(ECO_FILES) $(PART_VIEWS) $(TOP_PART_GDS) -- \
-	    $(TOP_STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$$($(LAYPNR) -version)"
+	    $(TOP_STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$$($(PNR_VERSION))"
 
 $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/eco.sha256
 	$(call eco_round,$(TOP_ORFS),$(ECO_TOP_SOURCE),$(ECO_TOP_STAGE),$(ECO_TOP_DIR),$(TOP_SDC))
