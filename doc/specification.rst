@@ -389,6 +389,22 @@ insertion delay that the top's tree allows for, so that port registers at
 both levels sit within 30 ps of the mean arrival. The ``aclk`` tree serves the
 west end of the band and is balanced to ``clk`` at the crossing registers.
 
+The partition's insertion delay, from its ``clk`` pin to its registers, is
+given below as its timing views state it (``max_clock_tree_path``, over the
+range of input slews of the view). The tree is built of ``BUFx12f`` cells
+with wires priced on M5. These figures come from the partition of run C06,
+whose wires are estimated from its global route because its detailed route
+is not clean, so they are estimates.
+
+.. table:: Partition insertion delay
+
+   ==========  ===================  =====================
+   Corner      Rising edge (ps)     Falling edge (ps)
+   ==========  ===================  =====================
+   SS          408 to 440           413 to 458
+   FF          261 to 274           275 to 309
+   ==========  ===================  =====================
+
 7.2 Resets
 ----------
 
@@ -396,9 +412,14 @@ west end of the band and is balanced to ``clk`` at the crossing registers.
 synchronizer in its own clock, behind the wrapper ``cla_reset_sync``, which
 synchronizes both assertion and release, so that no port output or flop
 changes at an arbitrary time. In ``test_mode`` the wrapper passes the pin
-through. All flops reset synchronously, and every port closes from the
-synchronizer's registered output, in the same cycle as or before the logic
-behind it. Each partition receives a registered copy of the synchronized core
+through. Every control flop resets synchronously, and every port closes
+from the synchronizer's registered output, in the same cycle as or before
+the logic behind it. The datapath registers have no reset: the partition's
+ingress, alignment, sum and read data registers, its ``drn_data`` register
+and the drain FIFO's data registers. Their values are used only after a
+transfer has loaded them, and the partition's ``drn_data`` has no defined
+value outside the cycle in which a requested word is due, a reset among
+them. Each partition receives a registered copy of the synchronized core
 reset on its ``rst_n`` and registers it again before use.
 
 .. table:: Resets
