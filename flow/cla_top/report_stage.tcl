@@ -102,7 +102,9 @@ proc view_insertion {path} {
     set handle [open $path]
     set text [read $handle]
     close $handle
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+    # A scalar from an ideal-clock view, or a table over input slew from a
+    # routed one, of which the first entry is taken
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([-0-9.]+)} $text -> value]} {
         error "report_stage: $path has no max_clock_tree_path arc"
     }
     return $value
