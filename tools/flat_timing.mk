@@ -67,8 +67,8 @@ FLAT_PARASITICS   ?= spef
 FLAT_CLOCKS       ?= ideal
 
 # Sign-off's own outputs, from runs with --out under this folder
-FLAT_PART_OUT ?= $(FLAT_DIR)/signoff/cla_part
-FLAT_TOP_OUT  ?= $(FLAT_DIR)/signoff/cla_top_a
+FLAT_PART_OUT ?= build/signoff/cla_part
+FLAT_TOP_OUT  ?= build/signoff/cla_top_a
 
 # The databases belong to other flows, so they are never prerequisites here:
 # make would rebuild them in those flows' folders. They are only checked.

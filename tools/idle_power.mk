@@ -2,7 +2,7 @@
 # idle_power.mk  Idle power ratios from a gate-level workload run
 # ===========================================================================
 
-.PHONY: idle-power idle-power-report idle-power-fault
+.PHONY: idle-power idle-power-signoff idle-power-report idle-power-fault
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -121,6 +121,15 @@ endef
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
+
+# On the sign-off command's final netlists and typical parasitics
+IDLE_PART_OUT ?= build/signoff/cla_part
+IDLE_TOP_OUT  ?= build/signoff/cla_top_a
+
+idle-power-signoff:
+	$(MAKE) --no-print-directory idle-power IDLE_RUN=signoff \
+	    IDLE_TOP_NETLIST=$(IDLE_TOP_OUT)/layout/final.v IDLE_PART_NETLIST=$(IDLE_PART_OUT)/layout/final.v \
+	    IDLE_TOP_SPEF=$(IDLE_TOP_OUT)/parasitics/$(IDLE_CORNER).spef IDLE_PART_SPEF=$(IDLE_PART_OUT)/parasitics/$(IDLE_CORNER).spef
 
 idle-power: $(IDLE_MODELS)
 	$(call idle_power_sim,$(IDLE_RUN_DIR),$(IDLE_TOP_NETLIST),$(IDLE_PART_NETLIST))

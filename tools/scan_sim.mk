@@ -12,8 +12,8 @@ SCAN_BUILD   := build/scan_sim
 SCAN_THREADS ?= 2
 SCAN_SEED    ?= 1
 
-SCAN_PART_NETLIST     ?= $(PART_STAGE_DIR)/6_final.v
-SCAN_TOP_NETLIST      ?= $(TOP_STAGE_DIR)/6_final.v
+SCAN_PART_NETLIST     ?= build/signoff/cla_part/layout/final.v
+SCAN_TOP_NETLIST      ?= build/signoff/cla_top_a/layout/final.v
 SCAN_TOP_PART_NETLIST ?= $(SCAN_PART_NETLIST)
 
 SCAN_PART_DIR ?= $(SCAN_BUILD)/cla_part
