@@ -250,11 +250,53 @@ ci-bench:
 	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
 	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
 
-ci-flow: groute-part views-part place-top report-top
-	$(MAKE) --no-print-directory place-top TOP_REVISION=B
+# The flow at full size through detailed routing and GDS at both levels,
+# each stage held to the open list
+ci-flow: final-part views-part final-top report-top reports-top
+	$(MAKE) --no-print-directory final-top TOP_REVISION=B
 	python3 flow/stage_gate.py $(PENDING) part_place $(PART_STAGE_DIR)/reports/timing_place.txt
 	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
+	python3 flow/stage_gate.py $(PENDING) part_route $(PART_STAGE_DIR)/reports/timing_route.txt $(PART_STAGE_DIR)/reports/5_route_drc.rpt
 	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_STAGE_DIR)/reports/place_figures.txt
+	python3 flow/stage_gate.py $(PENDING) top_route $(TOP_STAGE_DIR)/reports/figures_6_final.txt $(TOP_STAGE_DIR)/reports/5_route_drc.rpt
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, the top's ECO round included, runs the
+# sign-off command on the partition and then on the top, and the project's
+# own checks on the final netlists. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-layout signoff-part signoff-top signoff-scripts
+
+signoff-layout: final-part views-part final-top
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory final-top TOP_REVISION=B
+	$(MAKE) --no-print-directory eco-top TOP_REVISION=B
+
+signoff-part: signoff-layout
+	$(SIGNOFF) run signoff/cla_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_part
+
+signoff-top: signoff-part
+	$(SIGNOFF) run signoff/cla_top_a.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_a
+
+SIGNOFF_CHECKS := scan-sim flat-timing-signoff idle-power-signoff vt-share-signoff check-pins xcheck
+
+signoff-scripts: signoff-top
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-part -o signoff-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-top -o signoff-layout -o signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts -o signoff-layout -o signoff-part -o signoff-top || status=1; \
+	exit $$status
 
 ci-checks: check-floorplan-part check-floorplan-top check-pins check-pins-faults
 

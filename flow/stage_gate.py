@@ -33,12 +33,23 @@ def summary(report):
 
 
 def placement_figures(report, text):
+    # A placed top gives one figure of each, a routed top one per corner,
+    # of which the worst counts
+    choices = (("worst slack max", ("clk_setup_wns_ps",), ("setup_wns_slow_ps", "setup_wns_fast_ps")),
+               ("worst slack min", ("clk_hold_wns_ps",), ("hold_wns_slow_ps", "hold_wns_fast_ps")))
     figures = {}
-    for name, figure in (("worst slack max", "clk_setup_wns_ps"), ("worst slack min", "clk_hold_wns_ps")):
-        match = re.search(rf"^figure:\s+{figure}\s+(-?[0-9.]+)\s*$", text, re.M)
-        if not match:
-            raise SystemExit(f"FAIL {report}: neither a summary section nor '{figure}'")
-        figures[name] = float(match.group(1))
+    for name, placed, routed in choices:
+        for group in (placed, routed):
+            values = []
+            for figure in group:
+                match = re.search(rf"^figure:\s+{figure}\s+(-?[0-9.]+)\s*$", text, re.M)
+                if match:
+                    values.append(float(match.group(1)))
+            if len(values) == len(group):
+                figures[name] = min(values)
+                break
+        if name not in figures:
+            raise SystemExit(f"FAIL {report}: neither a summary section nor the figures {placed} or {routed}")
     return figures
 
 

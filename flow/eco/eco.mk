@@ -57,7 +57,7 @@ ECO_TOP_DIR       ?= $(TOP_STAGE_DIR)_eco
 ECO_TOP_FINAL_DIR ?= $(TOP_FINAL_DIR)
 
 # The final stage writes the database along with the GDS
-$(TOP_STAGE_DIR)/6_final.odb $(TOP_STAGE_DIR)/6_final.sdc: $(TOP_STAGE_DIR)/6_final.gds
+$(TOP_STAGE_DIR)/6_final.odb $(TOP_STAGE_DIR)/6_final.sdc $(TOP_STAGE_DIR)/6_final.v: $(TOP_STAGE_DIR)/6_final.gds
 
 eco-top: $(ECO_TOP_DIR)/6_final.gds
 
