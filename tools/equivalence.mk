@@ -107,10 +107,14 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_RTL) $(EQUIV_TOP_LIBRARY) $(addsuffix /hin
 	mkdir -p $(EQUIV_TOP_DIR)/in
 
 # Reference and job
+# The top's own chains (32 to 35) drive scan_out in the netlist and zeros in
+# the RTL, so scan_out comes off both, with scan_en held in the job
 	$(GATESYN) ref --top cla_top $(addprefix --lib ,$(EQUIV_TOP_LIBRARY)) --threads $(THREADS) \
+	    --remove-port scan_out \
 	    -o $(EQUIV_TOP_DIR)/in/ref.v --findings $(EQUIV_TOP_DIR)/in/ref.findings \
 	    $(TOP_RTL) > $(EQUIV_TOP_DIR)/ref.log 2>&1 || (tail -5 $(EQUIV_TOP_DIR)/ref.log; exit 1)
-	cp $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/netlist.v
+	python3 tools/remove_ports.py --top cla_top --port scan_out \
+	    $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/netlist.v
 	$(call equiv_job,top.yaml,$(EQUIV_TOP_LIBRARY),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_DIR)/top.yaml)
 
 # Proof
