@@ -44,11 +44,13 @@ module cla_seq_sleep #(
   // Reset enters the wake mode at count 0, so the first permit comes four
   // cycles after release, once the partitions' own reset copies have ended.
   // A wake request enters it at count 1, for a permit four cycles later.
+  // The case is not unique: the fourth code of the mode register stands
+  // only before the first reset, from a random start, and holds until then.
   always_comb begin
     mode_next  = mode;
     count_next = count;
 
-    unique case (mode)
+    case (mode)
       MODE_WAKE: begin
         if (count == WAKE_COUNT) begin
           mode_next  = MODE_RUN;
