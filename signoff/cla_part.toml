@@ -76,3 +76,10 @@ top       = "cla_part_tb"
 files     = ["tb/cla_tb_pkg.sv", "tb/cla_part_tb.sv"]
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 timescale = "1ns/1ps"
+
+# The partition has no reset synchronizer or clock mux for test mode to
+# bypass; the port stays for the top's scan wiring.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "nothing in the partition is bypassed in test mode; its reset comes registered from the top"

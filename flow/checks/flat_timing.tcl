@@ -115,10 +115,14 @@ set leaf_count [tcl::mathop::+ {*}[dict values $leaf_masters]]
 proc read_cleanly {what command} {
     with_output_to_variable text {uplevel #0 $command}
     puts -nonewline $text
+    set accepted [expr {[info exists ::env(FLAT_ACCEPT_WARNINGS)] ? $::env(FLAT_ACCEPT_WARNINGS) : {}}]
     foreach line [split $text "\n"] {
-        if {[regexp {^\[(?:WARNING|ERROR) } $line] && ![string match "*STA-3366*" $line]} {
-            fail "$what read with warnings: $line"
+        if {![regexp {^\[(?:WARNING|ERROR) } $line] || [string match "*STA-3366*" $line]} continue
+        if {[regexp {^\[WARNING (STA-\d+)\]} $line -> id] && $id in $accepted} {
+            puts "FLAT accepted as asked: $what: $line"
+            continue
         }
+        fail "$what read with warnings: $line"
     }
 }
 
@@ -201,7 +205,10 @@ if {$parasitics eq "spef"} {
         if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
             set section unannotated
         } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
-            if {$count > 0} {
+            set allowed [expr {"STA-3192" in [expr {[info exists ::env(FLAT_ACCEPT_WARNINGS)] ? $::env(FLAT_ACCEPT_WARNINGS) : {}}] ? 1 : 0}]
+            if {$count > 0 && $allowed && $count <= [llength $::env(FLAT_INSTANCES)]} {
+                puts "FLAT accepted as asked: $count drivers only partly annotated, at most the open net of STA-3192 in each partition copy"
+            } elseif {$count > 0} {
                 fail "$count drivers are only partly annotated"
             }
             set section partial
@@ -222,6 +229,8 @@ if {$parasitics eq "spef"} {
                 puts "unannotated driver with loads: $name"
                 incr unannotated_loaded
             }
+        } elseif {$section eq "partial" && [info exists allowed] && $allowed} {
+            puts "FLAT partly annotated driver: [string trim $line]"
         } else {
             fail "report_parasitic_annotation line not understood: $line"
         }
