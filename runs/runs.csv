@@ -41,3 +41,7 @@ C06,2026-12-25,cla_part,route,,,,,1149,,,most violations where the channels meet
 C07,2026-12-25,cla_part,groute,-192.4,-35797.7,0.5,,,,,as C06 with the rows of macros 4.32 um apart; die 181.44 x 234.36 um; 20 gcell edges short at the end
 C07,2026-12-25,cla_part,route,,,,,5769,,,violations at the channel ends of the gaps between macro rows rose fivefold; rejected
 C06,2026-12-25,cla_part,route,-172.9,-49471.1,3.2,,1149,,,route kept with its violations; timing on global route estimates since extraction refuses the shorts; fill cells and GDS written
+E01,2026-12-25,cla_part,eco,-172.5,-48881.8,3.1,,26070,,51395,ECO round on C06 on estimated wires; 101 slew pins repairable; its reroute stood at 26070 violations after nine iterations and was stopped
+S02,2026-12-25,cla_part,signoff,-105.3,,3.2,,1273,7389.0,51395,whole sign-off run on the layout of C06; SIGNOFF FAIL; deck 39; IR 1.10%; power 95.0 mW; SLVT 23.2%
+S03,2026-12-25,cla_top_a,signoff,-390.3,,-3.8,,0,,24633,whole sign-off run on the views of C06; SIGNOFF FAIL; deck 159 (the partition's); IR 1.18%; idle ratio 0.0142 on the final netlists; scan shift 36 chains pass
+F01,2026-12-25,cla_part+cla_top_a,flat,-391.4,-124939.4,-8.4,,,,,flat timing on the outputs of S02 and S03; shift hold -160.3 ps at SS
