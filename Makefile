@@ -246,9 +246,10 @@ PYTHON_TEST ?= /usr/bin/python3
 ci-model:
 	$(PYTHON_TEST) -m pytest -q tests/test_model.py
 
+# Coverage runs in CI from the RTL freeze on
 ci-bench:
-	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
-	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
+	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
+	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
 
 # The flow at full size through detailed routing and GDS at both levels,
 # each stage held to the open list
