@@ -200,7 +200,11 @@ $(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
 # Pictures
 # ---------------------------------------------------------------------------
 
-pictures-part: $(PART_STAGE_DIR)/reports/place.png
+pictures-part: $(PART_STAGE_DIR)/reports/place.png $(PART_STAGE_DIR)/reports/final.png
+
+$(PART_STAGE_DIR)/reports/final.png: $(PART_STAGE_DIR)/6_final.gds
+	STAGE_DEF=$(PART_STAGE_DIR)/6_final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=$@ \
+	    $(VIEW_BATCH) flow/cla_part/picture.tcl > $@.log 2>&1
 
 $(PART_STAGE_DIR)/reports/place.png: $(PART_STAGE_DIR)/3_place.odb
 	STAGE_DEF=$(PART_STAGE_DIR)/3_place.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=$@ \
