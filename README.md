@@ -9,15 +9,24 @@ identical hardened partitions (`cla_part`, 16 lanes and 16
 `fakeram7_64x256` each) and a top (`cla_top`) with the link control, the
 sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 
-![Top, revision A, placed (run T01a)](runs/T01.png)
+![Top, revision A, routed (run S03)](runs/S03_top_routed.png)
 
-**Status: not signed off.** The specification, RTL, testbench and reference
-model are in, and both levels are placed. The partition routes globally with
-overflow and its clock tree is far from timing; no level is detail-routed,
-so sign-off has not been run beyond its function and constraint checks.
-The figures below come from the runs named in the table, and were
-reproduced by `make ci` in a clean checkout of commit `7084605`
-(bench and mutants on the same RTL in run S01).
+**Status: not signed off.** Both levels now go through every stage to GDS,
+scan chains, clock trees and routing included, in both revisions of the
+top, and the sign-off command has run in full on both levels (runs S02 and
+S03): both fail. The partition's route does not close (1,273 router
+violations, one open net) and its setup misses by 105 ps at SS; the top
+misses setup by 390 ps, because its clock trees are not yet balanced to
+the partition's insertion delay or to each other. Each miss stands in
+`signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit `671cb56`. From there CI also runs
+coverage, and a later RTL change needs a reason from a report, a review or a
+failing test.
+
+The figures below come from the runs named in the table, on the layouts
+built at commits `815ba38` (partition, run C06) and `b672d69` (top), and
+were read at commit `ba2b1ce`; the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -26,33 +35,55 @@ limits, the measured figure and the run that gave it.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, placed, partition | 673.4 ps, WNS >= -34 ps at placement | WNS -14.7 ps, TNS -122 ps (SS, 5% OCV) | C02a | met at placement |
-| Core clock, placed, top | same | WNS +13.6 ps, hold +6.9 ps (ideal clocks) | T02a | met at placement |
-| Core clock after clock tree, partition | WNS >= 0 | -220.5 ps, hold -4.3 ps; tree 369 to 397 ps | C02a | open |
-| Global route overflow, partition | 0 | 18,429; 4 gcell edges short of tracks | C02a | open |
+| Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -105.3 ps (751 ends), hold +3.2 ps, extracted | S02 | open |
+| Core clock, top | same | setup -390.3 ps (aclk to clk), hold -3.8 ps at FF, shift hold -148.6 ps | S03 | open |
+| Flat timing over both levels | setup and hold met at SS and FF | SS setup -391.4 ps, FF hold -8.4 ps, shift hold -160.3 ps | F01 | open |
+| Routing, partition | clean, to M6 | 1,273 router violations, 1 open net, 39 deck violations | S02 | open |
+| Routing, top | clean, to M7 | 0 router violations; 159 deck violations, those of the partition | S03 | open |
+| Partition insertion delay | fixed, in the views | 408 to 440 ps at SS, 261 to 274 ps at FF (estimated wires) | C06 | recorded |
+| Port registers | within 30 ps of the mean arrival | port skew 26.9 ps partition, 49.8 ps top | S02, S03 | partition met, top open |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Row latency | <= 12 cycles | 11 | bench `workload` | met |
 | One-row layer after a row pair at P = 2 | never stalled | held about 250 cycles | bench `layers` | requirement conflict (review R23) |
-| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,632 synthesized, 51,857 at global route | synthesis, C02a | met |
-| Cells, top | ceiling 60,000 (estimate 30,000) | 10,790 synthesized, 18,409 placed | T02a | met |
-| LANES | 16 planned, 8 to 16 | 16 | synthesis | set |
-| SLVT share | <= 25% per level | 12.6% partition (G07), 4.6% top | G07, T02a | met at placement |
-| Partition utilization | about 62% in every region | 52.9% placed, 62.9% at global route (north band 79.9%) | C02a | open |
-| Top aspect ratio | about 2:1 | 2.59 | T02a | open |
-| Channels between partitions | <= 12 um | 11.232 um | T01a | met |
-| Band utilization | 55% | 6.2% | T02a | cannot be met (review R8) |
-| Idle power | <= 15% of full load | not measured | none | open |
-| Static IR drop | partition 1.5%, top 1.4% | not measured | none | open |
-| Routing layers | M6 partition, M7 top | set in the flow | config | not yet routed |
-| Scan | 8 chains per partition, 4 at the top | 8 chains of 1,136 to 1,137 in the partition; top not stitched | G07 | partly |
-| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared, equal | CI | met at placement |
+| Idle power | <= 15% of full load | 1.42% with no layer, 1.42% with a paused layer (TT, final netlists, extracted) | S03 | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition, 1.18% top | S02, S03 | met |
+| SLVT share | <= 25% per level | 23.2% partition, 10.5% top | S02, S03 | met |
+| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,395 placed | S02 | met |
+| Cells, top | ceiling 60,000 (estimate 30,000) | 24,633 placed | S03 | met |
+| Partition utilization | about 62% | 46.8% placed, 55.5% after global route; channels sized at 50% for their wires | C06 | open |
+| Top aspect ratio | about 2:1 | 2.69 (777.6 x 289.17 um) | C06 views | open |
+| Channels between partitions | <= 12 um | 10.368 um | C06 views | met |
+| Band utilization | 55% | 6.9% | C06 views | cannot be met (review R8) |
+| Scan | 8 chains per partition, 4 at the top | 8 of 1,136 to 1,137 flops; top 916, 916, 917 and 99 (aclk); all 36 shift | S02, S03 | met |
+| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared, equal | CI | met |
 | Control outputs after reset | none unknown (four states) | none unknown over 200 cycles | CI | met |
-| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S01 | met (partition 83.3% by the top's bench alone, the figure that binds at a release) |
-| Equivalence | last netlist of each flow equal to the RTL | proved at both levels | CI | met |
-| Sign-off | SIGNOFF PASS at every level | lock, design, bench, mutants and early checks pass; layout checks not run | S01 | open |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.71% and 99.63% | S02, coverage runs | met |
+| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S02, S03 | met (partition 83.3% by the top's bench alone, which binds at a release) |
+| Equivalence | final netlist of each flow equal to the RTL | proved at both levels | CI | met |
+| Gate-level runs | pass from random and all-ones starts | fail on RTL assertions armed before the first reset | S02, S03 | open |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL at both levels | S02, S03 | open |
 
-Open items stand with their figures in `signoff/pending`. The run table is
-`runs/runs.csv`, and each run that decided something has a record in `runs/`.
+The run table is `runs/runs.csv`, and each run that decided something has a
+record in `runs/` (C03 for the partition's routes, S02 for the sign-off
+runs), with short excerpts of the sign-off reports
+(`runs/S02_cla_part.txt`, `runs/S03_cla_top_a.txt`).
+
+## Open
+
+- The partition's route does not close: the router leaves 700 to 1,150
+  violations where the channels meet the gaps between macro rows, and one
+  ECO round did not converge in its reroute. Its setup misses on the reads
+  and alignment registers into the sum registers across the macro rows.
+- The top's clock trees: the partition pins lead the top's registers by
+  227 ps against 408 ps of insertion delay, and aclk lands about 180 ps after
+  clk at the crossing registers. The ECO round of the top runs, but cannot
+  close these.
+- The gate-level runs fail on RTL assertions that are armed from the first
+  clock edge, before the synchronized reset reaches them.
+- The crossing entries, related clocks and allowances added to the top's
+  configuration after run S03 have not been run in full.
+- Utilization, aspect ratio and band utilization miss their targets, and
+  the one-row layer case conflicts with the latency bound (review R23).
 
 ## Layout
 
@@ -60,25 +91,33 @@ Open items stand with their figures in `signoff/pending`. The run table is
 |---|---|
 | `doc/` | specification, interface, floorplan, budgets, verification plan, design review |
 | `rtl/` | SystemVerilog RTL, one module per file, and the macro's behavioural model |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, partition testbench, four-state, scan shift and idle power benches |
 | `model/` | reference model; `tests/cases/` holds the cases it generates |
 | `sdc/` | constraints by level and mode |
-| `flow/` | floorplan, power grid, pin, scan, placement and report scripts per level, and the checks |
+| `flow/` | floorplan, power grid, pin, scan, placement, clock, routing and ECO scripts per level, and the checks |
 | `signoff/` | sign-off configurations, locked limits and the open list |
 | `tools/` | tool names, versions, synthesis script and tool-specific hooks |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, report excerpts and layout pictures |
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the testbench and
-its mutants at both levels through the sign-off command, the flow at full
-size as far as it goes (partition to global route, top to placement) with
-its stage gates, the four-state control-output check, the floorplan and scan checks, the
-pin comparison of revisions A and B, early sign-off of both levels and the
-equivalence proofs. `make views-part` writes the partition's
-views for the top. The build folder `build/` is made by the flow.
+The test command is `make ci`. It runs the model's tests, the testbench,
+its coverage and mutants at both levels through the sign-off command, the
+four-state control-output check, the flow at full size to GDS at both
+levels (both revisions of the top) with its stage gates against the open
+list, the floorplan, scan and pin checks, early sign-off of both levels and
+the equivalence proofs of the final netlists. It takes about an hour.
+
+`make signoff` rebuilds both levels to GDS with the top's ECO round, runs
+the sign-off command on the partition and then on the top, and then the
+project's own checks on their final netlists: the scan shift through every
+chain (`scan-sim`), flat timing (`flat-timing-signoff`), the idle power
+ratio (`idle-power-signoff`), the SLVT share (`vt-share-signoff`), the pin
+comparison of the revisions (`check-pins`) and the four-state check
+(`xcheck`). Each own check has a fault target that must fail. The build
+folder `build/` is made by the flow.
 
 The project needs the `signoff` command (sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, and
 the synthesis, layout, simulation and equivalence tools listed with their
-versions in `tools/README.rst`.
+versions and steps in `tools/README.rst`.
