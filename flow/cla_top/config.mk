@@ -101,8 +101,19 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 
-# aclk is delayed at its root until its mean register arrival lies within
-# this many ps of clk's
+# The partitions' clock pins get a branch of their own, with repeaters at
+# most this many um apart, and the register tree is delayed until it trails
+# them by the views' insertion delay to within the balance given
+export TOP_BRANCH_SPACING     = 100
+export TOP_PART_BALANCE_PS    = 10
+export TOP_PART_LIB_SLOW      = $(PART_LIB_SLOW)
+
+# Each FIFO macro is delayed at its clock pin until it comes within this
+# many ps of the register mean
+export TOP_FIFO_BALANCE_PS    = 10
+
+# aclk is delayed at its root until the mean arrival at its crossing
+# registers lies within this many ps of clk's
 export TOP_ACLK_BALANCE_PS    = 10
 
 export HOLD_SLACK_MARGIN      = 10
@@ -115,6 +126,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 
 # The stage ends with its overflow reported rather than stopping, so that the
 # routed timing and congestion can be read

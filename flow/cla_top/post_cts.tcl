@@ -1,6 +1,8 @@
 # ===========================================================================
-# post_cts.tcl  FIFO clocks, aclk balance, port budgets and repair
+# post_cts.tcl  Macro clocks, clock balance, port budgets and repair
 # ===========================================================================
+
+source $::env(DESIGN_DIR)/clock_balance.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,14 +38,80 @@ foreach entry $::top_macro_clocks {
     lappend macro_buffers [list $macro_name [get_full_name $buffer] $register_name]
 }
 
-# Clock arrival at a pin, midway between early and late at the slow corner
-proc slow_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "post_cts: no rising clock arrival at $pin"
-    }
-    expr {($early + $late) / 2}
+# ---------------------------------------------------------------------------
+# Partition clock branch
+# ---------------------------------------------------------------------------
+
+# The four partition pins hang on a balanced branch from the clk port: one
+# buffer beside each pin, one between each pair, one in the central
+# channel, and repeaters at most TOP_BRANCH_SPACING apart on the way there.
+set ::top_branch_cell [get_lib_cells $::env(TOP_MACRO_CLOCK_BUFFER)]
+set ::top_branch_spacing $::env(TOP_BRANCH_SPACING)
+set clock_port  [$block findBTerm clk]
+set clock_net   [$clock_port getNet]
+
+# Buffers that must be held through repair. They are set dont_touch only
+# once every branch and delay is in, because insert_buffer refuses to put a
+# buffer before a load that is dont_touch.
+set ::top_clock_buffers {}
+
+proc branch_buffer {loads x y {name part_clock}} {
+    set buffer [insert_buffer -buffer_cell $::top_branch_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    lappend ::top_clock_buffers $buffer
+    return "[get_full_name $buffer]/A"
 }
+
+proc branch_chain {load x_load x_source y} {
+    set x $x_load
+    while {abs($x - $x_source) > $::top_branch_spacing} {
+        set x [expr {$x_source > $x ? $x + $::top_branch_spacing : $x - $::top_branch_spacing}]
+        set load [branch_buffer [list $load] $x $y]
+    }
+    return $load
+}
+
+set branch_pins {}
+set branch_x {}
+set branch_y {}
+foreach entry [lsort -integer -index 1 $::top_partition_clocks] {
+    lassign $entry part_name pin_x pin_y
+    [[$block findInst $part_name] findITerm clk] connect $clock_net
+    lappend branch_pins $part_name/clk
+    lappend branch_x [microns $pin_x]
+    lappend branch_y [microns $pin_y]
+}
+
+# Buffers stand just south of the partitions' edge, in the band
+set trunk_y [expr {[tcl::mathfunc::min {*}$branch_y] - 2.0}]
+lassign $branch_x x0 x1 x2 x3
+set west_x   [expr {($x0 + $x1) / 2}]
+set east_x   [expr {($x2 + $x3) / 2}]
+set center_x [expr {($west_x + $east_x) / 2}]
+
+set leaves {}
+foreach pin $branch_pins x $branch_x {
+    lappend leaves [branch_buffer [list $pin] $x $trunk_y]
+}
+set west [branch_buffer [list [branch_chain [lindex $leaves 0] $x0 $west_x $trunk_y] \
+                              [branch_chain [lindex $leaves 1] $x1 $west_x $trunk_y]] $west_x $trunk_y]
+set east [branch_buffer [list [branch_chain [lindex $leaves 2] $x2 $east_x $trunk_y] \
+                              [branch_chain [lindex $leaves 3] $x3 $east_x $trunk_y]] $east_x $trunk_y]
+set center [branch_buffer [list [branch_chain $west $west_x $center_x $trunk_y] \
+                                [branch_chain $east $east_x $center_x $trunk_y]] $center_x $trunk_y]
+
+set port_box [$clock_port getBBox]
+set port_x [expr {[microns [$port_box xMax]] + 2.0}]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set branch_root [branch_buffer [list [branch_chain $center $center_x $port_x $trunk_y]] $port_x $port_y \
+    part_clock_root]
+puts "post_cts: partition branch of [llength [get_cells part_clock*]] buffers, root [file dirname $branch_root]"
+
+# Placement estimates are taken from the extraction rules from here on. The
+# clock wires' own estimate put the register tree 55 ps later than the
+# routed extraction and aclk 60 ps earlier against clk, and the rules come
+# within about 20 ps of both, with the difference between trees kept.
+set_extraction_rules_file $::env(RCX_RULES)
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
@@ -56,12 +124,68 @@ foreach entry $macro_buffers {
 }
 
 # ---------------------------------------------------------------------------
+# Partition insertion delay
+# ---------------------------------------------------------------------------
+
+# The registers' mean arrival must trail the partition pins by the views'
+# insertion delay (first entry of the rising max_clock_tree_path arc at the
+# slow corner). Whichever side is early is delayed at its root, next to the
+# clk port.
+set insertion [view_insertion $::env(TOP_PART_LIB_SLOW)]
+set delay_cell [get_lib_cells $::env(TOP_DELAY_BUFFER)]
+set delays 0
+for {set round 0} {$round < 64} {incr round} {
+    set lead [expr {[mean_clock_arrival clk slow] - [partition_arrival]}]
+    puts [format "post_cts: registers trail the partition pins by %.1f ps at slow, views %.1f ps" $lead $insertion]
+    if {abs($lead - $insertion) <= $::env(TOP_PART_BALANCE_PS)} break
+    if {$lead < $insertion} {
+        set loads [root_loads $clock_net $branch_root]
+        set name clk_tree_delay
+    } else {
+        set loads [list $branch_root]
+        set name part_clock_delay
+    }
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $port_x $port_y] \
+        -buffer_name $name -net_name $name]
+    lappend ::top_clock_buffers $buffer
+    incr delays
+    estimate_parasitics -placement
+}
+puts "post_cts: $delays delay buffers between the register tree and the partition branch"
+
+# ---------------------------------------------------------------------------
+# FIFO macro clock lag
+# ---------------------------------------------------------------------------
+
+# The tree builder clocks the SRAMs behind the FIFO branch gate 70 to 110 ps
+# ahead of the register mean, and it ignores set_clock_latency on pins.
+# Each SRAM gets delay cells before its clock pin instead, until it comes
+# within TOP_FIFO_BALANCE_PS of the mean.
+set delays 0
+foreach macro [$block getInsts] {
+    if {![string match fakeram* [[$macro getMaster] getName]]} continue
+    set pin [$macro getName]/clk
+    set box [[$macro findITerm clk] getBBox]
+    set location [list [microns [$box xMin]] [microns [$box yMax]]]
+    for {set round 0} {$round < 16} {incr round} {
+        set lag [expr {[slow_arrival $pin] - [mean_clock_arrival clk slow]}]
+        if {$lag >= -$::env(TOP_FIFO_BALANCE_PS)} break
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+            -buffer_name fifo_clock_delay -net_name fifo_clock_delay]
+        lappend ::top_clock_buffers $buffer
+        incr delays
+        estimate_parasitics -placement
+    }
+    puts [format "post_cts: %s clocked %.1f ps after the register mean" [$macro getName] $lag]
+}
+puts "post_cts: $delays delay buffers before the FIFO macro clock pins"
+
+# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 
 # Port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
@@ -70,32 +194,27 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 # The tree builder balances each clock alone. The earlier of the two trees
-# is delayed at its root, next to its west pin, until the mean register
-# arrivals at the slow corner agree, since the crossing paths between them
-# are timed as synchronous.
-proc root_delay {port} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set x [expr {double([$box xMax]) / [$block getDbUnitsPerMicron] + 2.0}]
-    set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
-    set buffer [insert_buffer -buffer_cell [get_lib_cells $::env(TOP_DELAY_BUFFER)] -net [$bterm getNet] \
-        -location [list $x $y] -buffer_name ${port}_delay -net_name ${port}_delay]
-    set_dont_touch $buffer
-}
-
+# is delayed at its root, next to its west pin, until the mean arrivals at
+# the registers that cross between them agree at the slow corner, since the
+# crossing paths are timed as synchronous.
+set crossing [crossing_registers]
+puts "post_cts: [llength [dict get $crossing clk]] clk and [llength [dict get $crossing aclk]] aclk registers cross"
 set delays 0
-for {set round 0} {$round < 48} {incr round} {
-    set clk_mean  [mean_clock_arrival clk slow]
-    set aclk_mean [mean_clock_arrival aclk slow]
+for {set round 0} {$round < 64} {incr round} {
+    set clk_mean  [crossing_arrival [dict get $crossing clk]]
+    set aclk_mean [crossing_arrival [dict get $crossing aclk]]
     set gap [expr {$clk_mean - $aclk_mean}]
-    puts [format "post_cts: mean arrival at slow, clk %.1f ps, aclk %.1f ps" $clk_mean $aclk_mean]
+    puts [format "post_cts: crossing registers at slow, clk %.1f ps, aclk %.1f ps" $clk_mean $aclk_mean]
     if {abs($gap) <= $::env(TOP_ACLK_BALANCE_PS)} break
-    root_delay [expr {$gap > 0 ? "aclk" : "clk"}]
+    lappend ::top_clock_buffers [port_delay [expr {$gap > 0 ? "aclk" : "clk"}]]
     incr delays
     estimate_parasitics -placement
 }
 puts "post_cts: $delays delay buffers at the clock roots"
+
+foreach buffer $::top_clock_buffers {
+    set_dont_touch $buffer
+}
 
 # The references of the port budgets move with the balance
 source $::env(TOP_SDC_FILE)

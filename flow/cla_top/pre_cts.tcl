@@ -1,5 +1,5 @@
 # ===========================================================================
-# pre_cts.tcl  Clock wires and FIFO macro clock pins before the tree
+# pre_cts.tcl  Clock wires and macro clock pins before the tree
 # ===========================================================================
 
 # The platform prices clock wires at 51 ohm/um. The trunks are routed on M4
@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 # it against the registers with the partitions' insertion delay, which would
 # clock the SRAMs that much early too. The SRAM clock pins are taken off
 # here and driven from the register tree once it is built, next to the
-# nearest register on the same net. The partitions stay on the macro tree.
+# nearest register on the same net.
 set block [ord::get_db_block]
 set ::top_macro_clocks {}
 
@@ -45,3 +45,31 @@ foreach macro [$block getInsts] {
     lappend ::top_macro_clocks [list [$macro getName] $nearest $pin_x $pin_y]
 }
 puts "pre_cts: [llength $::top_macro_clocks] FIFO macro clock pins taken off the tree"
+
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# The partitions' clock pins leave the tree as well. Left on it, they hung
+# behind the register trunk, and the tree builder lined their insertion
+# delay up with its latest registers rather than the mean, on an estimate
+# that put the register tree 55 ps later than the routed extraction. The
+# routed pins then led the register mean by 340 to 370 ps against 408. The
+# post-tree hook gives them a branch of their own from the clock port and
+# delays the register tree to match the views.
+set ::top_partition_clocks {}
+foreach part [$block getInsts] {
+    if {[[$part getMaster] getName] ne "cla_part"} continue
+    set clock_pin [$part findITerm clk]
+    if {[$clock_pin getNet] eq "NULL"} {
+        error "pre_cts: the clock pin of [$part getName] is not connected"
+    }
+    set box [$clock_pin getBBox]
+    lappend ::top_partition_clocks [list [$part getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $clock_pin disconnect
+}
+if {[llength $::top_partition_clocks] != 4} {
+    error "pre_cts: [llength $::top_partition_clocks] partition clock pins found, 4 expected"
+}
+puts "pre_cts: [llength $::top_partition_clocks] partition clock pins taken off the tree"

@@ -1,6 +1,17 @@
 # ===========================================================================
-# pre_global_route.tcl  Delay cells and port budgets for routed repair
+# pre_global_route.tcl  Estimates, delay cells and port budgets for repair
 # ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Wire estimates
+# ---------------------------------------------------------------------------
+
+# Global route estimates put the clk tree about 100 ps later against aclk
+# than the routed extraction, and hold repair then padded the crossing
+# paths from aclk that setup later missed. Estimates are taken from the
+# extraction rules instead, kept in force against the platform's own
+# set_wire_rc.
+set_extraction_rules_file -flow $::env(RCX_RULES)
 
 # ---------------------------------------------------------------------------
 # Delay cells

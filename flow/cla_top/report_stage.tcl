@@ -4,6 +4,7 @@
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set libraries $platform/lib/NLDM
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ---------------------------------------------------------------------------
 # Design
@@ -29,10 +30,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 source $platform/setRC.tcl
 
+# The extraction reaches the timer only through a SPEF. Without it the
+# final figures were timed with no wires at all. Each corner reads the file
+# on its own, as in sign-off.
 switch $::env(REPORT_PARASITICS) {
     placement      { set_wire_rc -clock -layer M5; estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extraction     { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+    extraction     {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $::env(REPORT_SPEF)
+        read_spef -corner slow $::env(REPORT_SPEF)
+        read_spef -corner fast $::env(REPORT_SPEF)
+    }
     default        { error "report_stage: unknown REPORT_PARASITICS $::env(REPORT_PARASITICS)" }
 }
 
@@ -98,17 +107,6 @@ foreach clock {clk aclk} {
 }
 
 # The partitions' own insertion delay, as their timing views give it
-proc view_insertion {path} {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    # A scalar from an ideal-clock view, or a table over input slew from a
-    # routed one, of which the first entry is taken
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([-0-9.]+)} $text -> value]} {
-        error "report_stage: $path has no max_clock_tree_path arc"
-    }
-    return $value
-}
 set insertion(slow) [view_insertion $::env(PART_LIB_SLOW)]
 set insertion(fast) [view_insertion $::env(PART_LIB_FAST)]
 
@@ -131,6 +129,22 @@ foreach corner {slow fast} {
     }
     figure part_insertion_view_${corner}_ps $insertion($corner)
     figure part_pin_lead_${corner}_ps [join $leads " "]
+}
+
+# Registers that cross between clk and aclk, whose trees are balanced there
+set crossing [crossing_registers]
+foreach corner {slow fast} {
+    set means {}
+    foreach clock {clk aclk} {
+        set times {}
+        foreach cell [dict get $crossing $clock] {
+            lappend times [corner_arrival $cell/CLK $corner]
+        }
+        lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    figure crossing_latency_${corner}_ps [format "clk %.1f, aclk %.1f, %d and %d registers" {*}$means \
+        [llength [dict get $crossing clk]] [llength [dict get $crossing aclk]]]
+    figure crossing_gap_${corner}_ps [format %.1f [expr {[lindex $means 0] - [lindex $means 1]}]]
 }
 
 foreach corner {slow fast} {

@@ -4,7 +4,7 @@
 
 .PHONY: synth-top floorplan-top place-top report-top picture-top clean-top \
         cts-top groute-top route-top final-top reports-top picture-route-top \
-        check-scan-top check-scan-top-faults
+        check-scan-top check-scan-top-faults check-clock-trim-top
 
 # ---------------------------------------------------------------------------
 # Top settings
@@ -64,8 +64,9 @@ TOP_FLOW   := flow/cla_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl \
                        pdn.tcl scan_swap.tcl)
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,geometry.tcl scan_stitch.tcl place_repair.tcl)
-TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_balance.tcl)
 TOP_GROUTE_HOOKS    := $(TOP_FLOW)/pre_global_route.tcl
+TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW)/,post_detail_route.tcl clock_balance.tcl)
 TOP_FINAL_HOOKS     := $(TOP_FLOW)/pre_final_report.tcl
 
 # The partition's layout joins the GDS merge once its level has written it
@@ -139,9 +140,10 @@ $(TOP_STAGE_DIR)/5_1_grt.odb: $(TOP_STAGE_DIR)/groute.sha256
 	$(TOP_ORFS) do-grt
 	$(call top_def,$(TOP_STAGE_DIR)/5_1_grt)
 
-# Detailed routing, antenna repair and fill cells
+# Detailed routing, the clock root trim on its extraction, antenna repair
+# and fill cells
 $(TOP_STAGE_DIR)/route.sha256: $(TOP_STAGE_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(TOP_CONFIG) -- $(TOP_STAGE_SETTINGS)
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_HOOKS) $(PART_LIB_SLOW) -- $(TOP_STAGE_SETTINGS)
 
 $(TOP_STAGE_DIR)/5_route.odb: $(TOP_STAGE_DIR)/route.sha256
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -197,9 +199,11 @@ $(TOP_STAGE_DIR)/reports/figures_4_cts.txt:   $(TOP_STAGE_DIR)/4_cts.odb
 $(TOP_STAGE_DIR)/reports/figures_5_1_grt.txt: $(TOP_STAGE_DIR)/5_1_grt.odb
 $(TOP_STAGE_DIR)/reports/figures_6_final.txt: $(TOP_STAGE_DIR)/6_final.gds
 
-$(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/scan_check.py flow/cla_top/route_figures.py
+$(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/clock_balance.tcl flow/cla_top/scan_check.py \
+                flow/cla_top/route_figures.py
 	$(eval stage := $(patsubst figures_%.txt,%,$(notdir $@)))
 	STAGE_ODB=$(TOP_STAGE_DIR)/$(stage).odb TOP_SDC_FILE=$(TOP_SDC) REPORT_PARASITICS=$(REPORT_PARASITICS) \
+	    REPORT_SPEF=$(TOP_STAGE_DIR)/reports/report_$(stage).spef \
 	    PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) \
 	    $(PNR_BATCH) flow/cla_top/report_stage.tcl > $(TOP_STAGE_DIR)/reports/report_$(stage).log 2>&1
 	grep -E "^figure:" $(TOP_STAGE_DIR)/reports/report_$(stage).log > $@.tmp
@@ -207,6 +211,35 @@ $(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/scan_check.py flow/cl
 	python3 flow/cla_top/route_figures.py $(TOP_STAGE_DIR) $(stage) >> $@.tmp
 	mv $@.tmp $@
 	@cat $@
+
+# ---------------------------------------------------------------------------
+# Clock root trim check
+# ---------------------------------------------------------------------------
+
+# A copy of the routed layout is read against a view whose insertion delay
+# is planted 40 ps late. Allowed one round, the trim must refuse it, and
+# with three it must add the delay cells and balance the roots again.
+TOP_TRIM_DIR = $(TOP_STAGE_DIR)/trim_check
+TOP_TRIM_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cla_top/trim_check.tcl) \
+    RESULTS_DIR=$(abspath $(TOP_TRIM_DIR)) LOG_DIR=$(abspath $(TOP_TRIM_DIR))/logs \
+    REPORTS_DIR=$(abspath $(TOP_TRIM_DIR))/reports TOP_PART_LIB_SLOW=$(abspath $(TOP_TRIM_DIR))/planted.lib
+
+check-clock-trim-top: $(TOP_STAGE_DIR)/5_route.odb
+	@rm -rf $(TOP_TRIM_DIR)
+	@mkdir -p $(TOP_TRIM_DIR)/logs $(TOP_TRIM_DIR)/reports
+	@cp $(TOP_STAGE_DIR)/5_2_route.odb $(TOP_STAGE_DIR)/5_1_grt.sdc $(TOP_TRIM_DIR)/
+	@python3 flow/cla_top/trim_plant.py $(PART_LIB_SLOW) 40 $(TOP_TRIM_DIR)/planted.lib
+	@if $(TOP_TRIM_RUN) RUN_LOG_NAME_STEM=refused TOP_TRIM_ROUNDS=1 > /dev/null 2>&1; then \
+	    echo "missed  planted insertion passed in one round"; exit 1; fi
+	@grep -q "out of balance after 1 rounds" $(TOP_TRIM_DIR)/logs/refused.log || \
+	    (echo "wrong   $$(grep -m 1 -E 'Error|ERROR' $(TOP_TRIM_DIR)/logs/refused.log)"; exit 1)
+	@echo "caught  planted insertion: $$(grep -m 1 'registers trail' $(TOP_TRIM_DIR)/logs/refused.log)"
+	@$(TOP_TRIM_RUN) RUN_LOG_NAME_STEM=trimmed TOP_TRIM_ROUNDS=3 > /dev/null 2>&1 || \
+	    (grep -E 'Error|ERROR' $(TOP_TRIM_DIR)/logs/trimmed.log; exit 1)
+	@grep -q "clock roots balanced" $(TOP_TRIM_DIR)/logs/trimmed.log
+	@test "$$(grep 'DRT-0199' $(TOP_TRIM_DIR)/logs/trimmed.log | tail -1 | grep -o '[0-9]*\.$$')" = "0." || \
+	    (echo "router left violations after the trim"; exit 1)
+	@grep "post_detail_route: register tree by\|post_detail_route: round" $(TOP_TRIM_DIR)/logs/trimmed.log
 
 # ---------------------------------------------------------------------------
 # Scan chain check

@@ -1,0 +1,110 @@
+# ===========================================================================
+# clock_balance.tcl  Arrivals shared by the clock balance hooks
+# ===========================================================================
+
+# Clock arrival at a pin, midway between early and late at the slow corner
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_balance: no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+
+# Rising max_clock_tree_path arc of a view: a scalar from an ideal-clock
+# view, or a table over input slew from a routed one, whose first entry is
+# taken
+proc view_insertion {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([-0-9.]+)} $text -> value]} {
+        error "clock_balance: $path has no max_clock_tree_path arc"
+    }
+    return $value
+}
+
+proc partition_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "cla_part"} { lappend pins [$inst getName]/clk }
+    }
+    if {[llength $pins] != 4} { error "clock_balance: [llength $pins] partition clock pins, 4 expected" }
+    return $pins
+}
+
+proc partition_arrival {} {
+    set pins [partition_pins]
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [slow_arrival $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# ---------------------------------------------------------------------------
+# Crossing registers
+# ---------------------------------------------------------------------------
+
+# Registers of each clock on a path to or from the other, as a dict by clock
+proc crossing_registers {} {
+    set found [dict create clk {} aclk {}]
+    foreach {from to} {aclk clk clk aclk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            foreach {clock point} [list $from [get_property $path startpoint] $to [get_property $path endpoint]] {
+                if {[get_property $point is_port]} continue
+                dict lappend found $clock [get_full_name [get_cells -of_objects $point]]
+            }
+        }
+    }
+    foreach clock {clk aclk} {
+        dict set found $clock [lsort -unique [dict get $found $clock]]
+        if {[llength [dict get $found $clock]] == 0} {
+            error "clock_balance: no $clock register crosses to the other clock"
+        }
+    }
+    return $found
+}
+
+proc crossing_arrival {cells} {
+    set total 0.0
+    foreach cell $cells {
+        set total [expr {$total + [slow_arrival $cell/CLK]}]
+    }
+    expr {$total / [llength $cells]}
+}
+
+# ---------------------------------------------------------------------------
+# Root delays
+# ---------------------------------------------------------------------------
+
+# Input pins on a net, but for the one named
+proc root_loads {net skip} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin ne $skip} { lappend loads $pin }
+    }
+    return $loads
+}
+
+# A delay buffer after a clock port, beside its pin
+proc port_delay {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [expr {[microns [$box xMax]] + 2.0}]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell [get_lib_cells $::env(TOP_DELAY_BUFFER)] -net [$bterm getNet] \
+        -location [list $x $y] -buffer_name ${port}_delay -net_name ${port}_delay
+}
