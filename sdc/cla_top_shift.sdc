@@ -23,6 +23,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Shift mode: every chain shifts and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# The resets are held inactive through the shift, as the scan shift bench
+# holds them, so their pins are constants of this mode.
+set_case_analysis 1 [get_ports {rst_n aresetn}]
+
 # ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
