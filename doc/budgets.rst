@@ -88,8 +88,11 @@ and ``test_mode`` are held at 1, and every port has a maximum budget of
 ----------
 
 The die and the core are sized from the macro array. Utilization is standard
-cell area over the area free of macros and halos, and every region is sized
-to 62%. A region's cell area is that of its registers and of the logic that
+cell area over the area free of macros and halos. The bands north and south
+of the array are sized to 62%, and the channels to 50%: at 62% the reads
+and write-backs of the four macro rows overflowed both channels at mid
+height in global routing (runs C02 and C03), because a channel's width, not
+its cells, limits the vertical wires that it can carry. A region's cell area is that of its registers and of the logic that
 feeds them, counted with the scan flop's size for every flop. The hold
 buffers that the fast corner will add are counted in the region where they
 stand: five ``BUFx2_ASAP7_75t_L`` for each net into a macro and four for each
@@ -114,11 +117,11 @@ table below for the netlist of 9,093 registers.
    ======================================  ==========================
    Item                                    Size
    ======================================  ==========================
-   Die and core width                      173.664 um
-   Die height                              227.88 um
+   Die and core width                      181.44 um
+   Die height                              226.80 um
    Core                                    1.08 um inside the north
                                            and south edges
-   Channel between the banks of a half     20.304 um, halos of 1.5 um
+   Channel between the banks of a half     24.192 um, halos of 1.5 um
    Macro rows                              49.68 um apart, halos of
                                            1.08 um
    Rows of the south band                  6.48 um, below the halo

@@ -272,7 +272,11 @@ pins stay on track.
 ===========
 
 The partition is built in arrangement 1: each lane half's datapath stands in
-the channel between its two banks, and the outline is 173.664 x 227.88 um.
+the channel between its two banks, and the outline is 181.44 x 226.80 um,
+with channels of 24.192 um sized at 50% utilization for their wires. The
+top built on this outline is 777.6 x 289.17 um (aspect ratio 2.69), with
+channels of 10.368 um between the partitions and a strip of 5.67 um. The
+table of section 1.6 gives the earlier outline of 173.664 x 227.88 um.
 Its sizes and the sizing of its regions are derived in the partition budgets
 document, section 5. Arrangement 2 (158.976 x 246.78 um) would give the top
 an aspect ratio of 2.23, but its global route fails, because every adder
