@@ -389,6 +389,15 @@ insertion delay that the top's tree allows for, so that port registers at
 both levels sit within 30 ps of the mean arrival. The ``aclk`` tree serves the
 west end of the band and is balanced to ``clk`` at the crossing registers.
 
+At the top, the four partition clock pins are taken off the tree and fed
+by a branch of their own from the ``clk`` port, with equal paths to every
+pin. Delay cells at the root of the top's register tree then set the mean
+arrival at the top's registers one partition insertion delay after the
+partition pins, the FIFO SRAM clocks are set within 10 ps of that mean, and
+the ``aclk`` root is delayed to meet ``clk`` at the registers that cross
+between the two clocks. After routing, both roots are trimmed on extracted
+wires to within 10 ps.
+
 The partition's insertion delay, from its ``clk`` pin to its registers, is
 given below as its timing views state it (``max_clock_tree_path``, over the
 range of input slews of the view). The tree is built of ``BUFx12f`` cells
