@@ -46,12 +46,28 @@ proc net_pins {net} {
     lsort $pins
 }
 
+# remove_buffers leaves buffers on clock nets in place, so a delay cell of a
+# chain is taken out by hand: its loads move to its input net.
 proc remove_chain_cell {pattern} {
     set cells [chain_cells $pattern]
     if {[llength $cells] == 0} { return 0 }
-    set cell [lindex $cells end]
-    unset_dont_touch [get_cells $cell]
-    remove_buffers [list $cell]
+    set block [ord::get_db_block]
+    set inst [$block findInst [lindex $cells end]]
+    if {$inst eq "NULL"} { return 0 }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $held
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
     return 1
 }
 
