@@ -45,3 +45,7 @@ E01,2026-12-25,cla_part,eco,-172.5,-48881.8,3.1,,26070,,51395,ECO round on C06 o
 S02,2026-12-25,cla_part,signoff,-105.3,,3.2,,1273,7389.0,51395,whole sign-off run on the layout of C06; SIGNOFF FAIL; deck 39; IR 1.10%; power 95.0 mW; SLVT 23.2%
 S03,2026-12-25,cla_top_a,signoff,-390.3,,-3.8,,0,,24633,whole sign-off run on the views of C06; SIGNOFF FAIL; deck 159 (the partition's); IR 1.18%; idle ratio 0.0142 on the final netlists; scan shift 36 chains pass
 F01,2026-12-25,cla_part+cla_top_a,flat,-391.4,-124939.4,-8.4,,,,,flat timing on the outputs of S02 and S03; shift hold -160.3 ps at SS
+T03a,2026-12-25,cla_top_a,route,-213.5,,-0.8,,0,,27842,clock trees balanced to the partition views (pin lead 401 to 420 ps); reset pins timed from the clock edge; worst ends the link inputs into the partitions
+T03a,2026-12-25,cla_top_a,eco,-213.5,,3.1,,0,,29760,ECO round: 1918 cells added; hold closed at FF; no setup gained
+T03b,2026-12-25,cla_top_b,route,-112.4,,-1.2,,0,,27295,revision B of T03a; the trim took one delay cell out (420.8 to 404.0 ps)
+T03b,2026-12-25,cla_top_b,eco,-104.8,,5.0,,0,,27749,ECO round: 454 cells added; hold closed at FF
