@@ -136,15 +136,16 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 # Resets
 # ---------------------------------------------------------------------------
 
-# Both reset pins are asynchronous and reach only the first stage of their
-# synchronizers here. Their wire is bounded to one period of the clock that
-# samples them, and the hold check is dropped. Their input delay counts from
-# the clock's edge at the port, not from the mean arrival: the bound ignores
-# clock latency, so a delay that counted the tree would spend the bound on
-# the tree (rst_n started 797 ps after the edge against 673.4 ps).
+# The reset pins' input delay counts from the clock's edge at the port, not
+# from the mean arrival: the bound below ignores clock latency, so a delay
+# that counted the tree would spend the bound on the tree (rst_n started
+# 797 ps after the edge against 673.4 ps).
 set_input_delay -clock clk  0 [get_ports rst_n]
 set_input_delay -clock aclk 0 [get_ports aresetn]
 
+# Both reset pins are asynchronous and reach only the first stage of their
+# synchronizers here. Their wire is bounded to one period of the clock that
+# samples them, and the hold check is dropped.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]

@@ -81,9 +81,3 @@ reason = "the AXI reset pin, synchronized in assertion and release by cla_reset_
 scheme = "static"
 from   = ["scan_in"]
 reason = "shift data: in the functional mode scan_en is held at 0, so no flop takes scan_in; the shift mode times it against the scan clock"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_axi_regs.*"]
-to     = ["scan_out"]
-reason = "the last flop of the aclk scan chain, one of the AXI registers, drives scan_out[35], which is read only in the shift mode, timed against the scan clock"
