@@ -103,10 +103,24 @@ pins and setup on estimated wires, and its reroute of the touched nets
 started at 31,887 violations and stood at 26,070 after nine iterations, so
 it was stopped. The partition's ECO is therefore not part of the flow yet.
 
+Run S04
+=======
+
+After the top's clock balance and reset fix (run T03), its sign-off ran
+again on revision A after the ECO round, with every group but the deck and
+bench checks (excerpt ``S04_cla_top_a.txt``). Setup at SS is -210.2 ps, on
+the link inputs into the partitions; hold meets at every corner and in
+both modes; structure passes with its allowances. The static drop is now
+3.12% on VDD, since each partition counts with its own run's power (the
+whole top draws 424 mW), where run S03 read 1.18%. Flat timing on these
+outputs (run F02) gives SS setup -184.6 ps and FF hold -14.9 ps on
+``drn_ready`` into the FIFO macros.
+
 Unchecked
 =========
 
 The crossing entries, related clocks and allowances added to the top's
-configuration after run S03 have not been run in full. The flat run reads
+configuration after run S03 ran in S04 except the one for scan_out,
+which matched nothing and was removed, and the deck check was not run again. The flat run reads
 the partition's open net without its resistors, as ``FLAT_ACCEPT_WARNINGS``
 lets it, and is otherwise strict.

@@ -49,3 +49,5 @@ T03a,2026-12-25,cla_top_a,route,-213.5,,-0.8,,0,,27842,clock trees balanced to t
 T03a,2026-12-25,cla_top_a,eco,-213.5,,3.1,,0,,29760,ECO round: 1918 cells added; hold closed at FF; no setup gained
 T03b,2026-12-25,cla_top_b,route,-112.4,,-1.2,,0,,27295,revision B of T03a; the trim took one delay cell out (420.8 to 404.0 ps)
 T03b,2026-12-25,cla_top_b,eco,-104.8,,5.0,,0,,27749,ECO round: 454 cells added; hold closed at FF
+S04,2026-12-25,cla_top_a,signoff,-210.2,,3.1,,0,,29760,sign-off on T03a after its ECO round without drc and the bench checks; structure passes; IR 3.12% once the partitions count with their own power (424 mW in all)
+F02,2026-12-25,cla_part+cla_top_a,flat,-184.6,-121691.0,-38.0,,,,,flat timing on the outputs of S02 and S04; FF hold -14.9 ps on drn_ready into the FIFO macros
