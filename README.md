@@ -14,19 +14,23 @@ sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 **Status: not signed off.** Both levels now go through every stage to GDS,
 scan chains, clock trees and routing included, in both revisions of the
 top, and the sign-off command has run in full on both levels (runs S02 and
-S03): both fail. The partition's route does not close (1,273 router
-violations, one open net) and its setup misses by 105 ps at SS; the top
-misses setup by 390 ps, because its clock trees are not yet balanced to
-the partition's insertion delay or to each other. Each miss stands in
-`signoff/pending` with its figure and cause.
+S03, and S04 for the top after its clock balance): both fail. The
+partition's route does not close (1,273 router violations, one open net)
+and its setup misses by 105 ps at SS. The top's trees are now balanced to
+the partition's insertion delay, and its setup misses by 210 ps at SS on
+the link inputs into the partitions; its static drop is 3.1% once the
+partitions draw their own power. Each miss stands in `signoff/pending`
+with its figure and cause.
 
 **RTL freeze** is declared at commit `671cb56`. From there CI also runs
 coverage, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
 The figures below come from the runs named in the table, on the layouts
-built at commits `815ba38` (partition, run C06) and `b672d69` (top), and
-were read at commit `ba2b1ce`; the runs are recorded in `runs/`.
+built at commits `815ba38` (partition, run C06) and `0626063` (top, run
+T03). `make ci` in a clean checkout of commit `0626063` reproduced the
+partition's stage figures of run C06 and the top's of run T03a; the runs
+are recorded in `runs/`.
 
 ## Targets and results
 
@@ -36,20 +40,21 @@ limits, the measured figure and the run that gave it.
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -105.3 ps (751 ends), hold +3.2 ps, extracted | S02 | open |
-| Core clock, top | same | setup -390.3 ps (aclk to clk), hold -3.8 ps at FF, shift hold -148.6 ps | S03 | open |
-| Flat timing over both levels | setup and hold met at SS and FF | SS setup -391.4 ps, FF hold -8.4 ps, shift hold -160.3 ps | F01 | open |
+| Core clock, top | same | setup -210.2 ps (link inputs into the partitions), hold met at every corner and mode | S04 | open |
+| Flat timing over both levels | setup and hold met at SS and FF | SS setup -184.6 ps, SS hold -38.0 ps, FF hold -14.9 ps | F02 | open |
 | Routing, partition | clean, to M6 | 1,273 router violations, 1 open net, 39 deck violations | S02 | open |
-| Routing, top | clean, to M7 | 0 router violations; 159 deck violations, those of the partition | S03 | open |
+| Routing, top | clean, to M7 | 0 router violations; 159 deck violations, those of the partition | S03, S04 | open |
+| Top clock balance | partition pins lead by the insertion delay, aclk meets clk | lead 401 to 420 ps (views 408), crossing gap +8.8 ps at SS | T03a | met at SS |
 | Partition insertion delay | fixed, in the views | 408 to 440 ps at SS, 261 to 274 ps at FF (estimated wires) | C06 | recorded |
-| Port registers | within 30 ps of the mean arrival | port skew 26.9 ps partition, 49.8 ps top | S02, S03 | partition met, top open |
+| Port registers | within 30 ps of the mean arrival | port skew 26.9 ps partition, 46.4 ps top (sign-off's clocks check passes at both) | S02, S04 | partition met, top open |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Row latency | <= 12 cycles | 11 | bench `workload` | met |
 | One-row layer after a row pair at P = 2 | never stalled | held about 250 cycles | bench `layers` | requirement conflict (review R23) |
 | Idle power | <= 15% of full load | 1.42% with no layer, 1.42% with a paused layer (TT, final netlists, extracted) | S03 | met |
-| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition, 1.18% top | S02, S03 | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition, 3.12% top with the partitions' own power | S02, S04 | partition met, top open |
 | SLVT share | <= 25% per level | 23.2% partition, 10.5% top | S02, S03 | met |
 | Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,395 placed | S02 | met |
-| Cells, top | ceiling 60,000 (estimate 30,000) | 24,633 placed | S03 | met |
+| Cells, top | ceiling 60,000 (estimate 30,000) | 29,760 after the ECO round | S04 | met |
 | Partition utilization | about 62% | 46.8% placed, 55.5% after global route; channels sized at 50% for their wires | C06 | open |
 | Top aspect ratio | about 2:1 | 2.69 (777.6 x 289.17 um) | C06 views | open |
 | Channels between partitions | <= 12 um | 10.368 um | C06 views | met |
@@ -74,14 +79,15 @@ runs), with short excerpts of the sign-off reports
   violations where the channels meet the gaps between macro rows, and one
   ECO round did not converge in its reroute. Its setup misses on the reads
   and alignment registers into the sum registers across the macro rows.
-- The top's clock trees: the partition pins lead the top's registers by
-  227 ps against 408 ps of insertion delay, and aclk lands about 180 ps after
-  clk at the crossing registers. The ECO round of the top runs, but cannot
-  close these.
+- The top's setup misses on the link inputs into the partitions: the
+  partition's input registers are clocked ahead of its mean, so the views'
+  insertion delay is not where those registers sit. The top's grid drops
+  3.1% once the partitions draw their own power. The ECO round of the top
+  closes hold but no setup.
 - The gate-level runs fail on RTL assertions that are armed from the first
   clock edge, before the synchronized reset reaches them.
-- The crossing entries, related clocks and allowances added to the top's
-  configuration after run S03 have not been run in full.
+- The top's deck check was not run again after run S03, and its crossing
+  entries were last changed after run S04.
 - Utilization, aspect ratio and band utilization miss their targets, and
   the one-row layer case conflicts with the latency bound (review R23).
 
