@@ -29,8 +29,11 @@ failing test.
 The figures below come from the runs named in the table, on the layouts
 built at commits `815ba38` (partition, run C06) and `0626063` (top, run
 T03). `make ci` in a clean checkout of commit `0626063` reproduced the
-partition's stage figures of run C06 and the top's of run T03a; the runs
-are recorded in `runs/`.
+partition's stage figures of run C06 and the top's of run T03a, and stopped
+at the early sign-off on a missing exception reason; after the fixes of
+commits `c34ac99` and the early run's open row, every CI step passed in
+that checkout (about 35 minutes from an empty build folder to the early
+sign-off). The runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -112,7 +115,7 @@ its coverage and mutants at both levels through the sign-off command, the
 four-state control-output check, the flow at full size to GDS at both
 levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
-the equivalence proofs of the final netlists. It takes about an hour.
+the equivalence proofs of the final netlists. It takes about 35 minutes.
 
 `make signoff` rebuilds both levels to GDS with the top's ECO round, runs
 the sign-off command on the partition and then on the top, and then the
