@@ -72,11 +72,12 @@ limits, the measured figure and the run that gave it.
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL at both levels | S02, S03 | open |
 
 The run table is `runs/runs.csv`, and each run that decided something has a
-record in `runs/`. `runs/signoff.csv` is written by the sign-off command
-(`signoff run signoff/cla_part.toml --record`, run S02) and holds the
-figures that its record check compares (C03 for the partition's routes, S02 for the sign-off
-runs), with short excerpts of the sign-off reports
-(`runs/S02_cla_part.txt`, `runs/S03_cla_top_a.txt`).
+record in `runs/` (C03 for the partition's routes, T03 for the top's clock
+balance, S02 for the sign-off runs), with short excerpts of the sign-off
+reports (`runs/S02_cla_part.txt`, `runs/S03_cla_top_a.txt`,
+`runs/S04_cla_top_a.txt`). `runs/signoff.csv` is written by the sign-off
+command (`signoff run signoff/cla_part.toml --record`, run S02) and holds
+the figures that its record check compares.
 
 ## Open
 
