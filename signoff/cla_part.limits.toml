@@ -28,3 +28,10 @@ top_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+
+# Outline at RTL freeze: the 16 macros with their halos and the core margins
+# as floorplanned (29,477 um2), plus the placed standard-cell area of 5,463 um2
+# at the specification's 62% utilization (8,811 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 38300.0

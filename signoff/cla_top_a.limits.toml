@@ -80,3 +80,14 @@ max = 128.0
 [[goal]]
 figure = "bench_drain_latency_cycles"   # FIGURE drain_latency_cycles
 max = 12.0
+
+# Outline at RTL freeze: four partitions at their 38,300 um2 outline; the west
+# and east margins and three channels, 5 x 10.368 um beside a 211 um partition
+# height (10,938 um2); and along the 777.6 um width the FIFO row (51.30 um, the
+# least that the macros allow, since 55% of the band cannot be reached at this
+# width), the strip that revision B gives up (5.40 um) and the link corridor
+# (5.94 um), 48,709 um2 in all.
+[[goal]]
+figure = "die_area_um2"
+max = 213000.0
+
