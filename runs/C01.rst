@@ -42,13 +42,10 @@ and gave M5 and M6 a routing reserve of 15% instead of 25%.
 Result
 ======
 
-The tree step gave the same tree in all three trials. Its report reads:
-
-.. code-block:: text
-
-   [INFO CTS-0017]     Max level of the clock tree: 18.
-   [INFO CTS-0102]  Path depth 10 - 18
-   [INFO CTS-0901]  Latency 368.9 - 397.0 ps, skew 28.2 ps, largest slew at a register 37.2 ps, wire 30960 um
+The tree step gave the same tree in all three trials: 18 levels, with
+paths 10 to 18 buffers deep, a latency of 368.9 to 397.0 ps, 28.2 ps of
+skew, at most 37.2 ps of slew at a register and 30,960 um of wire. The tree
+builder's summary is kept with the tools' log excerpts.
 
 The table compares the trials with G07.
 
@@ -64,27 +61,26 @@ The table compares the trials with G07.
    Hold buffers, tree step          8,505       4,771       4,858       4,635
    Overflow, first route            40,334      51,075      35,138      19,868
    Edges short of tracks, first     0           0           745         6
-   Global route                     routed      GRT-0232    GRT-0116    GRT-0116
+   Global route                     routed      stopped     congested   congested
    ===============================  ==========  ==========  ==========  ==========
 
 The overflow of C01c is counted against the smaller reserve on M5 and M6,
-so only its count of edges short of tracks compares with the others.
+so only its count of edges short of tracks compares with the others. A
+congested global route ended with edges still over their tracks.
 
 In C01a the drain registers under the pins pulled the 8:1 read selection
 of the drain word into the south band. After global routing the drain
 word's inputs missed by 191 ps, repair added 4,013 buffers and 5,686 hold
-buffers, and the incremental route stopped with GRT-0232. The registers are
+buffers, and the incremental route stopped with an error. The registers are
 left to the placer since.
 
 In C01b the port buffers were moved to the pins after setup repair, so the
 placed report showed the new wires from the drain registers
 (``scan_out[2]`` at -82.9 ps). The first route ended with 745 gcell edges
-short of tracks. The router named the channel of lane half B at macro row 2:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 2418 nets must cross the edge of the area from (119.1, 108.3) to (140.8, 153.9) um,
-   but at these settings the router counts 2345 tracks across it, so the route can't finish.
+short of tracks. The router named the channel of lane half B at macro row 2
+(119.1 to 140.8 um in x, 108.3 to 153.9 um in y), where 2,418 nets must
+cross the edge of the area against 2,345 tracks, so that the route cannot
+finish. Its message is kept with the tools' log excerpts.
 
 Of the nets across that edge, 2,337 in the placed netlist of C01a, 1,076 go
 north and 1,075 south, and 1,149 are driven by repair buffers that stand in

@@ -31,13 +31,8 @@ Result
 ======
 
 The tree of C02a is the tree of C01c, since the tree builder places the
-root gate itself. Its report reads:
-
-.. code-block:: text
-
-   [INFO CTS-0017]     Max level of the clock tree: 18.
-   [INFO CTS-0102]  Path depth 11 - 18
-   [INFO CTS-0901]  Latency 368.9 - 397.0 ps, skew 28.2 ps, largest slew at a register 37.2 ps, wire 30960 um
+root gate itself: 18 levels, paths 11 to 18 buffers deep, a latency of
+368.9 to 397.0 ps and 28.2 ps of skew.
 
 The figures of the table below are read at global route, the timing with
 the constraints read anew. The port edge is the slowest edge at a

@@ -12,13 +12,11 @@ Cause
 Run C02a reached global route with 4 gcell edges short of tracks and a
 setup WNS of -220.5 ps. Its detailed route (C02d, the same database at 8
 threads) stopped with 802 violations and open nets, because the count fell
-too slowly:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 802 violations are left after 9 rounds; this call does not close the route.
-   Violations left: 168 Short on M6, 78 Lef58EolKeepOut on M4, 68 Lef58EolKeepOut on M3, ...
-     20 at ( 134.12 136.94 ) - ( 134.66 138.10 ): more nets than tracks
+too slowly. After nine rounds 802 violations were left, the most of them
+168 shorts on M6 and 146 end-of-line keep-outs on M4 and M3, with 20 in one
+place (134.12 to 134.66 um in x, 136.94 to 138.10 um in y) where there were
+more nets than tracks. The router's summary is kept with the tools' log
+excerpts.
 
 The violations lay in both channels at mid height, where each slot's
 adders read all four macro rows and write back to all four. The congestion
@@ -47,7 +45,7 @@ Fixes
    =====  ====================================================================
 
 In C04 the repair of setup alone at global route was taken back whole for
-the hold slack that it cost (RSZ-9930, WNS -123 ps before it was undone),
+the hold slack that it cost (WNS -123 ps before it was undone),
 so C05 returned to one repair of both. In C05 the SLVT share of the
 partition was 27.5%, of which 2,886 cells were SLVT delay cells, which give
 the least delay for the most leakage.
@@ -57,7 +55,7 @@ Result
 
 The table gives the figures at global route and after detailed route, at
 4 threads. Timing after detailed route is on global route estimates,
-because extraction refuses a route with shorts (RCX-0577).
+because extraction refuses a route with shorts.
 
 .. table:: Partition runs C02a to C07
 

@@ -23,8 +23,7 @@ outputs and the port buffers went below the band, and each stage of the
 link pipeline crossed the band's edge.
 
 The router counted 10,648 nets across the lower edge of the north band
-against 3,413 tracks, and stopped with GRT-0116 (global routing finished
-with congestion). The router's messages are kept with the tools.
+against 3,413 tracks, and global routing finished with congestion. The router's messages are kept with the tools.
 
 .. table:: Arrangement 1 before and after the fence
 
@@ -32,7 +31,7 @@ with congestion). The router's messages are kept with the tools.
    Run         WNS (ps)  Overflow      Global route
    ==========  ========  ============  ==============================
    G04a        -38.7     23,207        routed, free tracks left
-   G05         +38.5     267,847       failed (GRT-0116)
+   G05         +38.5     267,847       failed, congested  
    ==========  ========  ============  ==============================
 
 Fix

@@ -24,8 +24,8 @@ buffers 1 and 2 draw the traffic of the upper rows through two narrow
 channels.
 
 In arrangement 2 the router counted 3,885 nets across a line through the
-middle of the die against 2,895 tracks, and stopped with GRT-0116 (global
-routing finished with congestion). In arrangement 1 every gcell edge over
+middle of the die against 2,895 tracks, and global routing finished with
+congestion. In arrangement 1 every gcell edge over
 the adjusted capacity still had free tracks. The router's messages are kept
 with the tools.
 
@@ -47,7 +47,7 @@ the top's floorplan for each outline.
    Placed WNS, slow corner (ps)        -34.5               -54.8
    Placed TNS (ps)                     -836                -2,813
    Utilization placed, all regions     53.2%               55.1%
-   Global route                        routed              failed (GRT-0116)
+   Global route                        routed              failed, congested 
    Overflow (adjusted capacity)        32,789              88,862
    Gcell edges short of tracks         0                   2,688
    ==================================  ==================  ==================

@@ -13,12 +13,9 @@ The top was placed only (run T02a). It now gets scan chains of its own,
 clock trees, global and detailed routing, fill, GDS and an ECO round, for
 both revisions. On the views of the routed partition (run C06) the first
 routed top missed setup by 390 ps at SS in sign-off (run S03). Its stage
-report had read no wires at all, which the layout tool said plainly:
-
-.. code-block:: text
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
-   [WARNING STA-9772] The design is placed, but its wires have no parasitics
+report had read no wires at all, as the layout tool's own messages said
+(kept with the tools' log excerpts): timing saw no parasitics until a SPEF
+was written and read back.
 
 Timed on extracted wires, the tree builder had lined the partition pins up
 with the latest registers rather than with the mean, on placement

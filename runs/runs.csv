@@ -3,27 +3,27 @@ P01,2026-12-25,cla_part,place,-391.9,-370007,-15.7,,,6352.4,,arrangement 2; firs
 P02a,2026-12-25,cla_part,place,-35.3,-618.1,-26.3,,,6234.2,,arrangement 1; selects copied per lane; setup repair after placement
 P02b,2026-12-25,cla_part,place,-55.9,-2878.5,-16.8,,,6331.7,,arrangement 2; same settings as P02a
 G03a,2026-12-25,cla_part,groute,,,,38343,,,,arrangement 1; all overflow against the adjusted capacity with free tracks left
-G03b,2026-12-25,cla_part,groute,,,,67057,,,,arrangement 2; GRT-0116; 3428 nets across the middle against 2767 tracks
+G03b,2026-12-25,cla_part,groute,,,,67057,,,,arrangement 2; global route congested; 3428 nets across the middle against 2767 tracks
 G04a,2026-12-25,cla_part,place,-38.7,-179.5,-27.9,,,6284.5,38282,arrangement 1; straps at 10.8 um; chains ordered by clock gate; ingress registers drifted 221 um from their pins
 G04a,2026-12-25,cla_part,groute,-314.3,-147093.1,-50.9,23207,,7629.3,55200,arrangement 1; all overflow with free tracks left; worst ends are clock gate enables
-G04b,2026-12-25,cla_part,groute,,,,63877,,,,arrangement 2; GRT-0116; 3628 nets across the middle against 2895 tracks
+G04b,2026-12-25,cla_part,groute,,,,63877,,,,arrangement 2; global route congested; 3628 nets across the middle against 2895 tracks
 G05,2026-12-25,cla_part,place,38.5,0.0,-12.8,,,6385.4,,arrangement 1; link registers fenced in the north band; rejected
-G05,2026-12-25,cla_part,groute,,,,267847,,,,arrangement 1; GRT-0116; the fence kept out the logic between its registers and 10648 nets crossed its edge
+G05,2026-12-25,cla_part,groute,,,,267847,,,,arrangement 1; global route congested; the fence kept out the logic between its registers and 10648 nets crossed its edge
 G06a,2026-12-25,cla_part,place,-34.5,-836.4,-24.6,,,6231.3,38987,arrangement 1; ingress registers fixed under their pins
 G06a,2026-12-25,cla_part,groute,-345.7,-148745.7,-56.3,32789,,7437.0,52361,arrangement 1; all overflow with free tracks left; north band 95% and south band 88% after hold repair
 G06b,2026-12-25,cla_part,place,-54.8,-2813.0,-24.5,,,6281.7,39395,arrangement 2; same settings as G06a
-G06b,2026-12-25,cla_part,groute,,,,88862,,,,arrangement 2; GRT-0116; 3885 nets across the middle against 2895 tracks; 2688 gcell edges short of tracks
+G06b,2026-12-25,cla_part,groute,,,,88862,,,,arrangement 2; global route congested; 3885 nets across the middle against 2895 tracks; 2688 gcell edges short of tracks
 G07,2026-12-25,cla_part,place,-6.9,-17.0,-21.9,,,6172.1,37689,arrangement 1; both bands capped at 62% during global placement; scan flops free for repair
 G07,2026-12-25,cla_part,groute,-232.7,-99716.1,-18.6,40334,,7701.6,54283,arrangement 1; routed with 3180 gcell edges short of free tracks after hold repair; worst ends behind the tree are clock gate enables and early registers
 T01a,2026-12-25,cla_top_a,place,8.8,0.0,7.1,,,2211.1,18887,partition views arrangement 1 placed with ideal clocks; band utilization 6.3%; die 749.952 x 289.98 um aspect 2.59 outside the floorplan check window; partition drain and scan outputs break the slew limit
 T01b,2026-12-25,cla_top_b,place,2.7,0.0,7.2,,,2198.8,18758,revision B of T01a; die starts at y = 5.40 um; north and west pins unchanged; south pins keep x and order
 S01,2026-12-25,cla_part+cla_top_a,signoff,,,,,,,,lock design bench mutants and early sign-off at both levels; partition mutants 90% with its own bench (83.3% by the top's bench alone)
 C01a,2026-12-25,cla_part,place,-23.4,-99.2,-15.3,,,6219.4,37504,arrangement 1; M5 clock wire values and BUFx12f tree; SRAM clocks off the tree; delay cells free; BUFx12f at drn_data and scan_out pins; drain registers fixed under their pins
-C01a,2026-12-25,cla_part,groute,,,,51075,,,,arrangement 1; drain word inputs -190.9 ps after routing; incremental route stopped with GRT-0232; drain registers left to the placer since
+C01a,2026-12-25,cla_part,groute,,,,51075,,,,arrangement 1; drain word inputs -190.9 ps after routing; incremental route stopped with an error; drain registers left to the placer since
 C01b,2026-12-25,cla_part,place,-82.9,-1201.7,-21.9,,,6221.1,37690,as C01a with drain registers free; port buffers moved after setup repair
-C01b,2026-12-25,cla_part,groute,,,,35138,,,,arrangement 1; GRT-0116 at the first route; 745 gcell edges short of tracks; 2418 nets across the half B row 2 channel against 2345 tracks
+C01b,2026-12-25,cla_part,groute,,,,35138,,,,arrangement 1; congested at the first route; 745 gcell edges short of tracks; 2418 nets across the half B row 2 channel against 2345 tracks
 C01c,2026-12-25,cla_part,place,-14.7,-122.0,-21.8,,,6233.7,37849,port buffers ahead of setup repair
-C01c,2026-12-25,cla_part,groute,,,,19868,,,,M5 and M6 routing reserve 15%; GRT-0116 at the first route; 6 gcell edges short of tracks
+C01c,2026-12-25,cla_part,groute,,,,19868,,,,M5 and M6 routing reserve 15%; congested at the first route; 6 gcell edges short of tracks
 C02a,2026-12-25,cla_part,groute,-220.5,-64705.5,-4.3,18429,,7423.1,51857,flow configuration; route accepted with overflow; root gate set between macro rows 1 and 2; tree 369-397 ps; 4 gcell edges short at the end; root gate enable -98.3
 C02b,2026-12-25,cla_part,groute,-258.7,-62976.2,-12.8,20026,,7569.5,53566,clock gate copies with all gate cells free; tree 302-341 ps in 14 levels; root gate met; drain gate branch 200 ps late; rejected
 C02c,2026-12-25,cla_part,groute,-187.5,-146351.0,-46.2,22951,,7358.9,50323,C02a without the root gate move; 4606 gcell edges short at the end; route is sensitive to small placement changes
@@ -33,9 +33,9 @@ C02d,2026-12-25,cla_part,route,,,,,802,,,detailed route of C02a's global route a
 C03,2026-12-25,cla_part,place,-9.6,-17.8,-18.5,,,,,root gate enable registered in the partition; delay cells barred from setup repair
 C03,2026-12-25,cla_part,groute,-158.1,-128843.9,-4.9,64907,,7893.5,,5248 gcell edges short at the end; horizontal overflow on M6 over the macros beside both channels in macro rows 1 and 2; worst ends alignment gate enable from lnk_beat and macro addresses
 C04,2026-12-25,cla_part,place,5.7,0.0,-19.6,,,6321.7,,channels sized at 50% utilization; die 181.44 x 226.80 um
-C04,2026-12-25,cla_part,groute,-303.0,-215026.8,1.4,72548,,7222.8,,0 gcell edges short at the end; setup repair run alone was taken back whole for its hold cost (RSZ-9930); rejected
+C04,2026-12-25,cla_part,groute,-303.0,-215026.8,1.4,72548,,7222.8,,0 gcell edges short at the end; setup repair run alone was taken back whole for its hold cost; rejected
 C05,2026-12-25,cla_part,groute,-204.3,-64019.4,-3.0,,,,,as C04 with setup and hold repaired together at global route; 7 gcell edges short at the end; worst ends write data into macro row 0 and sum registers
-C05,2026-12-25,cla_part,route,,,,,699,,,detailed route stopped as the count fell too slowly; extraction refused the route (RCX-0577, 357 faults); a second call restarted from the guides and was stopped at 254265 violations
+C05,2026-12-25,cla_part,route,,,,,699,,,detailed route stopped as the count fell too slowly; extraction refused the route (357 faults); a second call restarted from the guides and was stopped at 254265 violations
 C06,2026-12-25,cla_part,groute,-181.4,-59299.6,-5.3,,,,,as C05 with SLVT delay cells barred; 4 gcell edges short at the end
 C06,2026-12-25,cla_part,route,,,,,1149,,,most violations where the channels meet the gaps between macro rows (more nets than tracks) and M6 shorts
 C07,2026-12-25,cla_part,groute,-192.4,-35797.7,0.5,,,,,as C06 with the rows of macros 4.32 um apart; die 181.44 x 234.36 um; 20 gcell edges short at the end
