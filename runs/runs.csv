@@ -51,3 +51,5 @@ T03b,2026-12-25,cla_top_b,route,-112.4,,-1.2,,0,,27295,revision B of T03a; the t
 T03b,2026-12-25,cla_top_b,eco,-104.8,,5.0,,0,,27749,ECO round: 454 cells added; hold closed at FF
 S04,2026-12-25,cla_top_a,signoff,-210.2,,3.1,,0,,29760,sign-off on T03a after its ECO round without drc and the bench checks; structure passes; IR 3.12% once the partitions count with their own power (424 mW in all)
 F02,2026-12-25,cla_part+cla_top_a,flat,-184.6,-121691.0,-38.0,,,,,flat timing on the outputs of S02 and S04; FF hold -14.9 ps on drn_ready into the FIFO macros
+M01,2026-12-25,cla_part,mutants,,,,,,,,mutants check alone on the RTL of commit 862c4cd; 27 of 30 over all modules and 16 of 20 in control logic with both benches; 25 of 30 (83.3%) by the top testbench alone; draw of S02
+M02,2026-12-25,cla_part,mutants,,,,,,,,partition mutants 8 12 18 19 38 simulated by hand beside the unmutated top in the 12 runs and in 300 further core resets; no top output differed in any cycle
