@@ -41,6 +41,11 @@ VIEW_BATCH     = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEW) -no_init -exit -thre
 # Reports of the layout tool's own, sourced by the project's reports
 TIMING_HOOK    = tools/failing_paths.tcl
 
+# laypnr keeps no parasitics of a route with shorts or opens (RCX-0577, in
+# the partition's views_SS.log), so openroad extracts the partition's
+# hand-off SPEF. The top's route is clean and stays with laypnr.
+HANDOFF_EXTRACT_PART = $(VIEW_BATCH)
+
 # ---------------------------------------------------------------------------
 # Versions, stamped into every stage's inputs
 # ---------------------------------------------------------------------------
