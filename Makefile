@@ -270,12 +270,12 @@ ci-flow: final-part views-part final-top report-top reports-top
 # ---------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, the top's ECO round included, runs the
-# sign-off command on the partition and then on the top, and the project's
-# own checks on the final netlists. Every step runs, and the target fails at
-# the end if any of them failed.
+# sign-off command on the partition and then on both revisions of the top,
+# and the project's own checks on the final netlists. Every step runs, and
+# the target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-layout signoff-part signoff-top signoff-scripts
+.PHONY: signoff signoff-layout signoff-part signoff-top signoff-top-b signoff-scripts
 
 signoff-layout: final-part views-part final-top
 	$(MAKE) --no-print-directory eco-top
@@ -288,9 +288,12 @@ signoff-part: signoff-layout
 signoff-top: signoff-part
 	$(SIGNOFF) run signoff/cla_top_a.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_a
 
+signoff-top-b: signoff-top
+	$(SIGNOFF) run signoff/cla_top_b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_b
+
 SIGNOFF_CHECKS := scan-sim flat-timing-signoff idle-power-signoff vt-share-signoff check-pins xcheck
 
-signoff-scripts: signoff-top
+signoff-scripts: signoff-top-b
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; exit $$status
@@ -300,7 +303,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-part -o signoff-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-top -o signoff-layout -o signoff-part || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts -o signoff-layout -o signoff-part -o signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-b -o signoff-layout -o signoff-part -o signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts -o signoff-layout -o signoff-part -o signoff-top -o signoff-top-b || status=1; \
 	exit $$status
 
 ci-checks: check-floorplan-part check-floorplan-top check-pins check-pins-faults
@@ -316,3 +320,4 @@ include tools/sim.mk
 include tools/idle_power.mk
 include tools/flat_timing.mk
 include tools/scan_sim.mk
+include flow/handoff/handoff.mk

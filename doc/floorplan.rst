@@ -268,6 +268,33 @@ macros, the north and west pins and the x positions and order of the south
 pins. The horizontal tracks are moved onto revision A's, so that the west
 pins stay on track.
 
+Revision B's band is the FIFO row alone. The requirements expect the strip to
+take 15% of the band's free area and so to raise the band from 55% to 65%.
+The strip of the current outline (5.67 um, section 2) takes 4,409
+um\ :sup:`2`, which is 15.3% of revision A's free area, so the ratio holds.
+The band cannot reach either target, because the FIFO macros fix its height,
+the partition row fixes its width and the top's band logic fills less than a
+tenth of it (review R8). The strip raises the band's utilization by the
+same ratio from that low start.
+
+The table below gives both revisions as the floorplan check measures them
+on the placed layouts of runs T03a and T03b (run H01). The check counts tap
+cells with the logic, so revision A reads 7.4% where the placement figures
+of run T03a, which leave taps out, read 6.9%.
+
+.. table:: Band utilization of both revisions
+
+   ======================================  ============  ============  ======
+   Figure                                  Revision A    Revision B    Run
+   ======================================  ============  ============  ======
+   Band height (um)                        56.97         51.30         H01
+   Free area (um\ :sup:`2`)                28,893.8      24,484.8      H01
+   Cell area in the band (um\ :sup:`2`)    2,125.4       2,158.3       H01
+   Utilization, floorplan check            7.4%          8.8%          H01
+   Utilization, placement figures          6.9%          not measured  T03a
+   Expected by the requirements            55%           65%
+   ======================================  ============  ============  ======
+
 2 Partition
 ===========
 

@@ -138,8 +138,10 @@ and ``s_axi_wready`` together in the next cycle, applies the write at the end
 of that cycle, and raises ``s_axi_bvalid`` in the cycle after. It takes a read
 by raising ``s_axi_arready`` in the cycle after ``s_axi_arvalid``, samples the
 register at the end of the handshake cycle and raises ``s_axi_rvalid`` in the
-next cycle. A new request is taken only after the previous response of its
-kind has been accepted. All outputs come from registers.
+next cycle. A new request is taken only once the previous response of its
+kind has been accepted, at the earliest in the cycle in which that response
+is accepted. The write and read channels are independent, and a write and a
+read can be taken in the same cycle. All outputs come from registers.
 
 Write strobes select bytes. A field that is written with part of its bytes
 keeps the other bytes.
@@ -153,27 +155,45 @@ a write there changes nothing and a read returns 0.
 4.3 Meeting requests
 --------------------
 
+A write takes effect at the ``aclk`` edge that ends the cycle in which
+``s_axi_awready`` and ``s_axi_wready`` are high, and a read samples its
+register at the edge that ends the cycle in which ``s_axi_arready`` is high.
+One ``aclk`` cycle spans two ``clk`` cycles, and the core registers apply a
+write in the second of them. The outcome of every case in which two requests
+or a request and an event meet on one register is given in the table below.
+
 .. table:: Requests that meet on one register or resource
 
-   ===================================================  ==========================================
+   ===================================================  ==============================================
    Case                                                 Outcome
-   ===================================================  ==========================================
-   Read and write handshakes of one register in the     the read returns the value before the write
-   same cycle
-   Write of ``LAYER`` while a layer is open             the open layer keeps its size; the next
+   ===================================================  ==============================================
+   Read and write of one register in one cycle          the read returns the value before the write
+   Read and write of two registers in one cycle         both are served, and the order is free
+   Read of a core register as it changes                the read returns the value before a change at
+                                                        the edge that ends the handshake cycle
+   Write of ``LAYER`` while a layer is open             the open layer keeps its size, and the next
                                                         layer that opens uses the new value
-   Write of ``CTRL.EN`` = 0 while a layer is open       the open layer runs to its end; no new
-                                                        layer opens
-   W1C of an ``IRQ_STATUS`` bit in the cycle in which   the bit stays set
-   its event occurs
-   Write to ``TAG_ERRORS`` in the cycle of a mismatch   the count is 0 afterwards; the mismatch
+   Write of ``LAYER`` once the next layer has opened    that layer keeps the size it sampled, and the
+                                                        layer after it uses the new value
+                                                        (specification, section 2.4)
+   Write of ``CTRL.EN`` = 0 while a layer is open       the open layer runs to its end, and so does a
+                                                        layer that has already opened behind it. No
+                                                        further layer opens
+   W1C of an ``IRQ_STATUS`` bit as its event occurs     the bit stays set, for an event in either
+                                                        ``clk`` cycle of the handshake cycle
+   W1C of ``IRQ_STATUS`` with ``s_axi_wstrb[0]`` low    no bit is cleared
+   Write to ``TAG_ERRORS`` as a mismatch occurs         the count is 0 afterwards, and the mismatch
                                                         still sets ``TAG_ERROR``
-   ``aresetn`` during a layer                           the layer runs to its end, then no layer
-                                                        opens (``CTRL.EN`` is 0)
-   ``rst_n`` alone                                      AXI registers keep their values; a layer
-                                                        opens after reset if ``CTRL.EN`` is 1
-   ``drn_ready`` low during a core reset                ignored; ``drn_valid`` is 0
-   ===================================================  ==========================================
+   Write to ``TAG_ERRORS`` with every strobe low        the count is cleared
+   Write to ``STATUS`` or ``LAYERS_DONE``               OKAY, and nothing changes
+   Write to a core register during a core reset         OKAY, and nothing changes
+   ``aresetn`` during a layer                           the layer runs to its end, and so does a layer
+                                                        that has already opened behind it. Then no
+                                                        layer opens (``CTRL.EN`` is 0)
+   ``rst_n`` alone                                      the AXI registers keep their values, and a
+                                                        layer opens after reset if ``CTRL.EN`` is 1
+   ``drn_ready`` low during a core reset                ignored, and ``drn_valid`` is 0
+   ===================================================  ==============================================
 
 5 Registers
 ===========

@@ -92,7 +92,11 @@ Layers follow each other without a gap. A layer opens when its first plan is
 prepared: immediately when no layer is open and ``CTRL.EN`` is 1, or, while
 a layer runs, when its last row-pass starts and ``CTRL.EN`` is 1. H and P are
 sampled from ``LAYER`` when the layer opens and held until it ends. Clearing
-``CTRL.EN`` lets an open layer run to its end and opens no further layer.
+``CTRL.EN`` lets an open layer run to its end and opens no further layer. A
+layer opens behind a running one once the first beat of the running layer's
+last row-pass has been seen. From then on it is open, and clearing
+``CTRL.EN``, writing ``LAYER`` or an AXI reset leaves it to run with the size
+that it sampled.
 
 A layer ends when its last drain word leaves the south port. That sets
 ``IRQ_STATUS.LAYER_DONE`` and increments ``LAYERS_DONE``.
@@ -192,6 +196,38 @@ the same cycle, because both banks of a buffer half share one read-data
 register, and never for a read of a macro that the accumulation writes in
 the same cycle (section 5.4).
 
+3.6 Meeting claims
+------------------
+
+A macro can be claimed in one cycle by the accumulation's read, its
+write-back and a drain read. The partition does not arbitrate between them.
+The parity rule and the top's schedule keep them apart, and the assertions
+``a_single_claim`` and ``a_single_bank`` flag every case in which they meet.
+The control register of a macro gives the write-back precedence over a drain
+read, and a drain read over the accumulation's read. What the datapath then
+does in each case is given in the table below, so that a failing run can be
+read.
+
+.. table:: Claims that meet in the partition
+
+   ============================================  ==================================================
+   Case                                          Outcome
+   ============================================  ==================================================
+   Accumulation read and write-back, one macro   the macro writes, and the read loads no data. The
+                                                 parity rule keeps them apart (section 3.4)
+   Drain read and write-back, one macro          the macro writes, and ``drn_data`` takes the read-
+                                                 data register as it stands, a stale word. The
+                                                 drain schedule keeps them apart (section 5.2)
+   Drain read and accumulation read, one macro   one read at the drain's address, which both take.
+                                                 The interlock keeps them apart (section 5.4)
+   Reads of both banks of one buffer half        the read-data register takes the word of bank 1
+                                                 for both
+   Write-backs of two slots                      never on one buffer, because the three slots of a
+                                                 plan name three different buffers
+   ``seq_plan_load`` with the beat at column 0   the beat uses the plan loaded before, and the new
+                                                 plan serves the next row-pass
+   ============================================  ==================================================
+
 4 Link control
 ==============
 
@@ -244,6 +280,12 @@ in cycle d only when:
 
 The tags of each word follow it in a pipeline of the same depth, so the word
 and its tags reach the drain FIFO together in cycle d+5.
+
+The queue holds up to four jobs. A job seen while none is queued is the head
+at once, and its first word can be decided in the same cycle. A job seen in
+the cycle in which the head's last word is decided is queued behind it, and
+both apply. A decision and a take by the south port in one cycle both
+count, the take from the next cycle on.
 
 5.3 Permit
 ----------
@@ -480,9 +522,11 @@ closes the partitions' root gates and the FIFO branch gate. Any acceptance or
 
 While asleep the permit is low. The registered ``lnk_valid`` level, seen
 three cycles late, is the wake request: the sequencer opens the gates and
-allows the permit four cycles later. When idle only the link control, the
-sequencer, the AXI registers and the clock roots toggle. Idle macros have
-their enables low.
+allows the permit four cycles later. Activity seen in the cycle in which the
+gates would close cancels the sleep, and the gates stay open. A wake request
+while the gates are opening changes nothing. When idle only the link
+control, the sequencer, the AXI registers and the clock roots toggle. Idle
+macros have their enables low.
 
 7.5 Scan
 --------
@@ -562,6 +606,25 @@ end of t+2 at the earliest, so it is valid at the port in cycle t+3 instead of
 t+1. After a south stall the ring stays in use for as long as the output
 streams. The FIFO gives the sequencer the registered state of whether the ring
 holds words, and latency pacing uses it in the same cycle (section 5.3).
+
+The outcome of each case in which requests meet in the FIFO is given below.
+
+.. table:: Requests that meet in the drain FIFO
+
+   ============================================  ==================================================
+   Case                                          Outcome
+   ============================================  ==================================================
+   Arrival, O empty or taken, ring empty         the arriving word enters O (bypass)
+   Arrival, O full and not taken, ring empty     the word is written into its slot
+   Arrival, O taken, ring holding words          O loads the oldest ring word once it stands on the
+                                                 read outputs, and the arriving word is written
+                                                 into its slot or waits in S
+   Write and prefetch read of one sub-FIFO       the read wins, and the word waits in S
+   Write of S and of an arriving word            both are written, because they belong to different
+                                                 sub-FIFOs
+   Job start as a job's last word enters O       both apply to the queue of started jobs
+   ``drn_ready`` during a core reset             ignored, and ``drn_valid`` is 0
+   ============================================  ==================================================
 
 9.3 Tags
 --------

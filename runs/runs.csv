@@ -53,3 +53,4 @@ S04,2026-12-25,cla_top_a,signoff,-210.2,,3.1,,0,,29760,sign-off on T03a after it
 F02,2026-12-25,cla_part+cla_top_a,flat,-184.6,-121691.0,-38.0,,,,,flat timing on the outputs of S02 and S04; FF hold -14.9 ps on drn_ready into the FIFO macros
 M01,2026-12-25,cla_part,mutants,,,,,,,,mutants check alone on the RTL of commit 862c4cd; 27 of 30 over all modules and 16 of 20 in control logic with both benches; 25 of 30 (83.3%) by the top testbench alone; draw of S02
 M02,2026-12-25,cla_part,mutants,,,,,,,,partition mutants 8 12 18 19 38 simulated by hand beside the unmutated top in the 12 runs and in 300 further core resets; no top output differed in any cycle
+H01,2026-12-25,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C06 and of T03a and T03b after their ECO rounds; pin comparison of the final layouts equal (5863 pins); band utilization by the floorplan check 7.4% (A) and 8.8% (B) placed; light sign-off of cla_top_b passes but for its die area (220449.6 um2 against 208800)

@@ -88,21 +88,28 @@ check-floorplan-faults: $(PART_CHECK_DEF) $(PART_CHECK_REGIONS) $(TOP_CHECK_DEF)
 # Pin comparison between the outlines
 # ---------------------------------------------------------------------------
 
-PINS_A_DEF ?= build/cla_top/revA/3_place.def
-PINS_B_DEF ?= build/cla_top/revB/3_place.def
+# The final layouts of both revisions, as handed off. The placed ones can be
+# compared too (PINS_A_DEF=build/cla_top/revA/3_place.def and so on).
+PINS_A_DEF ?= build/cla_top/final/cla_top.def
+PINS_B_DEF ?= build/cla_top/final_b/cla_top.def
 
 check-pins: $(PINS_A_DEF) $(PINS_B_DEF)
 	python3 flow/checks/pin_compare.py $(PINS_A_DEF) $(PINS_B_DEF)
 
-# Each bad copy of revision B must fail the comparison.
+# Each bad copy of revision B must fail the comparison, with the violation
+# that its fault names.
 check-pins-faults: $(PINS_A_DEF) $(PINS_B_DEF)
+	@rm -rf $(CHECK_DIR)/pin_faults
 	@python3 tests/faults/pin_faults.py $(PINS_B_DEF) $(CHECK_DIR)/pin_faults > /dev/null
 	@missed=0; \
 	for bad in $(CHECK_DIR)/pin_faults/*.def; do \
+	    expected=$$(cat $${bad%.def}.expect); \
 	    if python3 flow/checks/pin_compare.py $(PINS_A_DEF) $$bad > $$bad.log 2>&1; then \
 	        echo "missed  $$(basename $$bad)"; missed=$$((missed + 1)); \
+	    elif grep "^VIOLATION" $$bad.log | grep -qF "$$expected"; then \
+	        echo "caught  $$(basename $$bad): $$(grep "^VIOLATION" $$bad.log | grep -m 1 -F "$$expected")"; \
 	    else \
-	        echo "caught  $$(basename $$bad): $$(grep -m 1 ^VIOLATION $$bad.log)"; \
+	        echo "wrong   $$(basename $$bad): $$(grep -m 1 -E '^VIOLATION|FAIL' $$bad.log)"; missed=$$((missed + 1)); \
 	    fi; \
 	done; \
 	[ $$missed -eq 0 ]

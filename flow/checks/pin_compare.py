@@ -56,6 +56,7 @@ def main():
 
     # North, west and east pins unchanged
     south_a, south_b = [], []
+    counts = {side: [0, 0] for side in ("north", "west", "east")}
     for name in sorted(set(pins_a) & set(pins_b)):
         side = edge(die_a, pins_a[name][0], pins_a[name][1])
         if side == "south":
@@ -63,11 +64,16 @@ def main():
             south_b.append((pins_b[name][0], name))
             if edge(die_b, pins_b[name][0], pins_b[name][1]) != "south":
                 misses.append(f"south pin {name} left the south edge")
-        elif pins_a[name] != pins_b[name]:
+            continue
+        counts[side][0] += 1
+        if pins_a[name] == pins_b[name]:
+            counts[side][1] += 1
+        else:
             misses.append(f"{side} pin {name} moved from {pins_a[name]} to {pins_b[name]}")
 
     # South pins keep their order and x positions
-    if [name for _, name in sorted(south_a)] != [name for _, name in sorted(south_b)]:
+    order_kept = [name for _, name in sorted(south_a)] == [name for _, name in sorted(south_b)]
+    if not order_kept:
         misses.append("south pins changed their order")
     moved = [name for (xa, name), (xb, _) in zip(south_a, south_b) if xa != xb]
     if moved:
@@ -80,7 +86,9 @@ def main():
         misses.append(f"{len(low)} west pins below the southern fifth of revision B ({', '.join(sorted(low)[:5])})")
 
     print(f"FIGURE pins_compared {len(set(pins_a) & set(pins_b))}")
-    print(f"FIGURE south_pins {len(south_a)}")
+    for side, (total, unchanged) in counts.items():
+        print(f"FIGURE {side}_pins {total} unchanged {unchanged}")
+    print(f"FIGURE south_pins {len(south_a)} same_x {len(south_a) - len(moved)} order {'kept' if order_kept else 'changed'}")
     print(f"FIGURE west_floor_b_um {floor / units:.3f}")
     for miss in misses:
         print(f"VIOLATION {miss}")

@@ -101,7 +101,7 @@ the figures that its record check compares.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, floorplan, budgets, verification plan, design review |
+| `doc/` | specification, interface, floorplan, budgets, integration notes, verification plan, design review |
 | `rtl/` | SystemVerilog RTL, one module per file, and the macro's behavioural model |
 | `tb/` | self-checking top-level testbench, partition testbench, four-state, scan shift and idle power benches |
 | `model/` | reference model; `tests/cases/` holds the cases it generates |
@@ -121,13 +121,20 @@ list, the floorplan, scan and pin checks, early sign-off of both levels and
 the equivalence proofs of the final netlists. It takes about 35 minutes.
 
 `make signoff` rebuilds both levels to GDS with the top's ECO round, runs
-the sign-off command on the partition and then on the top, and then the
+the sign-off command on the partition and then on both revisions of the top
+(`cla_top_a`, `cla_top_b`), and then the
 project's own checks on their final netlists: the scan shift through every
 chain (`scan-sim`), flat timing (`flat-timing-signoff`), the idle power
 ratio (`idle-power-signoff`), the SLVT share (`vt-share-signoff`), the pin
-comparison of the revisions (`check-pins`) and the four-state check
-(`xcheck`). Each own check has a fault target that must fail. The build
-folder `build/` is made by the flow.
+comparison of the revisions' final layouts (`check-pins`) and the
+four-state check (`xcheck`). Each own check has a fault target that must
+fail. The build folder `build/` is made by the flow.
+
+`make handoff` writes the hand-off views of the partition and of both
+revisions from the final layouts into `build/handoff/`: GDS, LEF, Liberty
+at SS, TT and FF, the netlist, SPEF and the SDC of each mode (run H01).
+The integration notes (`doc/integration.rst`) say how the block is
+instanced and what the views rest on.
 
 The project needs the `signoff` command (sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, and
