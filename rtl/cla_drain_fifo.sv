@@ -413,50 +413,65 @@ module cla_drain_fifo #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks arm once reset_n has been low at eight edges in a row. Gate-level
+  // runs start every flop at one or at random, and the reset path can then
+  // give a short low before the pin's reset arrives.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset_n === 1'b0};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_ring_room : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     queue_count <= 8'd128
   );
 
   a_skid_not_bypass : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     skid_capture |-> !queue_empty
   );
 
   a_unread_count : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     unread[0] == write_pointer[0] - read_pointer[0] && unread[1] == write_pointer[1] - read_pointer[1]
     && pending == {unread[1] != 7'd0, unread[0] != 7'd0}
   );
 
   a_empty_count : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     queue_empty == (queue_count == 8'd0)
   );
 
   a_single_skid : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     skid_capture |-> !skid_valid || write_skid != 2'b00
   );
 
   a_tag_known : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     out_load |-> tag_read != tag_write
   );
 
   a_tag_room : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     start_valid |-> tag_write + 2'd1 != tag_read || tag_pop
   );
 
   a_single_phase : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     out_load && !tag_head.pair |-> tag_phase == 2'd0
   );
 
   a_half_order : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     out_load |-> tag_half == out_parity
   );
+`endif
 
 endmodule

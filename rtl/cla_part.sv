@@ -564,11 +564,25 @@ module cla_part #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks arm once rst_q has been low at eight edges in a row. Gate-level
+  // runs start every flop at one or at random, and the reset path can then
+  // give a short low before the pin's reset arrives.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_q === 1'b0};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BUFFERS; b++) begin : g_check_buffer
     for (genvar e = 0; e < 2; e++) begin : g_check_bank
       for (genvar h = 0; h < 2; h++) begin : g_check_half
         a_single_claim : assert property (
-          @(posedge clk_root) disable iff (rst_q !== 1'b1)
+          @(posedge clk_root) disable iff (!reset_seen || rst_q !== 1'b1)
           !(read_claim[b][e] && write_claim[b][e])
           && !(read_claim[b][e] && drain_claim[b][e][h])
           && !(write_claim[b][e] && drain_claim[b][e][h])
@@ -576,22 +590,23 @@ module cla_part #(
       end
 
       a_write_after_read : assert property (
-        @(posedge clk_root) disable iff (rst_q !== 1'b1)
+        @(posedge clk_root) disable iff (!reset_seen || rst_q !== 1'b1)
         $past(read_claim[b][e], 3) |-> write_claim[b][e] && stage_column[4][6:1] == $past(column[6:1], 3)
       );
 
       a_read_before_write : assert property (
-        @(posedge clk_root) disable iff (rst_q !== 1'b1)
+        @(posedge clk_root) disable iff (!reset_seen || rst_q !== 1'b1)
         write_claim[b][e] && refill_buffer[b] |-> $past(read_claim[b][e], 3)
       );
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_check_read
       a_single_bank : assert property (
-        @(posedge clk_root) disable iff (rst_q !== 1'b1)
+        @(posedge clk_root) disable iff (!reset_seen || rst_q !== 1'b1)
         !(macro_enable[b][0][h] && !macro_write[b][0][h] && macro_enable[b][1][h] && !macro_write[b][1][h])
       );
     end
   end
+`endif
 
 endmodule

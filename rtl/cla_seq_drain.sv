@@ -319,24 +319,39 @@ module cla_seq_drain #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks arm once reset_n has been low at eight edges in a row. Gate-level
+  // runs start every flop at one or at random, and the reset path can then
+  // give a short low before the pin's reset arrives.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset_n === 1'b0};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_queue_room : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     job_valid |-> kept < 3'(DEPTH)
   );
 
   a_capacity : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     outstanding_now <= 8'(CAPACITY)
   );
 
   a_new_job_clear : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     count == 3'd0 && job_valid |-> seen_parity && column == 7'd0 && !half
   );
 
   a_take_known : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     take |-> outstanding != 8'd0
   );
+`endif
 
 endmodule

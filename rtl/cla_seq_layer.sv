@@ -353,8 +353,22 @@ module cla_seq_layer #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks arm once reset_n has been low at eight edges in a row. Gate-level
+  // runs start every flop at one or at random, and the reset path can then
+  // give a short low before the pin's reset arrives.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset_n === 1'b0};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_flags : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     current_open |-> first_column == (column == 7'd0)
                      && last_column == (column == 7'd127)
                      && first_row == (row == 11'd0)
@@ -364,8 +378,9 @@ module cla_seq_layer #(
   );
 
   a_beat_in_layer : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     seen_accept |-> current_open && (!first_column || plan_ready)
   );
+`endif
 
 endmodule
