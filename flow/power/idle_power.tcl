@@ -118,7 +118,7 @@ if {$top_spef eq "none" && $part_spef eq "none"} {
     foreach instance $part_instances {
         read_spef -path $instance [input_file $part_spef]
     }
-    set parasitics "SPEF ([file tail $top_spef], [file tail $part_spef])"
+    set parasitics "SPEF ($top_spef, $part_spef for each partition)"
 }
 
 # ---------------------------------------------------------------------------
@@ -291,16 +291,23 @@ foreach window $windows {
 # ---------------------------------------------------------------------------
 
 set limit [setting POWER_LIMIT]
+if {$limit ne "none" && ![string is double -strict $limit]} {
+    fail "limit $limit is neither a number nor none"
+}
+set corner [setting POWER_CORNER]
 set sustained [dict get $cell_power workload standard]
 if {$sustained <= 0.0} {
     fail "no standard-cell power in the sustained window"
 }
 
 set lines {}
+lappend lines "corner       $corner"
+lappend lines "activity     gate-level workload run without delays, one SAIF file a window ($saif_dir)"
 lappend lines "netlists     [setting POWER_TOP_NETLIST], [setting POWER_PART_NETLIST]"
 lappend lines "parasitics   $parasitics"
 lappend lines "libraries    [join [lmap library [setting POWER_LIBERTY] {file tail $library}] {, }]"
 lappend lines "macros       [llength $macros] instances of $macro_cells, excluded"
+lappend lines "limit        $limit"
 lappend lines ""
 lappend lines [format "%-14s %10s %10s %12s %12s %10s %8s" \
                    Window Start_ns End_ns Cells_mW Macros_mW Annotated Ratio]
@@ -312,15 +319,20 @@ foreach window $windows {
                        [dict get $expected $window start] [dict get $expected $window end] \
                        [expr {1e3 * $standard}] [expr {1e3 * [dict get $cell_power $window macro]}] \
                        [expr {100.0 * [dict get $cell_power $window annotated]}] $ratio]
-    if {$window in $idle_windows && $ratio > $limit} {
+    if {$window in $idle_windows && $limit ne "none" && $ratio > $limit} {
         lappend failed [format "%s ratio %.4f above %.2f" $window $ratio $limit]
     }
 }
 lappend lines ""
+set summary [list SUMMARY corner $corner]
 foreach window $idle_windows {
     set ratio [expr {[dict get $cell_power $window standard] / $sustained}]
     lappend lines [format "RATIO %s %.4f" $window $ratio]
+    lappend summary $window [format %.4f $ratio]
 }
+lappend summary workload_mW [format %.3f [expr {1e3 * $sustained}]] limit $limit
+lappend summary verdict [expr {[llength $failed] > 0 ? "FAIL" : "PASS"}]
+lappend lines [join $summary " "]
 
 set stream [open $report_dir/idle_power.rpt w]
 puts $stream [join $lines "\n"]

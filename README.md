@@ -124,11 +124,12 @@ the equivalence proofs of the final netlists. It takes about 35 minutes.
 the sign-off command on the partition and then on both revisions of the top
 (`cla_top_a`, `cla_top_b`), and then the
 project's own checks on their final netlists: the scan shift through every
-chain (`scan-sim`), flat timing (`flat-timing-signoff`), the idle power
-ratio (`idle-power-signoff`), the SLVT share (`vt-share-signoff`), the pin
-comparison of the revisions' final layouts (`check-pins`) and the
-four-state check (`xcheck`). Each own check has a fault target that must
-fail. The build folder `build/` is made by the flow.
+chain (`scan-sim`), flat timing (`flat-timing-signoff`), the partition's
+port register latency (`port-latency-signoff`), the idle power ratios of
+both revisions at SS and TT (`idle-power-signoff`), the SLVT share
+(`vt-share-signoff`), the pin comparison of the revisions' final layouts
+(`check-pins`) and the four-state check (`xcheck`). Each own check has a
+fault target that must fail. The build folder `build/` is made by the flow.
 
 `make handoff` writes the hand-off views of the partition and of both
 revisions from the final layouts into `build/handoff/`: GDS, LEF, Liberty
