@@ -71,7 +71,7 @@ FLOORPLAN_HOOKS := $(addprefix $(PART_FLOW)/,geometry.tcl floorplan.tcl scan_swa
                    macro_place.tcl pdn.tcl)
 PLACE_HOOKS     := $(addprefix $(PART_FLOW)/,geometry.tcl place_regions.tcl post_global_place.tcl \
                    scan_stitch.tcl place_repair.tcl)
-GROUTE_HOOKS    := $(addprefix $(PART_FLOW)/,pre_cts.tcl post_cts.tcl pre_global_route.tcl)
+GROUTE_HOOKS    := $(addprefix $(PART_FLOW)/,pre_cts.tcl clock_gates.tcl post_cts.tcl pre_global_route.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) \
@@ -194,6 +194,8 @@ $(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_SS.log 2>&1
 	cp $(PART_VIEW_DIR)/cla_part_SS.lib $(PART_VIEW_DIR)/cla_part_slow.lib
 	cp $(PART_VIEW_DIR)/cla_part_FF.lib $(PART_VIEW_DIR)/cla_part_fast.lib
+	cp $(PART_VIEW_DIR)/cla_part_SS.mean $(PART_VIEW_DIR)/cla_part_slow.mean
+	cp $(PART_VIEW_DIR)/cla_part_FF.mean $(PART_VIEW_DIR)/cla_part_fast.mean
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
@@ -291,7 +293,7 @@ signoff-top: signoff-part
 signoff-top-b: signoff-top
 	$(SIGNOFF) run signoff/cla_top_b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_b
 
-SIGNOFF_CHECKS := scan-sim flat-timing-signoff idle-power-signoff vt-share-signoff check-pins xcheck
+SIGNOFF_CHECKS := scan-sim flat-timing-signoff port-latency-signoff idle-power-signoff vt-share-signoff check-pins xcheck
 
 signoff-scripts: signoff-top-b
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
@@ -319,5 +321,6 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/idle_power.mk
 include tools/flat_timing.mk
+include tools/port_latency.mk
 include tools/scan_sim.mk
 include flow/handoff/handoff.mk

@@ -81,10 +81,46 @@ and ``test_mode`` are held at 1, and every port has a maximum budget of
 2,500 ps, the top's 2,000 ps plus 500 ps for its wiring, and a minimum of
 -20 ps as in the functional mode. Every output carries 5 fF.
 
-5 Area
+5 Clock leads
+=============
+
+The SRAM macros are clocked 30 ps and the ingress registers 15 ps ahead of
+the mean register arrival at the slow corner. The tree builds both leads
+from pin latencies. Three paths at the SRAM bound its lead, as the table
+below gives for the worst path of each class at the corner where it binds.
+
+.. table:: Bounds on the SRAM clock lead
+
+   =================================  ======  ==================================================  ================
+   Path                               Corner  Terms                                               Lead allowed
+   =================================  ======  ==================================================  ================
+   Write data and address, setup      SS      clock to output 136 ps, steering 118 ps, 150 um     up to 249 ps
+                                              of buffered wire 100 ps, SRAM setup 50 ps,
+                                              uncertainty 20 ps
+   Read data into the read-data       SS      SRAM clock to output 240 ps with its 10% derate,    at least -166 ps
+   registers, setup                           bank select 57 ps, wire and buffers 150 ps,
+                                              setup 40 ps, uncertainty 20 ps
+   Write data, hold without buffers   FF      clock to output 58 ps and steering 24 ps less 5%,   at least -15 ps
+                                              SRAM hold 50 ps, uncertainty 8 ps
+   =================================  ======  ==================================================  ================
+
+A lead of 30 ps clears the hold bound by about 45 ps at the slow corner and
+30 ps at the fast one, so that the write data need no hold buffers, and it
+keeps 219 ps of the write setup bound. The tree sets a lead in steps of
+about 10 ps. In run C06 the SRAMs were hung from the register tree with no
+lead, arrived up to 56 ps after the mean, and their write data carried 1,398
+hold buffers. With the lead they carried 243 (run C12a).
+
+The ingress registers hold the link data against a minimum budget of
+-20 ps, and their hold buffers were the largest class, 3,633 in run C11b.
+Their lead stays inside the 30 ps within which section 2 counts on port
+registers, since the tree built a requested 20 ps as 25 to 33 ps (run C16).
+The link's setup budget leaves the ingress registers more than the lead.
+
+6 Area
 ======
 
-5.1 Sizing
+6.1 Sizing
 ----------
 
 The die and the core are sized from the macro array. Utilization is standard
@@ -105,7 +141,7 @@ registers the channels of their lane half at their buffer's row, and the sum
 registers the datapath of their lane half. In arrangement 1 the datapath
 shares the channels.
 
-5.2 Arrangement 1
+6.2 Arrangement 1
 -----------------
 
 The partition is built in arrangement 1, with the datapath of each lane half
@@ -133,3 +169,87 @@ table below for the netlist of 9,093 registers.
 
 The rows stop 1.08 um short of the north and south edges so that the
 outermost rails meet the M5 straps, which end short of the pins there.
+
+7 Port register latency
+=======================
+
+7.1 Measurement
+---------------
+
+The skew term of section 2 holds only while the partition's port registers
+are clocked within 30 ps of its mean arrival. ``make port-latency-signoff``
+measures this on the final layout at SS, in a session set up as the views'
+session is: the slow libraries alone, the SDC without its driving cell, a
+built tree with propagated clocks, and the sign-off command's extraction of
+the same DEF.
+
+A register's latency is the midpoint of its early and late arrival of the
+rising edge of ``clk`` at its clock pin. The mean is taken over every
+rising-edge register of ``clk``, clock gates left out, as the constraints'
+``mean_clock_arrival`` takes it, and the check fails unless its own mean
+agrees with that figure within 0.01 ps. The layout tool does not report the
+SRAM macros as macros, so the 16 macros count in that mean. They move it by
+0.03 ps.
+
+The port registers fall into the classes in the table below. An input's
+registers are those that it reaches through logic alone, and an output's
+those that reach it. Clock gates and macros on these paths are left out.
+
+.. table:: Classes of port registers
+
+   ============  =============  ==============================================
+   Class         Ports          Registers
+   ============  =============  ==============================================
+   ``lnk_data``  ``lnk_data``   ingress registers
+   ``lnk_beat``  ``lnk_beat``   first registers behind the registered input
+   ``seq``       ``seq_*``      first registers behind the registered inputs
+   ``drn_rd``    ``drn_rd_*``   first registers behind the registered inputs
+   ``drn_data``  ``drn_data``   drain output registers
+   ============  =============  ==============================================
+
+Every port register is compared with two references and must lie within
+30 ps of both. The first is the mean measured on the layout. The second is
+the mean arrival that the views step writes beside the slow view, which the
+top's tree is balanced to. Up to run C06 the top was balanced to the view's
+``max_clock_tree_path``, which is the latest register and not the mean.
+
+The check also fails on a missing input, a warning while the constraints or
+the wires are read, a clock driver without extracted wires, or a report that
+it cannot parse. ``make port-latency-fault`` gives it a missing DEF, a
+missing SPEF, a view without its clock tree paths, a view without its mean
+arrival and wires without the clock port's net, and passes only when each
+of them fails with its own message.
+
+7.2 Result
+----------
+
+The table below gives the offsets from both references on the final layout
+of run C06, with the SS extraction of run S02. The mean is 346.08 ps over
+9,110 registers, and the view gives 407.95 ps.
+
+.. table:: Port register offsets at SS, final layout of run C06
+
+   ============  =========  ====================  ====================
+   Class         Registers  From the mean (ps)    From the view (ps)
+   ============  =========  ====================  ====================
+   ``lnk_data``  1,152      -15.2 to +4.2         -77.1 to -57.7
+   ``lnk_beat``  41         -14.7 to +4.9         -76.6 to -56.9
+   ``seq``       17         -14.6 to -5.8         -76.5 to -67.7
+   ``drn_rd``    116        -14.8 to +7.6         -76.7 to -54.3
+   ``drn_data``  256        -0.4 to +26.9         -62.3 to -34.9
+   ============  =========  ====================  ====================
+
+Against the mean the worst register is a drain output register at +26.9 ps,
+which is the port skew that sign-off reports. Against the view all 1,566
+port registers lie beyond 30 ps, the worst an ingress register at
+-77.1 ps, so the check fails.
+
+The view's clock tree paths are the extremes of the tree, not its mean.
+Timed again in the views' own session, on the global route estimates of run
+C06, ``max_clock_tree_path`` (407.95 ps) is the latest register's late
+arrival without the late derate (428.35 ps / 1.05) and
+``min_clock_tree_path`` (320.11 ps) the earliest register's early arrival
+without the early derate (304.11 ps / 0.95), while the mean is 349.8 ps. A
+top balanced to 408 ps therefore clocks the partition's registers about
+60 ps ahead of its own, which is the lead of the input registers that run
+T03 found.

@@ -55,6 +55,9 @@ export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 1.5 1.08
 
+# Cell-free strip beyond the halo in front of each macro's pin zone
+export PART_PIN_STRIP      = 1.5
+
 export PRE_FLOORPLAN_TCL   = $(PART_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PART_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(PART_FLOW_DIR)/pins.tcl
@@ -83,7 +86,18 @@ export PART_PORT_BUFFER       = BUFx12f_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
-export PART_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# The SRAMs' lead on the registers is built by the tree from pin latencies
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) -latency_as_skew
+
+# Registers behind one copy of a clock gate
+export PART_GATE_CLUSTER       = 64
+
+# Leads on the mean register arrival that the tree builds, in ps at the
+# slow corner (partition budgets, section 5)
+export PART_SRAM_CLOCK_OFFSET    = -30
+export PART_INGRESS_CLOCK_OFFSET = -15
 export PRE_CTS_TCL             = $(PART_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PART_FLOW_DIR)/post_cts.tcl

@@ -104,3 +104,29 @@ foreach band {north south} {
     create_blockage -region [dict get $geometry regions $band] \
         -max_density [expr {round(100 * $::env(PART_UTILIZATION))}]
 }
+
+# ---------------------------------------------------------------------------
+# Pin escape strips
+# ---------------------------------------------------------------------------
+
+# Every macro has its signal pins on consecutive M4 tracks in the lowest
+# 25 um of its pin edge, and the router failed where cells crowded those
+# pins (runs C05 to C07). A strip of PART_PIN_STRIP um beyond the halo in
+# front of each pin zone takes no cells, so that the escapes can leave on M4
+# and drop to M2 and M3 clear of cell pins.
+set strip   $::env(PART_PIN_STRIP)
+set zone    25.1
+set halo_x  [dict get $geometry halo_x]
+set macro_w [dict get $geometry macro_w]
+set end_cap 0.324
+dict for {key place} [dict get $geometry macros] {
+    lassign $place x y orient
+    # The rows' end caps stand against the halo, so each strip starts past them
+    if {$orient eq "MY"} {
+        set x0 [expr {$x + $macro_w + $halo_x + $end_cap}]
+    } else {
+        set x0 [expr {$x - $halo_x - $end_cap - $strip}]
+    }
+    if {$x0 < 0} continue
+    create_blockage -region [list $x0 $y [expr {$x0 + $strip}] [expr {$y + $zone}]]
+}

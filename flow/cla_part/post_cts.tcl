@@ -1,37 +1,29 @@
 # ===========================================================================
-# post_cts.tcl  SRAM clocks on the tree, port budgets, timing repair
+# post_cts.tcl  SRAM clock lead, port budgets, timing repair
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock lead
 # ---------------------------------------------------------------------------
 
-# Each SRAM gets its own buffer on the net that feeds the leaf buffer of its
-# nearest register, so that it sits one buffer level below that net like the
-# registers beside it.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set macro_buffer [get_lib_cells $::env(PART_MACRO_CLOCK_BUFFER)]
-
-foreach entry $::part_macro_clocks {
-    lassign $entry macro_name register_name pin_x pin_y
-    set leaf [[[$block findInst $register_name] findITerm CLK] getNet]
-
-    set source $leaf
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-            set source [[$driver findITerm A] getNet]
-        }
-    }
-
-    set macro [$block findInst $macro_name]
-    [$macro findITerm clk] connect $source
-    set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-    set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [list "$macro_name/clk"] \
-        -location $location -buffer_name macro_clock -net_name macro_clock]
-    set_dont_touch $buffer
+# The tree builds the SRAMs' and ingress registers' lead from pin latencies
+# (pre_cts.tcl). The lead as built is printed against the mean register
+# arrival at the slow corner.
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+}
+set register_mean [expr {$total / $count}]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256" *] -filter "name == clk"] {
+    puts [format "post_cts: %s at %.1f ps, %+.1f ps from the register mean of %.1f ps" \
+        [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean]
 }
 
 # ---------------------------------------------------------------------------

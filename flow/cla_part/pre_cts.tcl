@@ -25,37 +25,20 @@ $root_gate setLocation [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round($y0 *
 $root_gate setPlacementStatus PLACED
 detailed_placement
 
+source $::env(PART_FLOW_DIR)/clock_gates.tcl
+
 # ---------------------------------------------------------------------------
-# SRAM clock pins
+# Clock leads
 # ---------------------------------------------------------------------------
 
-# An SRAM clock pin loads 25 fF, as much as fifty register clock pins. The
-# tree is built for the registers alone, so the SRAM clock pins are taken
-# off the clock net here and driven from the register tree once it is built,
-# next to the nearest register on the same net.
-set ::part_macro_clocks {}
+# The SRAMs stay on the tree, which builds their lead on the registers from
+# a pin latency (partition budgets, section 5). Hung by hand from a level
+# of the finished tree, they arrived up to 56 ps after the mean (run C06),
+# and a branch off an upper level delayed every register below it (C09).
+set_clock_latency $::env(PART_SRAM_CLOCK_OFFSET) [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256" *] -filter "name == clk"]
 
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set clock_pin [$macro findITerm clk]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    set box [$clock_pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    set registers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        if {![regexp {^SDF|^DFF} [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        lappend registers [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$inst getName]]
-    }
-    if {[llength $registers] == 0} continue
-    set nearest [lindex [lsort -integer -index 0 $registers] 0 1]
-
-    $clock_pin disconnect
-    lappend ::part_macro_clocks [list [$macro getName] $nearest $pin_x $pin_y]
-}
-puts "pre_cts: [llength $::part_macro_clocks] SRAM clock pins taken off the tree"
+# The ingress registers lead the mean too, by less than the 30 ps that the
+# plan allows, since their hold against the link's minimum budget took more
+# buffers than any other class (3,633 in run C11b). A lead of 20 ps was
+# built as 25 to 33 ps (C16).
+set_clock_latency $::env(PART_INGRESS_CLOCK_OFFSET) [get_pins -of_objects [get_cells ingress*] -filter "name == CLK"]

@@ -27,10 +27,35 @@ if {$::env(CLOCK_TREE_BUILT)} {
     if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
         puts "views: extraction refused ($message), global route estimates used"
         estimate_parasitics -global_routing
+    } else {
+        # Timing reads the extracted wires only from a SPEF
+        set spef [file rootname $::env(VIEW_LIB)].spef
+        write_spef $spef
+        read_spef $spef
     }
 } else {
     estimate_parasitics -placement
 }
+
+# Mean register clock arrival, midway between early and late, which the
+# port budgets count from and the top balances its tree to. The view's
+# max_clock_tree_path is the latest register, 60 ps past the mean in run C06.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256"} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+}
+if {$count == 0} { error "views: no register clock arrivals" }
+set handle [open [file rootname $::env(VIEW_LIB)].mean w]
+puts $handle [format "%.1f" [expr {$total / $count}]]
+close $handle
+puts [format "views: mean register clock arrival %.1f ps over %d registers" [expr {$total / $count}] $count]
 
 # Views
 write_timing_model $::env(VIEW_LIB)

@@ -19,16 +19,17 @@ proc microns {value} {
 # Partitions
 # ---------------------------------------------------------------------------
 
-# Rising max_clock_tree_path arc of a view: a scalar from an ideal-clock
-# view, or a table over input slew from a routed one, whose first entry is
-# taken
+# Mean register clock arrival of a partition view, which its port budgets
+# count from, written beside the view. The view's max_clock_tree_path is its
+# latest register, which put the partitions' registers about 60 ps ahead of
+# the top's (run T03).
 proc view_insertion {path} {
-    set handle [open $path]
-    set text [read $handle]
+    set mean [file rootname $path].mean
+    if {![file exists $mean]} { error "clock_balance: no mean clock arrival $mean beside $path" }
+    set handle [open $mean]
+    set value [string trim [read $handle]]
     close $handle
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{[^\}]*?values\("([-0-9.]+)} $text -> value]} {
-        error "clock_balance: $path has no max_clock_tree_path arc"
-    }
+    if {![string is double -strict $value]} { error "clock_balance: $mean holds no arrival" }
     return $value
 }
 
