@@ -102,7 +102,8 @@ FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBERTY="$(call flat_liberty,$(1))" FLAT_PHYSICAL_
 FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 FLAT_TOP_SPEF=$(subst @CORNER@,$(1),$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst @CORNER@,$(1),$(FLAT_PART_SPEF)) \
 FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS) FLAT_REPORT=$(3)/$(1)_$(2).rpt \
-FLAT_ACCEPT_WARNINGS="$(FLAT_ACCEPT_WARNINGS)" \
+FLAT_ACCEPT_WARNINGS="$(FLAT_ACCEPT_WARNINGS)" FLAT_UNANNOTATED_MESSAGE=$(FLAT_UNANNOTATED_MESSAGE) \
+FLAT_OPEN_NET_MESSAGE=$(FLAT_OPEN_NET_MESSAGE) \
     $(FLAT_BATCH) flow/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
 status=$$?; \
 grep -E "^(FLAT|FAIL)|ERROR" $(3)/$(1)_$(2).log; \
@@ -113,7 +114,11 @@ FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_RUN)
 
 # Message ids that a run reports but does not fail on, empty by default. A
 # route with an open net gives STA-3192 for it, and a record run may name it.
-FLAT_ACCEPT_WARNINGS ?=
+# Nets without parasitics give STA-3366, which the script's annotation check
+# judges instead.
+FLAT_ACCEPT_WARNINGS     ?=
+FLAT_OPEN_NET_MESSAGE    := STA-3192
+FLAT_UNANNOTATED_MESSAGE := STA-3366
 
 flat-timing: $(if $(filter dev,$(FLAT_RUN)),flat-timing-inputs)
 	@mkdir -p $(FLAT_RUN_DIR)
