@@ -110,15 +110,16 @@ set leaf_count [tcl::mathop::+ {*}[dict values $leaf_masters]]
 # ---------------------------------------------------------------------------
 
 # A SPEF or SDC that names what the netlist lacks gives only warnings, so a
-# warning while reading either fails the run. Nets without parasitics
-# (STA-3366) are judged by the annotation check below instead.
+# warning while reading either fails the run. The timer's message for nets
+# without parasitics (FLAT_UNANNOTATED_MESSAGE) is judged by the annotation
+# check below instead.
 proc read_cleanly {what command} {
     with_output_to_variable text {uplevel #0 $command}
     puts -nonewline $text
     set accepted [expr {[info exists ::env(FLAT_ACCEPT_WARNINGS)] ? $::env(FLAT_ACCEPT_WARNINGS) : {}}]
     foreach line [split $text "\n"] {
-        if {![regexp {^\[(?:WARNING|ERROR) } $line] || [string match "*STA-3366*" $line]} continue
-        if {[regexp {^\[WARNING (STA-\d+)\]} $line -> id] && $id in $accepted} {
+        if {![regexp {^\[(?:WARNING|ERROR) } $line] || [string match "*$::env(FLAT_UNANNOTATED_MESSAGE)*" $line]} continue
+        if {[regexp {^\[WARNING ([A-Z]+-\d+)\]} $line -> id] && $id in $accepted} {
             puts "FLAT accepted as asked: $what: $line"
             continue
         }
@@ -205,9 +206,9 @@ if {$parasitics eq "spef"} {
         if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
             set section unannotated
         } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
-            set allowed [expr {"STA-3192" in [expr {[info exists ::env(FLAT_ACCEPT_WARNINGS)] ? $::env(FLAT_ACCEPT_WARNINGS) : {}}] ? 1 : 0}]
+            set allowed [expr {$::env(FLAT_OPEN_NET_MESSAGE) in [expr {[info exists ::env(FLAT_ACCEPT_WARNINGS)] ? $::env(FLAT_ACCEPT_WARNINGS) : {}}] ? 1 : 0}]
             if {$count > 0 && $allowed && $count <= [llength $::env(FLAT_INSTANCES)]} {
-                puts "FLAT accepted as asked: $count drivers only partly annotated, at most the open net of STA-3192 in each partition copy"
+                puts "FLAT accepted as asked: $count drivers only partly annotated, at most the open net in each partition copy"
             } elseif {$count > 0} {
                 fail "$count drivers are only partly annotated"
             }

@@ -2,7 +2,7 @@
 # pre_final_report.tcl  Estimated wires for an unclean route
 # ===========================================================================
 
-# Extraction refuses a route with shorts (RCX-0577), which would stop the
+# Extraction refuses a route with shorts, which would stop the
 # final report before the GDS. An unclean route kept by the route stage is
 # therefore reported on global route estimates, and the final SPEF is left
 # out, so that nothing downstream mistakes them for extracted wires.
