@@ -86,6 +86,77 @@ foreach gate $gates {
     $gate setLocation [expr {$x_sum / $first}] [expr {$y_sum / $first}]
 }
 
+# The enable logic was placed for the single gate, and the copies now stand
+# at their clusters (lnk_beat reached the align gates' copies through 13
+# buffers, run C16). Each enable net's driver and the single-fanout logic
+# behind it, two levels deep, move to the centre of what they connect.
+proc part_centre_of {inst} {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst} continue
+            lassign [$cell getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+            incr count
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            incr x_sum [$box xMin]
+            incr y_sum [$box yMin]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    list [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+}
+
+proc part_is_logic {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]}
+}
+
+set moved 0
+set enables {}
+foreach gate $gates {
+    set net [[$gate findITerm ENA] getNet]
+    if {$net ni $enables} { lappend enables $net }
+}
+foreach net $enables {
+    set cone {}
+    set frontier [list $net]
+    for {set level 0} {$level < 3} {incr level} {
+        set next {}
+        foreach wire $frontier {
+            foreach iterm [$wire getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {![part_is_logic $driver] || $driver in $cone} continue
+                if {$level > 0 && [llength [$wire getITerms]] > 2} continue
+                lappend cone $driver
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    foreach driver $cone {
+        set centre [part_centre_of $driver]
+        if {$centre eq {}} continue
+        $driver setLocation {*}$centre
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+}
+
 global_connect
 detailed_placement
+puts "clock_gates: $moved cells of the enable logic moved to what they connect"
 puts "clock_gates: $copies copies of [llength $gates] clock gates, at most $cluster_limit registers each"

@@ -8,6 +8,11 @@
 set ::part_grid_x 0.432
 set ::part_grid_y 2.16
 
+# The two middle columns stand back to back. Snapped to the grid alone they
+# stood 14 nm apart, closer than the spacing of the macros' obstructions on
+# M1 to M4, which left the router 16 violations along the seam (run C17).
+set ::part_macro_gap 0.1
+
 # The rows stop short of the north and south edges, where the pins cut the
 # straps, so that the outermost rails still meet a strap
 set ::part_edge_y 1.08
@@ -79,7 +84,7 @@ proc part_geometry {arrangement utilization areas macro_w macro_h halo_x halo_y 
 
     set column_x(0) 0.0
     set column_x(1) [part_snap_up [expr {$macro_w + $channel(0)}] $::part_grid_x]
-    set column_x(2) [part_snap_up [expr {$column_x(1) + $macro_w}] $::part_grid_x]
+    set column_x(2) [part_snap_up [expr {$column_x(1) + $macro_w + $::part_macro_gap}] $::part_grid_x]
     set column_x(3) [part_snap_up [expr {$column_x(2) + $macro_w + $channel(1)}] $::part_grid_x]
     set width [part_snap_up [expr {$column_x(3) + $macro_w}] $::part_grid_x]
 
