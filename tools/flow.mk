@@ -52,3 +52,6 @@ HANDOFF_EXTRACT_PART = $(VIEW_BATCH)
 
 SYNTH_VERSION  = $(GATESYN) --version
 PNR_VERSION    = $(LAYPNR) -version
+
+# Last violation count that the router printed in a log, or nothing
+router_violations = grep 'DRT-0199' $(1) | tail -1 | grep -o '[0-9]*\.$$' | tr -d .

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# route_figures.py  Stage times and router figures of a top run
+# route_figures.py  Stage times and router figures from the logs of a top run
 # ===========================================================================
 """Print the stage times, the global route overflow and the detailed route
 violations of a top run as figure lines.
