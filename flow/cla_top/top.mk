@@ -200,7 +200,7 @@ $(TOP_STAGE_DIR)/reports/figures_5_1_grt.txt: $(TOP_STAGE_DIR)/5_1_grt.odb
 $(TOP_STAGE_DIR)/reports/figures_6_final.txt: $(TOP_STAGE_DIR)/6_final.gds
 
 $(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/clock_balance.tcl flow/cla_top/scan_check.py \
-                flow/cla_top/route_figures.py
+                tools/route_figures.py
 	$(eval stage := $(patsubst figures_%.txt,%,$(notdir $@)))
 	STAGE_ODB=$(TOP_STAGE_DIR)/$(stage).odb TOP_SDC_FILE=$(TOP_SDC) REPORT_PARASITICS=$(REPORT_PARASITICS) \
 	    REPORT_SPEF=$(TOP_STAGE_DIR)/reports/report_$(stage).spef \
@@ -208,7 +208,7 @@ $(TOP_REPORTS): flow/cla_top/report_stage.tcl flow/cla_top/clock_balance.tcl flo
 	    $(PNR_BATCH) flow/cla_top/report_stage.tcl > $(TOP_STAGE_DIR)/reports/report_$(stage).log 2>&1
 	grep -E "^figure:" $(TOP_STAGE_DIR)/reports/report_$(stage).log > $@.tmp
 	python3 flow/cla_top/scan_check.py $(TOP_STAGE_DIR)/$(stage).def | grep "^figure:" >> $@.tmp
-	python3 flow/cla_top/route_figures.py $(TOP_STAGE_DIR) $(stage) >> $@.tmp
+	python3 tools/route_figures.py $(TOP_STAGE_DIR) $(stage) >> $@.tmp
 	mv $@.tmp $@
 	@cat $@
 
@@ -237,7 +237,7 @@ check-clock-trim-top: $(TOP_STAGE_DIR)/5_route.odb
 	@$(TOP_TRIM_RUN) RUN_LOG_NAME_STEM=trimmed TOP_TRIM_ROUNDS=3 > /dev/null 2>&1 || \
 	    (grep -E 'Error|ERROR' $(TOP_TRIM_DIR)/logs/trimmed.log; exit 1)
 	@grep -q "clock roots balanced" $(TOP_TRIM_DIR)/logs/trimmed.log
-	@test "$$(grep 'DRT-0199' $(TOP_TRIM_DIR)/logs/trimmed.log | tail -1 | grep -o '[0-9]*\.$$')" = "0." || \
+	@test "$$($(call router_violations,$(TOP_TRIM_DIR)/logs/trimmed.log))" = "0" || \
 	    (echo "router left violations after the trim"; exit 1)
 	@grep "post_detail_route: register tree by\|post_detail_route: round" $(TOP_TRIM_DIR)/logs/trimmed.log
 
