@@ -55,3 +55,6 @@ PNR_VERSION    = $(LAYPNR) -version
 
 # Last violation count that the router printed in a log, or nothing
 router_violations = grep 'DRT-0199' $(1) | tail -1 | grep -o '[0-9]*\.$$' | tr -d .
+
+# Lines of the synthesis log that give its cell count and its own proof
+synth_summary = grep -E "FLOW-040|PROOF-001" $(1)
