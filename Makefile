@@ -56,7 +56,7 @@ $(PART_NETLIST): $(PART_SYNTH_DIR)/inputs.sha256
 	SYNTH_OUT_DIR=$(PART_SYNTH_DIR) SYNTH_DONT_USE="$(PART_SYNTH_DONT_USE)" \
 	SYNTH_VT_ORDER="$(PART_VT_ORDER)" SYNTH_MACROS="$(PART_MACROS)" THREADS=$(THREADS) \
 	$(SYNTH_COMMAND) > $(PART_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(PART_SYNTH_DIR)/synth.log; exit 1)
-	@grep -E "FLOW-040|PROOF-001" $(PART_SYNTH_DIR)/synth.log
+	@$(call synth_summary,$(PART_SYNTH_DIR)/synth.log)
 
 # ---------------------------------------------------------------------------
 # Layout stages
