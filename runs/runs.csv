@@ -54,3 +54,27 @@ F02,2026-12-25,cla_part+cla_top_a,flat,-184.6,-121691.0,-38.0,,,,,flat timing on
 M01,2026-12-25,cla_part,mutants,,,,,,,,mutants check alone on the RTL of commit 862c4cd; 27 of 30 over all modules and 16 of 20 in control logic with both benches; 25 of 30 (83.3%) by the top testbench alone; draw of S02
 M02,2026-12-25,cla_part,mutants,,,,,,,,partition mutants 8 12 18 19 38 simulated by hand beside the unmutated top in the 12 runs and in 300 further core resets; no top output differed in any cycle
 H01,2026-12-25,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C06 and of T03a and T03b after their ECO rounds; pin comparison of the final layouts equal (5863 pins); band utilization by the floorplan check 7.4% (A) and 8.8% (B) placed; light sign-off of cla_top_b passes but for its die area (220449.6 um2 against 208800)
+C08,2026-12-25,cla_part,groute,-255.6,-101465.2,-11.0,33732,,,,bank 0 turned by 180 degrees; the bank select joins bits that then stand 22 to 47 um apart; rejected
+C09,2026-12-25,cla_part,groute,-177.1,-78498.3,-15.1,16836,,,,SRAM clocks hung by script from the highest level of the built tree (mean unreadable); rejected
+C09b,2026-12-25,cla_part,groute,-307.1,-144437.4,-132.7,18416,,,55712,SRAM clocks hung from the tree level nearest the target lead; long branches off upper levels delayed their registers; rejected
+C09c,2026-12-25,cla_part,groute,-209.2,-95219.2,-68.6,10303,,,,as C09b with levels within 30 um of the SRAM; rejected
+C10,2026-12-25,cla_part,groute,-232.6,-80517.5,-0.2,22535,,,,SRAMs on the tree with a pin latency of -30 ps built as skew; SRAMs 11 to 46 ps ahead of the mean
+C11,2026-12-25,cla_part,groute,-127.3,-36790.1,-4.1,53422,,,,clock gates copied for every 64 registers and alignment chains placed along their paths
+C11b,2026-12-25,cla_part,groute,-251.3,-101767.9,-14.6,13962,,,47788,clock gate copies alone; hold buffers 7480 (531 on the write data)
+C12a,2026-12-25,cla_part,groute,-121.4,-26656.3,-6.9,51532,,,47702,alignment chains at 15 30 and 60% of the path; hold buffers 5392 (243 on the write data)
+C12a,2026-12-25,cla_part,route,,,,,60229,,,stopped after five rounds as the count fell too slowly; rejected
+C13,2026-12-25,cla_part,groute,-202.9,-81925.2,-0.3,25015,,,,C12a with cell-free strips of 1.5 um in front of every pin zone; rejected
+C14,2026-12-25,cla_part,groute,-226.7,-70313.2,-24.5,7759,,,,C11b with the strips; ingress registers miss hold at FF
+C14,2026-12-25,cla_part,route,-208.1,-56288.3,-1.0,,85,,,no open net; timing on estimates since extraction refused the shorts
+C15,2026-12-25,cla_part,groute,-285.5,-119181.5,-3.0,29172,,,,C14 with alignment chains at 10 20 and 40% of the path; rejected
+C16,2026-12-25,cla_part,groute,-329.4,-100071.2,3.9,7219,,,,C14 with ingress registers at a pin latency of -20 ps
+C16,2026-12-25,cla_part,route,-162.9,-46820.3,7.8,,16,,,extracted; ingress built 25 to 33 ps ahead of the mean
+C17,2026-12-25,cla_part,groute,-292.9,-106879.1,3.3,8680,,,,committed configuration; ingress latency -15 ps
+C17,2026-12-25,cla_part,route,-158.5,-42281.4,4.8,,16,,,extracted; 0 violations in the router's rounds and 16 metal spacing on the 14 nm seam between the middle macros
+C18,2026-12-25,cla_part,groute,-183.6,-60406.9,-3.4,8468,,,,C17 with the enable logic moved to the clock gate copies
+C19,2026-12-25,cla_part,groute,-292.9,-106879.1,3.3,8680,,,,C17 with a larger area allowance for repair given by environment; no effect; rejected
+C20,2026-12-25,cla_part,groute,-146.4,-48628.4,4.3,4442,,,,C18 with the middle macro columns 0.446 um apart; die 181.872 um wide
+C21,2026-12-25,cla_part,groute,-205.1,-55429.8,-15.6,29103,,,,C20 with alignment chains at 15 30 and 60% of the path; rejected
+C20,2026-12-25,cla_part,route,-123.3,-30647.3,-1.3,,103,,,no open net; 64 M6 shorts over the pin edge of the middle column of half B; estimates since extraction refused the shorts; views written
+C22,2026-12-25,cla_part,route,-193.7,-70943.7,-8.3,,43,,,no open net; estimates; rejected for its timing
+S05,2026-12-25,cla_part,signoff,-108.9,,-1.5,,,,,slack and electrical only on the final layout of C20; 345 setup ends miss at SS; hold -1.5 ps at FF on 5 ingress registers; slew over at 29 pins at SS
