@@ -118,6 +118,7 @@ $(PART_STAGE_DIR)/5_1_grt.odb: $(PART_STAGE_DIR)/groute.sha256
 	$(call write_def,$(PART_STAGE_DIR)/5_1_grt)
 	$(call region_report,5_1_grt,regions_groute.txt)
 	$(call timing_report,5_1_grt,1,1,timing_groute.txt)
+	$(call hold_report,5_1_grt,hold_groute.txt)
 	report=$(PART_STAGE_DIR)/reports/congestion_post_recover_power.rpt; \
 	[ -f $$report ] || report=$(PART_STAGE_DIR)/reports/congestion.rpt; \
 	python3 $(PART_FLOW)/congestion_map.py $$report $(PART_STAGE_DIR)/2_floorplan.def \
@@ -133,6 +134,7 @@ $(PART_STAGE_DIR)/5_route.odb: $(PART_STAGE_DIR)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(PART_STAGE_DIR)/5_route)
 	$(call timing_report,5_route,1,2,timing_route.txt)
+	$(call hold_report,5_route,hold_route.txt)
 
 # Final report, netlist and GDS
 $(PART_STAGE_DIR)/6_final.odb $(PART_STAGE_DIR)/6_final.v: $(PART_STAGE_DIR)/6_final.gds
@@ -153,6 +155,16 @@ $(PART_STAGE_DIR)/6_final.gds: $(PART_STAGE_DIR)/final.sha256
 define write_def
 STAGE_ODB=$(1).odb STAGE_DEF=$(1).def $(PNR_BATCH) flow/cla_part/write_def.tcl > $(1).def.log 2>&1
 endef
+
+# Hold buffers by the class of endpoint that they serve
+define hold_report
+STAGE_ODB=$(PART_STAGE_DIR)/$(1).odb $(PNR_BATCH) flow/cla_part/hold_report.tcl > $(PART_STAGE_DIR)/reports/$(2)
+endef
+
+.PHONY: hold-report-part
+hold-report-part:
+	$(call hold_report,5_1_grt,hold_groute.txt)
+	$(call hold_report,5_route,hold_route.txt)
 
 # Utilization of each region, and functional timing at both corners
 define region_report
