@@ -186,22 +186,25 @@ endef
 # would otherwise count into every arc.
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_TREE  := $(if $(filter 6_final 5_route,$(PART_VIEW_STAGE)),1,0)
+
+# The final views come from the layout after its Vt recovery
+PART_VIEW_SOURCE ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(VT_PART_DIR),$(PART_STAGE_DIR))
 PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef
 
-$(PART_VIEW_DIR)/views.sha256: $(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb FORCE
+$(PART_VIEW_DIR)/views.sha256: $(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb FORCE
 	@mkdir -p $(PART_VIEW_DIR)
 	@$(STAMP) $@ $< flow/cla_part/views.tcl $(PART_SDC) -- "$$($(PNR_VERSION))"
 
 $(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
 	grep -v "set_driving_cell" $(PART_SDC) > $(PART_VIEW_DIR)/views.sdc
 	for corner in FF TT; do \
-	    STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
+	    STAGE_ODB=$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
 	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_$$corner.lib \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	STAGE_ODB=$(PART_STAGE_DIR)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
+	STAGE_ODB=$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
 	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_SS.lib VIEW_LEF=$@.tmp \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_SS.log 2>&1
 	cp $(PART_VIEW_DIR)/cla_part_SS.lib $(PART_VIEW_DIR)/cla_part_slow.lib

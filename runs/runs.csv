@@ -78,3 +78,4 @@ C21,2026-12-25,cla_part,groute,-205.1,-55429.8,-15.6,29103,,,,C20 with alignment
 C20,2026-12-25,cla_part,route,-123.3,-30647.3,-1.3,,103,,,no open net; 64 M6 shorts over the pin edge of the middle column of half B; estimates since extraction refused the shorts; views written
 C22,2026-12-25,cla_part,route,-193.7,-70943.7,-8.3,,43,,,no open net; estimates; rejected for its timing
 S05,2026-12-25,cla_part,signoff,-108.9,,-1.5,,,,,slack and electrical only on the final layout of C20; 345 setup ends miss at SS; hold -1.5 ps at FF on 5 ingress registers; slew over at 29 pins at SS
+E02,2026-12-25,cla_part,eco,-89.6,-6221.5,0.5,,3401,,,ECO round on C20: slew and hold repair and a setup repair that resized 7776 cells and rerouted 18222 nets; the reroute stopped at 3401 violations; taken back

@@ -11,6 +11,10 @@ ECO_FILES   = $(ECO_SCRIPT) $(ECO_RECORD) flow/eco/eco.mk
 # Router passes of the round, empty for the stock count
 ECO_DROUTE_ARGS ?=
 
+# Repairs of a round: limits and hold, and setup where the reroute allows it
+ECO_TOP_REPAIRS  ?= design hold setup
+ECO_PART_REPAIRS ?= design hold
+
 # Settings that the stock flow derives from the platform and the level's
 # configuration, fetched from it so that the round loads what the flow loads
 ECO_FLOW_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS RCX_RULES DONT_USE_CELLS PLATFORM_DIR \
@@ -36,7 +40,7 @@ ECO_INPUT_ODB=$(2)/$(3).odb ECO_OUTPUT_ODB=$(4)/6_1_fill.odb ECO_REPORTS_DIR=$(4
 ECO_SDC=$(5) ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
 ECO_FILL_CELLS="$$(setting FILL_CELLS)" ECO_RCX_RULES="$$(setting RCX_RULES)" \
 ECO_DONT_USE="$$(setting DONT_USE_CELLS)" ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
-ECO_DROUTE_ARGS="$(ECO_DROUTE_ARGS)" ECO_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" ECO_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
+ECO_DROUTE_ARGS="$(ECO_DROUTE_ARGS)" ECO_REPAIRS="$(6)" ECO_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" ECO_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
 ECO_HOLD_MARGIN="$$(setting HOLD_SLACK_MARGIN)" ECO_SETUP_MARGIN="$$(setting SETUP_SLACK_MARGIN)" \
 $(PNR_BATCH) $(ECO_SCRIPT) > $(4)/logs/eco.log 2>&1 || (tail -20 $(4)/logs/eco.log; exit 1)
 python3 $(ECO_RECORD) $(4)/logs/eco.log > $(4)/reports/eco_record.txt
@@ -65,10 +69,10 @@ $(ECO_TOP_DIR)/eco.sha256: $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOUR
 	@mkdir -p $(ECO_TOP_DIR)
 	@$(STAMP) $@ $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc \
 	    $(TOP_SDC) $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(ECO_FILES) $(PART_VIEWS) $(TOP_PART_GDS) -- \
-	    $(TOP_STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$$($(PNR_VERSION))"
+	    $(TOP_STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$(ECO_TOP_REPAIRS)" "$$($(PNR_VERSION))"
 
 $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/eco.sha256
-	$(call eco_round,$(TOP_ORFS),$(ECO_TOP_SOURCE),$(ECO_TOP_STAGE),$(ECO_TOP_DIR),$(TOP_SDC))
+	$(call eco_round,$(TOP_ORFS),$(ECO_TOP_SOURCE),$(ECO_TOP_STAGE),$(ECO_TOP_DIR),$(TOP_SDC),$(ECO_TOP_REPAIRS))
 	mkdir -p $(ECO_TOP_FINAL_DIR)
 	cp $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_FINAL_DIR)/cla_top.def
 	cp $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_FINAL_DIR)/cla_top.gds
@@ -94,16 +98,69 @@ $(ECO_PART_DIR)/eco.sha256: $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).odb $(ECO_PART_
 	@mkdir -p $(ECO_PART_DIR)
 	@$(STAMP) $@ $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).odb $(ECO_PART_SOURCE)/$(ECO_PART_STAGE).sdc \
 	    $(PART_SDC) $(PART_CONFIG) $(PART_FLOW)/pre_final_report.tcl $(ECO_FILES) -- \
-	    $(STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)"
+	    $(STAGE_SETTINGS) "$(ECO_DROUTE_ARGS)" "$(ECO_PART_REPAIRS)"
 
 $(ECO_PART_DIR)/6_final.gds: $(ECO_PART_DIR)/eco.sha256
-	$(call eco_round,$(ORFS),$(ECO_PART_SOURCE),$(ECO_PART_STAGE),$(ECO_PART_DIR),$(PART_SDC))
+	$(call eco_round,$(ORFS),$(ECO_PART_SOURCE),$(ECO_PART_STAGE),$(ECO_PART_DIR),$(PART_SDC),$(ECO_PART_REPAIRS))
+	@for report in $(ECO_PART_SOURCE)/reports/5_route_drc.rpt $(ECO_PART_DIR)/reports/eco_route_drc.rpt; do \
+	    test -f $$report || { echo "eco-part: no router report $$report"; exit 1; }; \
+	done; \
+	before=$$(grep -c "^violation type" $(ECO_PART_SOURCE)/reports/5_route_drc.rpt); \
+	after=$$(grep -c "^violation type" $(ECO_PART_DIR)/reports/eco_route_drc.rpt); \
+	if [ "$$after" -gt "$$before" ]; then \
+	    echo "eco-part: $$after router violations after the round against $$before before, so the round is taken back"; \
+	    exit 1; \
+	fi
 	mkdir -p $(ECO_PART_FINAL_DIR)
 	cp $(ECO_PART_DIR)/6_final.def $(ECO_PART_FINAL_DIR)/cla_part.def
 	cp $(ECO_PART_DIR)/6_final.gds $(ECO_PART_FINAL_DIR)/cla_part.gds
 	cp $(ECO_PART_DIR)/6_final.v $(ECO_PART_FINAL_DIR)/cla_part.v
 	cp $(ECO_PART_DIR)/6_1_fill.sdc $(ECO_PART_FINAL_DIR)/cla_part.sdc
 	if [ -f $(ECO_PART_DIR)/6_final.spef ]; then cp $(ECO_PART_DIR)/6_final.spef $(ECO_PART_FINAL_DIR)/cla_part.spef; fi
+
+# ---------------------------------------------------------------------------
+# Vt recovery of the partition
+# ---------------------------------------------------------------------------
+
+# SLVT cells with setup slack to spare go to their LVT twins on the final
+# database, with no new wires. The result is the partition's final layout
+# and the source of its views.
+VT_PART_DIR     ?= $(ECO_PART_STAGE_DIR)_vt
+VT_TARGET_PCT   ?= 24.0
+VT_MIN_SLACK_PS ?= 60
+
+.PHONY: vt-part
+vt-part: $(VT_PART_DIR)/6_final.gds
+
+$(VT_PART_DIR)/vt.sha256: $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc FORCE
+	@mkdir -p $(VT_PART_DIR)
+	@$(STAMP) $@ $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc $(PART_SDC) $(PART_CONFIG) \
+	    flow/eco/vt_recover.tcl -- $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS)"
+
+$(VT_PART_DIR)/6_final.odb $(VT_PART_DIR)/6_final.v: $(VT_PART_DIR)/6_final.gds
+$(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256
+	mkdir -p $(VT_PART_DIR)/logs
+	cp -r $(ECO_PART_STAGE_DIR)/objects $(ECO_PART_STAGE_DIR)/reports $(VT_PART_DIR)/
+	cp $(ECO_PART_STAGE_DIR)/6_final.sdc $(VT_PART_DIR)/6_1_fill.sdc
+	$(ORFS) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(VT_PART_DIR)/vt_settings.txt
+	setting() { sed -n "s/^$$1: //p" $(VT_PART_DIR)/vt_settings.txt; }; \
+	ECO_INPUT_ODB=$(ECO_PART_STAGE_DIR)/6_final.odb ECO_OUTPUT_ODB=$(VT_PART_DIR)/6_1_fill.odb \
+	ECO_REPORTS_DIR=$(VT_PART_DIR)/reports ECO_SDC=$(PART_SDC) ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
+	ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
+	ECO_RCX_RULES="$$(setting RCX_RULES)" VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) \
+	$(PNR_BATCH) flow/eco/vt_recover.tcl > $(VT_PART_DIR)/logs/vt.log 2>&1 || (tail -20 $(VT_PART_DIR)/logs/vt.log; exit 1)
+	@grep "^vt:" $(VT_PART_DIR)/logs/vt.log
+	@test "$$(grep '^vt:' $(VT_PART_DIR)/logs/vt.log | tail -1)" = "vt: done"
+	$(ORFS) WORK_HOME=$(abspath $(VT_PART_DIR)) RESULTS_DIR=$(abspath $(VT_PART_DIR)) \
+	    LOG_DIR=$(abspath $(VT_PART_DIR))/logs REPORTS_DIR=$(abspath $(VT_PART_DIR))/reports \
+	    OBJECTS_DIR=$(abspath $(VT_PART_DIR))/objects do-6_report do-gds
+	STAGE_ODB=$(VT_PART_DIR)/6_final.odb STAGE_DEF=$(VT_PART_DIR)/6_final.def $(PNR_BATCH) flow/cla_part/write_def.tcl \
+	    > $(VT_PART_DIR)/6_final.def.log 2>&1
+	mkdir -p $(ECO_PART_FINAL_DIR)
+	cp $(VT_PART_DIR)/6_final.def $(ECO_PART_FINAL_DIR)/cla_part.def
+	cp $(VT_PART_DIR)/6_final.gds $(ECO_PART_FINAL_DIR)/cla_part.gds
+	cp $(VT_PART_DIR)/6_final.v $(ECO_PART_FINAL_DIR)/cla_part.v
+	cp $(VT_PART_DIR)/6_1_fill.sdc $(ECO_PART_FINAL_DIR)/cla_part.sdc
 
 # ---------------------------------------------------------------------------
 # Record check

@@ -193,8 +193,12 @@ if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup -verbose
     set_dont_use $delay_cells
 }
-record round setup_repair [expr {[worst_slack -max] < 0}]
-if {[worst_slack -max] < 0} {
+# A round may leave setup repair out: on the partition it resized 7,776
+# cells and rerouted 18,222 nets, and the reroute stopped at 3,401
+# violations (run E02)
+set setup_asked [expr {"setup" in $::env(ECO_REPAIRS)}]
+record round setup_repair [expr {$setup_asked && [worst_slack -max] < 0}]
+if {$setup_asked && [worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
 }
 
