@@ -79,3 +79,5 @@ C20,2026-12-25,cla_part,route,-123.3,-30647.3,-1.3,,103,,,no open net; 64 M6 sho
 C22,2026-12-25,cla_part,route,-193.7,-70943.7,-8.3,,43,,,no open net; estimates; rejected for its timing
 S05,2026-12-25,cla_part,signoff,-108.9,,-1.5,,,,,slack and electrical only on the final layout of C20; 345 setup ends miss at SS; hold -1.5 ps at FF on 5 ingress registers; slew over at 29 pins at SS
 E02,2026-12-25,cla_part,eco,-89.6,-6221.5,0.5,,3401,,,ECO round on C20: slew and hold repair and a setup repair that resized 7776 cells and rerouted 18222 nets; the reroute stopped at 3401 violations; taken back
+E03,2026-12-25,cla_part,eco,-102.3,-29728.6,0.7,,559,,,ECO round on C20 with slew and hold repair only; 3840 nets rerouted and 559 violations left; taken back by the stage's own guard
+V01,2026-12-25,cla_part,vt,-107.4,-30747.1,-0.6,,103,,51648,Vt recovery on C20: 668 SLVT cells with 60 ps of setup slack at their pins and neighbours swapped to LVT; SLVT share 25.29% to 24.00%; estimates; the partition's final layout
