@@ -194,7 +194,9 @@ the trunk of ``clk`` runs.
 1.9 Power grid
 --------------
 
-The grid is given below by layer. Each strap pair holds VDD and VSS.
+The grid is given below by layer for revision A. Each strap pair holds VSS
+and VDD, VSS first, and the offset is that of the VSS strap's centre line.
+Section 1.10 derives the straps from M7 up.
 
 .. table:: Power grid of the top
 
@@ -207,18 +209,83 @@ The grid is given below by layer. Each strap pair holds VDD and VSS.
    M5     0.12      5.4         0.3           vertical    to M6; to the FIFO macros' M4
                                                           supply pins
    M6     0.288     5.4         0.513         horizontal  to M7
-   M7     0.544     10.8        1.0           vertical    to the partitions' M6 supply
+   M7     0.544     7.104       1.312         vertical    to the partitions' M6 supply
                                                           pins and to M8
-   M8     1.6       21.6        2.0           horizontal  to M9
-   M9     1.6       21.6        2.0           vertical    supply pins of the top
+   M8     1.6       10.8        3.363         horizontal  to M9
+   M9     1.6       21.312      14.44         vertical    supply pins of the top
    =====  ========  ==========  ============  ==========  ==============================
 
 The straps below M7 are cut around every partition, whose abstract blocks M1
 to M6. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8
 to M9 a cut pitch of 0.114 um, because the default via arrays break the
-deck's via spacing rules above M6.
+deck's via spacing rules above M6. The offsets follow from the partitions'
+positions and supply pins, so revision B, whose core starts 5.67 um higher,
+has its own M8 offset and the same straps.
 
-1.10 Placement
+1.10 Grid sizing
+----------------
+
+The grid above M6 is sized at the slow corner's supply of 0.63 V. Each
+partition draws the 95 mW of its own sign-off run (S02), and the top's cells
+and FIFO macros draw 44 mW (run S04). The currents are given below.
+
+.. table:: Supply current of the top at 0.63 V
+
+   ===========================  ==========  ============
+   Load                         Power (mW)  Current (mA)
+   ===========================  ==========  ============
+   One partition                95          151
+   Four partitions              380         603
+   Top cells and FIFO macros    44          70
+   Total                        424         673
+   ===========================  ==========  ============
+
+The top's share of the drop is 1.4%, 8.8 mV at 0.63 V. Sign-off takes each
+partition as one load, drawn at the middle and at both ends of each of its
+21 M6 strips of a net, 7.2 mA a strip. A strip is 0.288 um wide at 0.38 ohm
+a square, 1.32 ohm/um, so each micrometre between a strip's middle and the
+nearest M7 strap costs up to 9.5 mV. The grid is therefore built from the
+partitions' middles outwards:
+
+* An M7 pair straddles every partition's middle, the straps 0.096 um apart,
+  which leaves 0.32 um of strip to each. Its pitch divides the partitions'
+  pitch of 191.808 um, so that all four partitions meet the same pair:
+  191.808 / 27 = 7.104 um, 15% of M7.
+* An M8 pair runs along every strip pair at the strips' pitch of 10.8 um,
+  VDD 1.2 um above its strip and VSS 1.2 um below its own. That is the least
+  rise that leaves the 1.0 um that two 1.6 um straps need between them, and
+  M7 then runs 1.2 um to M8, not up to 10.8 um.
+* An M9 pair straddles every partition's middle as well, 1.2 um apart, at
+  191.808 / 9 = 21.312 um. M8 then runs 1.1 um from the middle's M7 strap to
+  its M9 pin, and at most 10.7 um elsewhere.
+
+The path from a strip's middle to M9 then has the resistances below. The
+drop comes from a resistor network of one partition, its M6 strips to the
+M9 pins, with the partition's current drawn as sign-off draws it
+(``flow/power/grid_drop.py``), and is the worst of the four partitions.
+
+.. table:: Path from a strip's middle to M9, and drop at 0.63 V
+
+   ============================  ======================  ======================
+   Element                       Grid of run S04         This grid
+   ============================  ======================  ======================
+   M6 strip, middle to M7        5.1 um, 6.7 ohm         0.32 um, 0.42 ohm
+   V6, 28 cuts at 8.2 ohm        0.29 ohm                0.29 ohm
+   M7 to M8, 0.74 ohm/um         up to 10.8 um           1.2 um, 0.89 ohm
+   V7, 147 cuts                  0.06 ohm                0.06 ohm
+   M8 to M9, 0.25 ohm/um         up to 10.8 um           1.1 um, 0.27 ohm
+   V8, 196 cuts                  0.03 ohm                0.03 ohm
+   Drop at the partition         26.0 mV (4.1%)          8.0 mV (1.26%)
+   ============================  ======================  ======================
+
+The network reads high, because sign-off splits each via array and strap
+into many nodes and joins the middle's tap to a via that lies within the
+strip. At the typical corner's 0.7 V it gives 23.4 mV and 7.2 mV, where
+sign-off read 21.9 mV (run S04) and 4.0 mV (run T04) at the partitions. Of
+the 21.9 mV, 15.3 mV lay in the strip and 3.2 mV in M7 (run T04 gives the
+drop by layer).
+
+1.11 Placement
 --------------
 
 Standard cells are placed in the corridor, the channels, the margins and the
@@ -259,7 +326,7 @@ the placement stage are given below.
    Setup repair after placement     on     hold waits for the clock tree
    ===============================  =====  ======================================
 
-1.11 Revision B
+1.12 Revision B
 ---------------
 
 Revision B uses the same scripts. Its die starts at the strip's top edge, at

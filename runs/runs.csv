@@ -81,3 +81,6 @@ S05,2026-12-25,cla_part,signoff,-108.9,,-1.5,,,,,slack and electrical only on th
 E02,2026-12-25,cla_part,eco,-89.6,-6221.5,0.5,,3401,,,ECO round on C20: slew and hold repair and a setup repair that resized 7776 cells and rerouted 18222 nets; the reroute stopped at 3401 violations; taken back
 E03,2026-12-25,cla_part,eco,-102.3,-29728.6,0.7,,559,,,ECO round on C20 with slew and hold repair only; 3840 nets rerouted and 559 violations left; taken back by the stage's own guard
 V01,2026-12-25,cla_part,vt,-107.4,-30747.1,-0.6,,103,,51648,Vt recovery on C20: 668 SLVT cells with 60 ps of setup slack at their pins and neighbours swapped to LVT; SLVT share 25.29% to 24.00%; estimates; the partition's final layout
+T04,2026-12-25,cla_top_a,eco,-207.0,-252651.8,10.5,,0,,25945,grid from the partitions' current (M7 pairs at their middles every 7.104 um; M8 pairs every 10.8 um; M9 every 21.312 um); aclk chain's scan pins on aclk; port buffers at aresetn lnk_ready and test_mode; port hold at the endpoints
+T04,2026-12-25,cla_top_a,signoff,-197.9,,10.4,,,,25945,sign-off --only ir electrical crossings constrained slack; IR 0.925% VDD and 0.97% VSS; TT setup +2.1 ps; all four checks pass
+T04,2026-12-25,cla_part+cla_top_a,flat,-172.4,-135788.1,-0.7,,,,,flat timing on the outputs of S02 and T04; hold +21.4 ps at SS and +9.7 ps in shift; FF hold -0.7 ps inside the partitions and -36.9 ps in shift on the AXI outputs

@@ -66,6 +66,17 @@ set axi_outputs    [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bre
 set scan_inputs    [get_ports {scan_in[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
+# Chain 35 holds the aclk flops, the other chains clk flops
+set aclk_chain     35
+set clk_scan_inputs  {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < $aclk_chain} {incr chain} {
+    lappend clk_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set aclk_scan_inputs  [get_ports "scan_in\[$aclk_chain\]"]
+set aclk_scan_outputs [get_ports "scan_out\[$aclk_chain\]"]
+
 set_load 3.0 $link_outputs
 set_load 3.0 $drain_outputs
 set_load 5.0 $axi_outputs
@@ -103,17 +114,25 @@ set_output_delay {*}$aclk_outside -max 740 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0   $axi_outputs
 
 # ---------------------------------------------------------------------------
-# Scan pins on clk
+# Scan pins
 # ---------------------------------------------------------------------------
+
+# Each chain's pins are timed on the clock of its flops. Timed on clk, the
+# aclk chain's scan-in reached its first flop across the clocks, where the
+# false path below left it with no bound.
+set_input_delay  {*}$clk_outside  -max 300 $clk_scan_inputs
+set_input_delay  {*}$clk_outside  -min 0   $clk_scan_inputs
+set_output_delay {*}$clk_outside  -max 300 $clk_scan_outputs
+set_output_delay {*}$clk_outside  -min 0   $clk_scan_outputs
+set_input_delay  {*}$aclk_outside -max 300 $aclk_scan_inputs
+set_input_delay  {*}$aclk_outside -min 0   $aclk_scan_inputs
+set_output_delay {*}$aclk_outside -max 300 $aclk_scan_outputs
+set_output_delay {*}$aclk_outside -min 0   $aclk_scan_outputs
 
 # The chains shift only in the shift mode, which times these ports against
 # the specification's budgets. Here the scan inputs are held off by scan_en
 # and the scan outputs show registers that nothing outside samples, but the
 # partitions' views cannot see scan_en, so both sides are false paths.
-set_input_delay  {*}$clk_outside -max 300 $scan_inputs
-set_input_delay  {*}$clk_outside -min 0   $scan_inputs
-set_output_delay {*}$clk_outside -max 300 $scan_outputs
-set_output_delay {*}$clk_outside -min 0   $scan_outputs
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
     set_false_path -from $scan_inputs
     set_false_path -to $scan_outputs

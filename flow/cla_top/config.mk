@@ -74,6 +74,10 @@ export GPL_ROUTABILITY_DRIVEN             = 1
 export POST_GLOBAL_PLACE_TCL              = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL              = $(TOP_FLOW_DIR)/place_repair.tcl
 
+# Ports that port buffering passes by get this buffer after placement, the
+# one that it gives the other ports
+export TOP_PORT_BUFFER                    = BUFx3_ASAP7_75t_SL
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -118,6 +122,13 @@ export TOP_ACLK_BALANCE_PS    = 10
 
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold between the clk ports and the top's registers and FIFO macros is held
+# to these margins by corner, which cover the partitions' registers in the
+# mean arrival of flat timing
+export TOP_PORT_HOLD_MARGIN_PS   = slow 80 fast 45
+export TOP_OUTPUT_HOLD_MARGIN_PS = fast 35
+export TOP_PORT_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Routing

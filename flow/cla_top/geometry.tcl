@@ -179,6 +179,67 @@ namespace eval geometry {
   }
 
   # -------------------------------------------------------------------------
+  # Power straps from M7 to M9
+  # -------------------------------------------------------------------------
+
+  # Centre lines, in um, of the partition's full-width M6 supply strips of
+  # one net, in the partition's own coordinates
+  proc supply_rows {net} {
+    variable part_master
+    variable part_width
+    set rows {}
+    foreach mpin [[$part_master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {[microns [expr {[$box xMax] - [$box xMin]}]] < $part_width - 0.01} continue
+        lappend rows [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $rows] < 2} { error "geometry: cla_part has no M6 $net strips across its width" }
+    lsort -real -unique $rows
+  }
+
+  variable vdd_rows [supply_rows VDD]
+  variable vss_rows [supply_rows VSS]
+  variable row_pitch [expr {[lindex $vdd_rows 1] - [lindex $vdd_rows 0]}]
+
+  # Sign-off draws each partition's current at the middle of every M6 strip,
+  # so a pair of M7 straps straddles each partition's centre line, VSS to
+  # the west. Their pitch divides the partitions' pitch, so every partition
+  # gets the same straps.
+  variable part_pitch  [expr {[lindex $part_x 1] - [lindex $part_x 0]}]
+  variable part_center [expr {[lindex $part_x 0] + $part_width / 2}]
+
+  proc pitch_near {target} {
+    variable part_pitch
+    expr {$part_pitch / max(1, round($part_pitch / $target))}
+  }
+
+  variable m7_width  0.544
+  variable m7_gap    0.096
+  variable m7_pitch  [pitch_near 7.2]
+  variable m7_offset [expr {fmod($part_center - ($m7_gap + $m7_width) / 2, $m7_pitch)}]
+  variable m7_spacing $m7_gap
+
+  # An M8 pair runs beside every pair of M6 strips, VDD above and VSS below,
+  # so that every M7 strap meets M8 1.2 um from each strip. Straps of 1.6 um
+  # need 1.0 um between them.
+  variable m8_width  1.6
+  variable m8_gap    1.184
+  variable m8_pitch  $row_pitch
+  variable m8_rise   [expr {($m8_gap + $m8_width - ([lindex $vdd_rows 0] - [lindex $vss_rows 0])) / 2}]
+  variable m8_offset [expr {fmod($part_y + [lindex $vss_rows 0] - $m8_rise - $die_bottom + 10 * $m8_pitch, $m8_pitch)}]
+  variable m8_spacing $m8_gap
+
+  # M9 pairs straddle the partitions' centre lines as well, at the pitch
+  # nearest 21.6 um
+  variable m9_width  1.6
+  variable m9_gap    1.2
+  variable m9_pitch  [pitch_near 21.6]
+  variable m9_offset [expr {fmod($part_center - ($m9_gap + $m9_width) / 2, $m9_pitch)}]
+  variable m9_spacing $m9_gap
+
+  # -------------------------------------------------------------------------
   # Row cutting
   # -------------------------------------------------------------------------
 
@@ -233,7 +294,7 @@ namespace eval geometry {
   proc report {} {
     foreach name {revision part_width part_height fifo_width fifo_height x_grid part_x channels die_width die_top
                   die_bottom corridor_height central_channel_center fifo_row_height strip_ideal strip_height band_height band_free_area
-                  west_floor} {
+                  west_floor m7_pitch m7_offset m8_pitch m8_offset m9_pitch m9_offset} {
       variable $name
       puts [format "geometry: %-16s %s" $name [set $name]]
     }

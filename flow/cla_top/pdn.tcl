@@ -27,9 +27,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $geometry::m5_strap_width -spacing $geometry::m5_strap_spacing \
   -pitch $geometry::m5_strap_pitch -offset $geometry::m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $geometry::m7_width -spacing $geometry::m7_spacing \
+  -pitch $geometry::m7_pitch -offset $geometry::m7_offset
+add_pdn_stripe -grid core -layer M8 -width $geometry::m8_width -spacing $geometry::m8_spacing \
+  -pitch $geometry::m8_pitch -offset $geometry::m8_offset
+add_pdn_stripe -grid core -layer M9 -width $geometry::m9_width -spacing $geometry::m9_spacing \
+  -pitch $geometry::m9_pitch -offset $geometry::m9_offset
 
 # Cut pitches of the vias above M6 keep the deck's via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}

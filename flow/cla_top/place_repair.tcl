@@ -6,6 +6,61 @@
 # so repair would pick them without this.
 set_dont_use $::env(DONT_USE_CELLS)
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Test mode cells
+# ---------------------------------------------------------------------------
+
+# The cells kept on test_mode are dont_touch, so port buffering passed by the
+# ports that meet them, and case analysis holds their nets constant, so
+# repair saw neither their slews nor their loads (an INVx1 drove 150 um at
+# 0.446 ns). They are freed for this step alone, and repaired with test_mode
+# free, which switches in test.
+set kept [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        dict set kept [$inst getName] $inst
+        $inst setDoNotTouch 0
+    }
+}
+if {[dict size $kept] == 0} { error "place_repair: no cell is held for test_mode" }
+
+# Port buffers
+set port_buffer [get_lib_cells $::env(TOP_PORT_BUFFER)]
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set meets_kept 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $kept [[$iterm getInst] getName]]} { set meets_kept 1 }
+    }
+    if {!$meets_kept} continue
+    set box [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer
+    lappend buffered [$bterm getName]
+}
+puts "place_repair: port buffers on [join [lsort $buffered] {, }]"
+
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+foreach name [dict keys $kept] {
+    [$block findInst $name] setDoNotTouch 1
+}
+puts "place_repair: [dict size $kept] test mode cells repaired for slew and load"
+
+# ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+
 # Hold is left to the tree stage, whose skew decides it.
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(DESIGN_DIR)/clock_balance.tcl
+source $::env(DESIGN_DIR)/port_hold.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -226,6 +227,9 @@ source $::env(TOP_SDC_FILE)
 # Delay cells give more hold delay a cell than buffers. Setup repair must
 # not take them as buffers, so they are freed for hold repair alone.
 repair_timing_helper -setup
+
+repair_port_hold placement
+set_dont_touch [get_cells -quiet port_hold*]
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
