@@ -434,27 +434,32 @@ west end of the band and is balanced to ``clk`` at the crossing registers.
 At the top, the four partition clock pins are taken off the tree and fed
 by a branch of their own from the ``clk`` port, with equal paths to every
 pin. Delay cells at the root of the top's register tree then set the mean
-arrival at the top's registers one partition insertion delay after the
+arrival at the top's registers one partition mean arrival after the
 partition pins, the FIFO SRAM clocks are set within 10 ps of that mean, and
 the ``aclk`` root is delayed to meet ``clk`` at the registers that cross
 between the two clocks. After routing, both roots are trimmed on extracted
 wires to within 10 ps.
 
-The partition's insertion delay, from its ``clk`` pin to its registers, is
-given below as its timing views state it (``max_clock_tree_path``, over the
-range of input slews of the view). The tree is built of ``BUFx12f`` cells
-with wires priced on M5. These figures come from the partition of run C06,
-whose wires are estimated from its global route because its detailed route
-is not clean, so they are estimates.
+The partition's clock arrival, from its ``clk`` pin to its registers, is
+given below as its timing views state it, at zero input slew. The mean is
+the midpoint of early and late arrival averaged over every register, which
+the port budgets count from and which the views step writes beside each
+view. The top's tree is balanced to that mean. The views' own
+``max_clock_tree_path`` is the latest register and lies 40 to 60 ps past
+the mean. The tree is built of ``BUFx12f`` cells with wires priced on M5.
+These figures come from the partition of run C20, whose wires are
+estimated from its global route because its detailed route is not clean,
+so they are estimates.
 
-.. table:: Partition insertion delay
+.. table:: Partition clock arrival, rising edge
 
-   ==========  ===================  =====================
-   Corner      Rising edge (ps)     Falling edge (ps)
-   ==========  ===================  =====================
-   SS          408 to 440           413 to 458
-   FF          261 to 274           275 to 309
-   ==========  ===================  =====================
+   ==========  ==========  ===================  ===================
+   Corner      Mean (ps)   Earliest (ps)        Latest (ps)
+   ==========  ==========  ===================  ===================
+   SS          399.3       349.5                445.5
+   TT          306.2       269.3                344.5
+   FF          254.7       223.4                289.8
+   ==========  ==========  ===================  ===================
 
 7.2 Resets
 ----------
