@@ -153,6 +153,28 @@ registers. Its worst paths are read words into the drain output registers
 and into the sum registers. The slew limit is missed at 29 pins, the worst
 on the scan input of an alignment register (0.616 ns).
 
+ECO rounds and Vt recovery
+==========================
+
+Two ECO rounds on C20's final layout were taken back. E02 repaired slew,
+hold and setup; its setup repair resized 7,776 cells and rerouted 18,222
+nets, and the reroute stopped at 3,401 violations. E03 repaired slew and
+hold alone, rerouted 3,840 nets and stopped at 559; the stage now refuses a
+round that leaves more router violations than it found. C20's SLVT share
+was 25.29% against 25%. The Vt recovery (V01) swaps the 668 SLVT cells with
+the most setup slack at their own pins and at their neighbours' to their
+LVT twins, with no new wires, which brings the share to 24.00% with the
+setup WNS unchanged and the TNS 0.2 ps worse. Its layout is the
+partition's final layout and the source of its views.
+
+The hold buffers of C20, counted by the class of endpoint they serve, are
+8,698: 3,642 on the alignment registers, 3,329 on the ingress registers,
+979 on logic, 206 on the read-data registers and 173 on the write data
+(1,398 in C06). The ingress and alignment classes follow from the link's
+minimum budget of -20 ps and from the alignment stages standing on
+separately gated branches; the ingress lead moved buffers from the first
+class to the second rather than removing them.
+
 Not run
 =======
 
