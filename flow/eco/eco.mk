@@ -123,8 +123,8 @@ $(ECO_PART_DIR)/6_final.gds: $(ECO_PART_DIR)/eco.sha256
 # ---------------------------------------------------------------------------
 
 # SLVT cells with setup slack to spare go to their LVT twins on the final
-# database, with no new wires. The result is the partition's final layout
-# and the source of its views.
+# database, with no new wires, and the pin strips take fill cells. The
+# result is the partition's final layout and the source of its views.
 VT_PART_DIR     ?= $(ECO_PART_STAGE_DIR)_vt
 VT_TARGET_PCT   ?= 24.0
 VT_MIN_SLACK_PS ?= 60
@@ -147,7 +147,8 @@ $(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256
 	ECO_INPUT_ODB=$(ECO_PART_STAGE_DIR)/6_final.odb ECO_OUTPUT_ODB=$(VT_PART_DIR)/6_1_fill.odb \
 	ECO_REPORTS_DIR=$(VT_PART_DIR)/reports ECO_SDC=$(PART_SDC) ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
 	ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
-	ECO_RCX_RULES="$$(setting RCX_RULES)" VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) \
+	ECO_RCX_RULES="$$(setting RCX_RULES)" ECO_FILL_CELLS="$$(setting FILL_CELLS)" \
+	VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) \
 	$(PNR_BATCH) flow/eco/vt_recover.tcl > $(VT_PART_DIR)/logs/vt.log 2>&1 || (tail -20 $(VT_PART_DIR)/logs/vt.log; exit 1)
 	@grep "^vt:" $(VT_PART_DIR)/logs/vt.log
 	@test "$$(grep '^vt:' $(VT_PART_DIR)/logs/vt.log | tail -1)" = "vt: done"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# vt_recover.tcl  SLVT cells with slack to spare swapped to LVT
+# vt_recover.tcl  SLVT swaps and pin strip fill on the final partition
 # ===========================================================================
 
 # The LVT twin of an ASAP7 cell has the same footprint and pins, so the swap
@@ -53,12 +53,7 @@ set share [expr {100.0 * [llength $slvt] / $total}]
 set target $::env(VT_TARGET_PCT)
 set needed [expr {int(ceil(([llength $slvt] - $target / 100.0 * $total)))}]
 puts [format "vt: SLVT share %.2f%% of %d cells, target %.2f%%, %d swaps needed" $share $total $target $needed]
-if {$needed <= 0} {
-    puts "vt: nothing to swap"
-    write_db $::env(ECO_OUTPUT_ODB)
-    puts "vt: done"
-    exit
-}
+if {$needed < 0} { set needed 0 }
 
 # Setup slack of each SLVT cell at its output, at the drivers of its inputs
 # and at the outputs of its loads, slow corner. A twin's input load and
@@ -122,6 +117,25 @@ if {$worse} {
     }
     error "vt: the swap worsened timing, so it is taken back"
 }
+
+# ---------------------------------------------------------------------------
+# Pin strips
+# ---------------------------------------------------------------------------
+
+# The strips in front of the SRAM pin zones were kept free of cells for
+# placement and routing. Left empty, they cut the rows' wells off from the
+# taps at the row ends, 368 wells in sign-off run S06. With the route done
+# the blockages go, and the strips take fill cells.
+set strips 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr strips
+    }
+}
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+puts "vt: $strips pin strips filled"
 
 set count 0
 foreach inst $cells {
