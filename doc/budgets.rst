@@ -153,7 +153,7 @@ table below for the netlist of 9,093 registers.
    ======================================  ==========================
    Item                                    Size
    ======================================  ==========================
-   Die and core width                      181.44 um
+   Die and core width                      181.872 um
    Die height                              226.80 um
    Core                                    1.08 um inside the north
                                            and south edges

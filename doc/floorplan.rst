@@ -366,13 +366,14 @@ of run T03a, which leave taps out, read 6.9%.
 ===========
 
 The partition is built in arrangement 1: each lane half's datapath stands in
-the channel between its two banks, and the outline is 181.44 x 226.80 um,
-with channels of 24.192 um sized at 50% utilization for their wires. The
-top built on this outline is 777.6 x 289.17 um (aspect ratio 2.69), with
-channels of 10.368 um between the partitions and a strip of 5.67 um. The
+the channel between its two banks, and the outline is 181.872 x 226.80 um,
+with channels of 24.192 um sized at 50% utilization for their wires and the
+two middle macro columns 0.446 um apart (run C20). The top built on this
+outline is 784.512 x 289.17 um (aspect ratio 2.71), with channels of
+11.664 um between the partitions and a strip of 5.67 um (run T06). The
 table of section 1.6 gives the earlier outline of 173.664 x 227.88 um.
 Its sizes and the sizing of its regions are derived in the partition budgets
-document, section 5. Arrangement 2 (158.976 x 246.78 um) would give the top
+document, section 6. Arrangement 2 (158.976 x 246.78 um) would give the top
 an aspect ratio of 2.23, but its global route fails, because every adder
 reads and writes all four macro rows and the narrow channels carry too few
 vertical tracks for those nets (runs G06 and G07).

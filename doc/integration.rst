@@ -43,8 +43,8 @@ above revision A's (section 9).
    ==========  ==================  =========================================
    Revision    Size (um)           Origin in revision A's coordinates (um)
    ==========  ==================  =========================================
-   A           777.6 x 289.17      (0, 0)
-   B           777.6 x 283.50      (0, 5.67)
+   A           784.512 x 289.17    (0, 0)
+   B           784.512 x 283.50    (0, 5.67)
    ==========  ==================  =========================================
 
 The abstract obstructs M1 to M9 over the whole outline, so no chip wire may

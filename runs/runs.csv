@@ -84,3 +84,8 @@ V01,2026-12-25,cla_part,vt,-107.4,-30747.1,-0.6,,103,,51648,Vt recovery on C20: 
 T04,2026-12-25,cla_top_a,eco,-207.0,-252651.8,10.5,,0,,25945,grid from the partitions' current (M7 pairs at their middles every 7.104 um; M8 pairs every 10.8 um; M9 every 21.312 um); aclk chain's scan pins on aclk; port buffers at aresetn lnk_ready and test_mode; port hold at the endpoints
 T04,2026-12-25,cla_top_a,signoff,-197.9,,10.4,,,,25945,sign-off --only ir electrical crossings constrained slack; IR 0.925% VDD and 0.97% VSS; TT setup +2.1 ps; all four checks pass
 T04,2026-12-25,cla_part+cla_top_a,flat,-172.4,-135788.1,-0.7,,,,,flat timing on the outputs of S02 and T04; hold +21.4 ps at SS and +9.7 ps in shift; FF hold -0.7 ps inside the partitions and -36.9 ps in shift on the AXI outputs
+T05a,2026-12-25,cla_top_a,route,-152.1,-109697.3,-0.8,,0,,,first build on the partition of C20 before its strip fill; balanced to the partition's mean arrival (399.3 ps); superseded by T06
+T06a,2026-12-25,cla_top_a,route,-131.9,,-1.8,,0,,27479,built at commit 240029b on the final partition (C20 with V01 and strip fill); pin lead 382 to 401 ps against the mean of 399.3
+T06a,2026-12-25,cla_top_a,eco,-127.6,,0.8,,0,,28299,ECO round; hold closed at FF; SLVT share 4.6%
+T06b,2026-12-25,cla_top_b,route,-124.9,,-1.4,,0,,27066,revision B of T06a
+T06b,2026-12-25,cla_top_b,eco,-122.2,,0.7,,0,,28048,ECO round; hold closed at FF; SLVT share 13.3%
