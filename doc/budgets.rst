@@ -253,3 +253,28 @@ without the early derate (304.11 ps / 0.95), while the mean is 349.8 ps. A
 top balanced to 408 ps therefore clocks the partition's registers about
 60 ps ahead of its own, which is the lead of the input registers that run
 T03 found.
+
+The views step now writes the mean beside each view and the top balances to
+it. On the final layout of run C20 after its Vt recovery (check run P03,
+with the SS extraction of run S06) the mean is 388.68 ps and the view's
+mean 399.30 ps, 10.6 ps later, since the view is timed on global route
+estimates while sign-off extracts. The offsets are given in the table
+below.
+
+.. table:: Port register offsets at SS, final layout of run C20 (P03)
+
+   ============  =========  ====================  ====================
+   Class         Registers  From the mean (ps)    From the view (ps)
+   ============  =========  ====================  ====================
+   ``lnk_data``  1,152      -24.7 to -20.4        -35.3 to -31.0
+   ``lnk_beat``  41         +5.1 to +22.7         -5.6 to +12.0
+   ``seq``       17         -22.7 to +8.8         -33.3 to -1.8
+   ``drn_rd``    116        -1.1 to +22.7         -11.7 to +12.0
+   ``drn_data``  256        -12.4 to +23.5        -23.1 to +12.8
+   ============  =========  ====================  ====================
+
+Every port register lies within 30 ps of the layout's mean. Against the
+view's mean the ingress registers, with their designed lead (section 5),
+and one register behind ``seq_*`` lie 31.0 to 35.3 ps early, so the check
+fails by 5.3 ps. The lead was asked as 15 ps and built as 20 to 25 ps, and
+the view's mean is 10.6 ps late.

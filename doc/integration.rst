@@ -22,11 +22,10 @@ partition. Revision B gives up a strip along the south edge to the
 neighbour south of it (section 9). Both are ASAP7 blocks with signals routed
 up to M7 and the supply grid up to M9.
 
-The block is not signed off. The last sign-off run of revision A (run S04)
-fails, among other checks, on setup at SS and on the IR drop, and the
-partition has no passing run of its own. Revision B has been through a few
-light checks of its configuration only (run H01). ``signoff/pending`` lists
-each miss with its figure.
+The block is not signed off. The last sign-off runs (S06 for the partition,
+S07 for revision A and S08 for revision B) fail, among other checks, on
+setup at SS, and the partition's route is not clean. ``signoff/pending``
+lists each miss with its figure.
 
 2 Outline and pins
 ==================
@@ -79,7 +78,7 @@ values is in the interface document, section 1.
 The west pins run from y = 63.36 um to 99.84 um in revision A's
 coordinates. Each is above the southern fifth of revision B's west edge
 (62.37 um), so the fabric can reach them in both revisions. The counts come
-from the pin comparison of the final layouts (run H01).
+from the pin comparison of the final layouts of run T06 (check-pins).
 
 3 Clocks
 ========
@@ -103,20 +102,20 @@ the chip must deliver ``aclk`` in that phase to the port. In the shift mode
 both ports carry the 100 MHz scan clock.
 
 Inside the block ``clk`` feeds each partition's clock pin through a branch
-of equal paths, and the top's registers are clocked one partition insertion
-delay later. Port budgets count from the mean clock arrival at the
+of equal paths, and the top's registers are clocked one partition mean
+arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H01).
+rising edge over the range of input slews of the view (run H02).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      603 to 766      612 to 769      693 to 762      685 to 752
-   TT      462 to 584      471 to 581      507 to 556      504 to 551
-   FF      382 to 482      391 to 483      397 to 433      398 to 432
+   SS      640 to 796      644 to 802      686 to 755      714 to 783
+   TT      497 to 618      501 to 623      501 to 550      522 to 572
+   FF      411 to 518      418 to 523      391 to 428      410 to 445
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
@@ -258,15 +257,17 @@ corner's name. The views stay in the build folder and are never committed.
 8.2 What the models rest on
 ---------------------------
 
-The top's timing models come from the final layouts of runs T03a and T03b,
-after their ECO rounds, with extracted wires (run H01). Each contains the
+The top's timing models come from the final layouts of runs T06a and T06b,
+after their ECO rounds, with extracted wires (run H02). Each contains the
 partitions through the partition's own timing views. Those views were
-written from the partition of run C06, whose detailed route is not clean
-(run S02 counted 1,273 router violations and one open net). Its wires were therefore estimated from the global route, and its
-views are estimates. The partition's insertion delay in them is 408 to 440
-ps at SS and 261 to 274 ps at FF (specification, section 7.1). The
-partition's hand-off SPEF is extracted from the same unclean route, so the
-nets of its shorts and its open net are not true.
+written from the final partition of run C20, whose detailed route is not
+clean (run S06 counted 112 router violations and no open net). Its wires
+were therefore estimated from the global route, and its views are
+estimates. The partition's mean register clock arrival in them is 399.3 ps
+at SS and 254.7 ps at FF (specification, section 7.1), 10.6 ps later at SS
+than sign-off's extraction gives. The partition's hand-off SPEF is
+extracted from the same unclean route, so the nets of its shorts are not
+true.
 
 The SRAM macro ``fakeram7_64x256`` has a typical view only, which every
 corner uses with a derate of 10%. Every figure of the models that passes
@@ -277,7 +278,7 @@ The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
 tighter than sign-off's. At SS the models of both revisions give a minimum
-``clk`` period above 673.4 ps (887.8 ps for A and 778.2 ps for B, run H01),
+``clk`` period above 673.4 ps (799.8 ps for A and 794.4 ps for B, run H02),
 in line with the setup miss of section 1.
 
 9 Revision B
@@ -289,7 +290,7 @@ strip belongs to the neighbour. Every other coordinate is that of revision
 A: the partitions, the FIFO macros, the north and west pins, and the x
 positions and order of the south pins. The pin comparison of the final
 layouts found the 4,627 north and 191 west pins unchanged and the 1,045
-south pins at the same x in the same order (run H01).
+south pins at the same x in the same order (check-pins on the final layouts of run T06).
 
 The abstract of revision B has its origin at its own lower left corner and
 places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um

@@ -25,6 +25,13 @@ Sign-off levels are ``cla_part``, ``cla_top_a`` (revision A) and
 The sizing parameter ``LANES`` (output channels per partition) is 16. The
 link and drain widths in this document are given for that value.
 
+The plan put the design at about 270,000 cells with 60,000 in each
+partition. At ``LANES`` = 16, the top of its range, a partition synthesizes
+to 29,437 cells and the top to 10,736 of its own, so that the design
+is about 128,000 synthesized cells, and about 235,000 once placed and routed
+with its repair and hold buffers (runs C20 and T06). The design is neither
+padded nor cut to meet the plan's figure.
+
 2 Function
 ==========
 

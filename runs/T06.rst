@@ -25,7 +25,7 @@ The views step now writes the mean register arrival beside each view
 (``cla_part_SS.mean`` and its siblings), and the top's clock balance reads
 it in place of the view's arc. The top itself carries the changes of run
 T04 (grid, aclk scan chain, port buffers and port hold). Both revisions were
-built from commit ``240029b`` on the partition of run C20 after its Vt
+built at commit ``ea30bdb`` on the partition of run C20 after its Vt
 recovery and strip fill, with the ECO round after the route.
 
 Result

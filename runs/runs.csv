@@ -85,7 +85,11 @@ T04,2026-12-25,cla_top_a,eco,-207.0,-252651.8,10.5,,0,,25945,grid from the parti
 T04,2026-12-25,cla_top_a,signoff,-197.9,,10.4,,,,25945,sign-off --only ir electrical crossings constrained slack; IR 0.925% VDD and 0.97% VSS; TT setup +2.1 ps; all four checks pass
 T04,2026-12-25,cla_part+cla_top_a,flat,-172.4,-135788.1,-0.7,,,,,flat timing on the outputs of S02 and T04; hold +21.4 ps at SS and +9.7 ps in shift; FF hold -0.7 ps inside the partitions and -36.9 ps in shift on the AXI outputs
 T05a,2026-12-25,cla_top_a,route,-152.1,-109697.3,-0.8,,0,,,first build on the partition of C20 before its strip fill; balanced to the partition's mean arrival (399.3 ps); superseded by T06
-T06a,2026-12-25,cla_top_a,route,-131.9,,-1.8,,0,,27479,built at commit 240029b on the final partition (C20 with V01 and strip fill); pin lead 382 to 401 ps against the mean of 399.3
+T06a,2026-12-25,cla_top_a,route,-131.9,,-1.8,,0,,27479,built at commit ea30bdb on the final partition (C20 with V01 and strip fill); pin lead 382 to 401 ps against the mean of 399.3
 T06a,2026-12-25,cla_top_a,eco,-127.6,,0.8,,0,,28299,ECO round; hold closed at FF; SLVT share 4.6%
 T06b,2026-12-25,cla_top_b,route,-124.9,,-1.4,,0,,27066,revision B of T06a
 T06b,2026-12-25,cla_top_b,eco,-122.2,,0.7,,0,,28048,ECO round; hold closed at FF; SLVT share 13.3%
+S06,2026-12-26,cla_part,signoff,-108.9,,-1.5,,112,,51648,whole run on the final partition of C20 after V01; 21 checks pass; open routing (112) drc (8 M4.S.2) lvs (69 shorts) slack electrical (29 slew pins) and the die area; a first attempt stopped on a full disk after finding 368 row wells cut off by the empty pin strips
+P03,2026-12-26,cla_part,port_latency,,,,,,,,port registers within 30 ps of the layout's mean (worst -24.7 ps) and 1153 of 1566 beyond 30 ps of the view's mean (worst -35.3 ps); check fails
+F03,2026-12-26,cla_part+cla_top_a,flat,-127.4,-225373.7,-37.6,,,,,flat timing on the outputs of S06 and S07; SS hold met; FF hold -37.6 ps on the top's drn_data outputs; FF shift hold -72.2 ps on the AXI outputs
+H02,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C20 (V01) and T06a and T06b after their ECO rounds; minimum clk period at SS 799.8 ps (A) and 794.4 ps (B)
