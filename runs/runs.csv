@@ -93,3 +93,6 @@ S06,2026-12-26,cla_part,signoff,-108.9,,-1.5,,112,,51648,whole run on the final 
 P03,2026-12-26,cla_part,port_latency,,,,,,,,port registers within 30 ps of the layout's mean (worst -24.7 ps) and 1153 of 1566 beyond 30 ps of the view's mean (worst -35.3 ps); check fails
 F03,2026-12-26,cla_part+cla_top_a,flat,-127.4,-225373.7,-37.6,,,,,flat timing on the outputs of S06 and S07; SS hold met; FF hold -37.6 ps on the top's drn_data outputs; FF shift hold -72.2 ps on the AXI outputs
 H02,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C20 (V01) and T06a and T06b after their ECO rounds; minimum clk period at SS 799.8 ps (A) and 794.4 ps (B)
+I02,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final netlists of T06 with C20: A 3.44% and 3.43% at SS 1.42% at TT; B 3.47% and 3.46% at SS 1.38% at TT; limit 15% at SS
+S07,2026-12-26,cla_top_a,signoff,-133.2,,-11.6,,0,,28301,whole run on the layout of T06a after its ECO round; 25 checks pass (IR electrical crossings constrained routing lvs drc in 459 of 2291 windows among them); open slack levels goals; its power and IR counted the top alone since the partition's record was not yet written
+S07b,2026-12-26,cla_top_a,signoff,,,,,,,,power and IR again with each partition at the 96.28 mW of S06: 429.4 mW and a static drop of 0.79% (5.5 mV); both pass
