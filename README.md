@@ -14,12 +14,13 @@ sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 **Status: not signed off; release 1.0 with the open items listed below.**
 Both levels and both revisions of the top go through every stage to GDS,
 and the sign-off command has run in full on each (runs S06, S07 and S08).
-None passes. The partition's route now leaves 112 router
-violations with no open net, against 1,273 and one open net before (run
-C20), and its setup misses by -108.9 ps at SS. The top is balanced
-to the partition's mean clock arrival and misses setup by -133.2 ps at
-SS; its grid, electrical, crossing, routing and LVS checks pass. Each miss
-stands in `signoff/pending` with its figure and cause.
+None passes. The partition's route now leaves 112 router violations with
+no open net, against 1,273 and one open net before (run C20), and its setup
+misses by 108.9 ps at SS. The top is balanced to the partition's mean clock
+arrival and misses setup by 133.2 ps at SS (revision A); its grid,
+electrical, crossing, routing, LVS and deck checks pass. Each miss stands
+in `signoff/pending` with its figure and cause. The tools and their
+versions are listed in `tools/README.rst`.
 
 **Release 1.0** is the commit that carries this README (`git log -1`). Its
 layouts were built at commit `ea30bdb`, and every figure below comes from
@@ -33,7 +34,8 @@ byte-identical.
 
 The runs are recorded in `runs/`: `runs/runs.csv` holds every run, and each
 run that decided something has a record (C08 for the partition's closure
-attempts, T04 and T06 for the top, H01 for the hand-off views), with short
+attempts, T04 and T06 for the top, H01 for the hand-off views, S02 for the
+earlier sign-off runs), with short
 excerpts of the sign-off reports (`runs/S06_cla_part.txt`,
 `runs/S07_cla_top_a.txt`, `runs/S08_cla_top_b.txt`). `runs/signoff.csv` is
 written by the sign-off command (`--record`).
