@@ -96,3 +96,4 @@ H02,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the
 I02,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final netlists of T06 with C20: A 3.44% and 3.43% at SS 1.42% at TT; B 3.47% and 3.46% at SS 1.38% at TT; limit 15% at SS
 S07,2026-12-26,cla_top_a,signoff,-133.2,,-11.6,,0,,28301,whole run on the layout of T06a after its ECO round; 25 checks pass (IR electrical crossings constrained routing lvs drc in 459 of 2291 windows among them); open slack levels goals; its power and IR counted the top alone since the partition's record was not yet written
 S07b,2026-12-26,cla_top_a,signoff,,,,,,,,power and IR again with each partition at the 96.28 mW of S06: 429.4 mW and a static drop of 0.79% (5.5 mV); both pass
+S08,2026-12-26,cla_top_b,signoff,-121.1,,-5.8,,0,,28050,whole run on the layout of T06b after its ECO round; 25 checks pass (drc in 459 of 2291 windows IR 0.90% with the partitions' power LVS routing); fails slack electrical (3 AXI ports without a buffer) and levels; die area open

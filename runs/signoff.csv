@@ -42,3 +42,25 @@ cla_top_a,setup_slack_ns,-0.133182
 cla_top_a,synth_cells,10724
 cla_top_a,timed_endpoints,27293
 cla_top_a,wire_length_um,531416
+cla_top_b,bench_drain_latency_cycles,11
+cla_top_b,bench_idle_nolayer_end_ns,5531.88
+cla_top_b,bench_idle_nolayer_start_ns,4531.88
+cla_top_b,bench_idle_paused_end_ns,8802.8
+cla_top_b,bench_idle_paused_start_ns,7802.8
+cla_top_b,bench_layers_p3_row_pass_cycles,128
+cla_top_b,bench_row_pass_cycles,128
+cla_top_b,bench_workload_end_ns,2126.47
+cla_top_b,bench_workload_start_ns,56.616
+cla_top_b,cell_area_um2,3109.94
+cla_top_b,core_area_um2,221986
+cla_top_b,die_area_um2,222409
+cla_top_b,excepted_endpoints,82
+cla_top_b,exceptions,9
+cla_top_b,hold_slack_ns,-0.005791
+cla_top_b,max_delays_ns,2.0202
+cla_top_b,period_ns,0.6734
+cla_top_b,power_mw,429.467
+cla_top_b,setup_slack_ns,-0.121046
+cla_top_b,synth_cells,10724
+cla_top_b,timed_endpoints,27293
+cla_top_b,wire_length_um,521537

@@ -49,10 +49,10 @@ limits, the measured figure and the run that gave it.
 |---|---|---|---|---|
 | Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -108.9 ps (345 ends), hold -1.5 ps at FF | S06 | open |
 | Core clock, top A | same | setup -133.2 ps, hold -10.2 ps at FF on the link data into the partitions, minimum period 103.2 ps short at the partition pins | S07 | open |
-| Core clock, top B | same | setup -121.1 ps, hold -4.3 ps | S08 | open |
+| Core clock, top B | same | setup -121.1 ps, hold -4.3 ps at FF (-5.8 ps in shift) on the link data into the partitions | S08 | open |
 | Flat timing over both levels | setup and hold met at SS and FF | SS setup -127.4 ps; hold met at SS, -37.6 ps at FF on the drain outputs, -72.2 ps at FF in shift on the AXI outputs | F03 | open |
 | Routing, partition | clean, to M6 | 112 router violations, no open net; 8 deck violations; 69 shorts in LVS | S06 | open |
-| Routing, top | clean, to M7 | 0 router violations; no deck violation in the 459 of 2,291 windows that the deck drew (A) | S07 | met |
+| Routing, top | clean, to M7 | 0 router violations; no deck violation in the 459 of 2,291 windows that the deck drew, at both revisions | S07, S08 | met |
 | Top clock balance | partition registers at the top's mean | partition pins lead by 382 to 401 ps against the partition's mean of 399.3 ps | T06a | met |
 | Port registers | within 30 ps of the mean arrival | all within 30 ps of the layout's mean (worst -24.7 ps, the ingress lead); 1,153 of 1,566 beyond 30 ps of the view's mean, which lies 10.6 ps late (worst -35.3 ps) | P03 | open |
 | SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | 5 to 43 ps, median 26 ps, at route | C20 | met |
@@ -60,7 +60,7 @@ limits, the measured figure and the run that gave it.
 | Row latency | <= 12 cycles | 11 | bench `workload` | met |
 | One-row layer after a row pair at P = 2 | never stalled | held about 250 cycles | bench `layers` | requirement conflict (review R23) |
 | Idle power at SS | <= 15% of full load | A 3.44% with no layer and 3.43% with a paused layer, B 3.47% and 3.46% (SS, 0.63 V, 100 C; TT 1.42% for A); final netlists with extracted wires, activity from the gate-level workload | I02 | met |
-| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition; 0.79% top A with each partition's 96.3 mW (429 mW in all); the grid was 3.12% in S04 | S06, S07b | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition; 0.79% top A and 0.90% top B with each partition's 96.3 mW (429 mW in all); the grid was 3.12% in S04 | S06, S07b, S08 | met |
 | SLVT share | <= 25% per level | 24.0% partition (after Vt recovery V01), 4.6% top A, 13.3% top B | V01, T06 | met |
 | Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,648 routed | C20 | met |
 | Cells, top | ceiling 60,000 (estimate 30,000) | 28,299 (A) and 28,048 (B) after the ECO round | T06 | met |
