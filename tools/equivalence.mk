@@ -62,7 +62,7 @@ EQUIV_PART_HINTS   ?= $(PART_SYNTH_DIR)/hints
 EQUIV_PART_LIBRARY  = $(call equiv_libraries,$(PART_VT_ORDER),$(PART_MACROS))
 EQUIV_PART_COPIES   = $(EQUIV_PART_HINTS)/copies
 
-equiv-part: $(EQUIV_PART_NETLIST) $(PART_RTL) $(EQUIV_PART_LIBRARY) $(EQUIV_PART_STAGES)/hints.lec \
+equiv-part: $(EQUIV_PART_NETLIST) $(PART_NETLIST) $(PART_RTL) $(EQUIV_PART_LIBRARY) $(EQUIV_PART_STAGES)/hints.lec \
             $(EQUIV_PART_COPIES)/single.v $(EQUIV_PART_COPIES)/alike/hints.lec
 	rm -rf $(EQUIV_PART_DIR)
 	mkdir -p $(EQUIV_PART_DIR)/in
@@ -77,15 +77,21 @@ equiv-part: $(EQUIV_PART_NETLIST) $(PART_RTL) $(EQUIV_PART_LIBRARY) $(EQUIV_PART
 	python3 tools/remove_ports.py --top cla_part --port scan_out \
 	    $(EQUIV_PART_DIR)/in/single.v $(EQUIV_PART_DIR)/in/single_functional.v
 	python3 tools/remove_ports.py --top cla_part --port scan_out \
+	    $(PART_NETLIST) $(EQUIV_PART_DIR)/in/synthesis_functional.v
+	python3 tools/remove_ports.py --top cla_part --port scan_out \
 	    $(EQUIV_PART_NETLIST) $(EQUIV_PART_DIR)/in/netlist.v
 
 # Jobs
 	$(call equiv_job,part_synthesis.yaml,$(EQUIV_PART_LIBRARY),$(EQUIV_PART_STAGES),$(EQUIV_PART_DIR)/synthesis.yaml)
-	$(call equiv_job,part_layout.yaml,$(EQUIV_PART_LIBRARY),$(EQUIV_PART_COPIES)/alike,$(EQUIV_PART_DIR)/layout.yaml)
+	$(call equiv_job,part_copies.yaml,$(EQUIV_PART_LIBRARY),$(EQUIV_PART_COPIES)/alike,$(EQUIV_PART_DIR)/copies.yaml)
+	$(call equiv_job,part_layout.yaml,$(EQUIV_PART_LIBRARY),,$(EQUIV_PART_DIR)/layout.yaml)
 	$(call equiv_job,part_reset.yaml,$(EQUIV_PART_LIBRARY),,$(EQUIV_PART_DIR)/reset.yaml)
 
 # Proofs
+# RTL against the copy-free netlist, that against the netlist of synthesis,
+# and the layout's netlist against the netlist of synthesis
 	@$(call equiv_prove,$(EQUIV_PART_DIR),synthesis)
+	@$(call equiv_prove,$(EQUIV_PART_DIR),copies)
 	@$(call equiv_prove,$(EQUIV_PART_DIR),layout)
 
 # Reset of the copies
