@@ -66,3 +66,42 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement
+
+# ---------------------------------------------------------------------------
+# Port buffers after setup repair
+# ---------------------------------------------------------------------------
+
+# Setup repair removes buffers, the ports' own among them: in revision B's
+# layout three AXI write data inputs met logic with no buffer (sign-off run
+# S08). A port whose net reaches a cell other than a buffer (BUF or HB) gets
+# a buffer beside its pin again. Clock inputs, which the tree buffers, and
+# outputs tied to a constant are left as they are.
+set clock_inputs {}
+foreach port [all_inputs] { lappend clock_inputs [get_full_name $port] }
+foreach port [all_inputs -no_clocks] {
+    set clock_inputs [lsearch -all -inline -not -exact $clock_inputs [get_full_name $port]]
+}
+set rebuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_inputs} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} continue
+        if {[string match "TIE*" [$master getName]]} { set bare 0; break }
+        if {![regexp {^(BUF|HB)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer
+    lappend rebuffered [$bterm getName]
+}
+puts "place_repair: [llength $rebuffered] ports buffered again after setup repair: [join [lsort $rebuffered] {, }]"
+detailed_placement
+check_placement

@@ -122,12 +122,14 @@ $(ECO_PART_DIR)/6_final.gds: $(ECO_PART_DIR)/eco.sha256
 # Vt recovery of the partition
 # ---------------------------------------------------------------------------
 
-# SLVT cells with setup slack to spare go to their LVT twins on the final
-# database, with no new wires, and the pin strips take fill cells. The
+# Cells of failing setup paths go to their SLVT twins, and then SLVT cells
+# with setup slack to spare to their LVT twins, on the final database with
+# no new wires; the pin strips take fill cells. The
 # result is the partition's final layout and the source of its views.
 VT_PART_DIR     ?= $(ECO_PART_STAGE_DIR)_vt
 VT_TARGET_PCT   ?= 24.0
-VT_MIN_SLACK_PS ?= 60
+VT_MIN_SLACK_PS ?= 40
+VT_HOLD_KEEP_PS ?= 15
 
 .PHONY: vt-part
 vt-part: $(VT_PART_DIR)/6_final.gds
@@ -135,7 +137,7 @@ vt-part: $(VT_PART_DIR)/6_final.gds
 $(VT_PART_DIR)/vt.sha256: $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc FORCE
 	@mkdir -p $(VT_PART_DIR)
 	@$(STAMP) $@ $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc $(PART_SDC) $(PART_CONFIG) \
-	    flow/eco/vt_recover.tcl -- $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS)"
+	    flow/eco/vt_recover.tcl -- $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS) $(VT_HOLD_KEEP_PS)"
 
 $(VT_PART_DIR)/6_final.odb $(VT_PART_DIR)/6_final.v: $(VT_PART_DIR)/6_final.gds
 $(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256
@@ -148,7 +150,7 @@ $(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256
 	ECO_REPORTS_DIR=$(VT_PART_DIR)/reports ECO_SDC=$(PART_SDC) ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
 	ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
 	ECO_RCX_RULES="$$(setting RCX_RULES)" ECO_FILL_CELLS="$$(setting FILL_CELLS)" \
-	VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) \
+	VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) VT_HOLD_KEEP_PS=$(VT_HOLD_KEEP_PS) \
 	$(PNR_BATCH) flow/eco/vt_recover.tcl > $(VT_PART_DIR)/logs/vt.log 2>&1 || (tail -20 $(VT_PART_DIR)/logs/vt.log; exit 1)
 	@grep "^vt:" $(VT_PART_DIR)/logs/vt.log
 	@test "$$(grep '^vt:' $(VT_PART_DIR)/logs/vt.log | tail -1)" = "vt: done"
