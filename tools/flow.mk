@@ -46,6 +46,10 @@ TIMING_HOOK    = tools/failing_paths.tcl
 # hand-off SPEF. The top's route is clean and stays with laypnr.
 HANDOFF_EXTRACT_PART = $(VIEW_BATCH)
 
+# For the same reason openroad extracts the routed partition for its Vt
+# stage and its timing views, which took global route estimates before
+DEF_EXTRACT = $(VIEW_BATCH)
+
 # ---------------------------------------------------------------------------
 # Versions, stamped into every stage's inputs
 # ---------------------------------------------------------------------------
