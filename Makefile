@@ -193,19 +193,28 @@ PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef
 
+# The layout tool keeps no parasitics of a route with shorts, so views of a
+# routed stage read those of the open extractor, as the partition's Vt stage
+# does
+PART_VIEW_SPEF := $(if $(filter 1,$(PART_VIEW_TREE)),$(PART_VIEW_DIR)/layout.spef)
+
 $(PART_VIEW_DIR)/views.sha256: $(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb FORCE
 	@mkdir -p $(PART_VIEW_DIR)
-	@$(STAMP) $@ $< flow/cla_part/views.tcl $(PART_SDC) -- "$$($(PNR_VERSION))"
+	@$(STAMP) $@ $< $(if $(PART_VIEW_SPEF),$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).def flow/eco/extract_def.tcl) \
+	    flow/cla_part/views.tcl $(PART_SDC) -- "$$($(PNR_VERSION))"
 
-$(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256
+$(PART_VIEW_DIR)/layout.spef: $(PART_VIEW_DIR)/views.sha256
+	$(call extract_def,$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).def,$@,$(PART_VIEW_DIR)/extract.log)
+
+$(PART_VIEW_DIR)/cla_part.lef: $(PART_VIEW_DIR)/views.sha256 $(PART_VIEW_SPEF)
 	grep -v "set_driving_cell" $(PART_SDC) > $(PART_VIEW_DIR)/views.sdc
 	for corner in FF TT; do \
 	    STAGE_ODB=$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
-	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_$$corner.lib \
+	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_$$corner.lib VIEW_SPEF=$(PART_VIEW_SPEF) \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	STAGE_ODB=$(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb VIEW_CORNER=SS VIEW_SDC=$(PART_VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=$(PART_VIEW_TREE) \
-	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_SS.lib VIEW_LEF=$@.tmp \
+	    VIEW_LIB=$(PART_VIEW_DIR)/cla_part_SS.lib VIEW_LEF=$@.tmp VIEW_SPEF=$(PART_VIEW_SPEF) \
 	    $(PNR_BATCH) flow/cla_part/views.tcl > $(PART_VIEW_DIR)/views_SS.log 2>&1
 	cp $(PART_VIEW_DIR)/cla_part_SS.lib $(PART_VIEW_DIR)/cla_part_slow.lib
 	cp $(PART_VIEW_DIR)/cla_part_FF.lib $(PART_VIEW_DIR)/cla_part_fast.lib

@@ -136,17 +136,38 @@ vt-part: $(VT_PART_DIR)/6_final.gds
 
 $(VT_PART_DIR)/vt.sha256: $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc FORCE
 	@mkdir -p $(VT_PART_DIR)
-	@$(STAMP) $@ $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.sdc $(PART_SDC) $(PART_CONFIG) \
-	    flow/eco/vt_recover.tcl -- $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS) $(VT_HOLD_KEEP_PS)"
+	@$(STAMP) $@ $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR)/6_final.def $(ECO_PART_STAGE_DIR)/6_final.sdc \
+	    $(PART_SDC) $(PART_CONFIG) flow/eco/vt_recover.tcl flow/eco/extract_def.tcl -- \
+	    $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS) $(VT_HOLD_KEEP_PS)"
+
+# Parasitics of the routed partition for the stage. The layout tool keeps
+# none of a route with shorts, and the global route estimates that the stage
+# took in their place read the worst path of sign-off run S09 (-95.5 ps on a
+# scan input) as passing, so the open extractor extracts the DEF. On the
+# layout of run C20 its figures came within 0.5 ps of sign-off's worst setup
+# (-109.4 against -108.9 ps, S06).
+EXTRACT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+EXTRACT_LIBS      = $(wildcard $(EXTRACT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
+
+# $(1) DEF, $(2) SPEF, $(3) log
+define extract_def
+EXTRACT_PLATFORM_DIR=$(EXTRACT_PLATFORM) EXTRACT_LIBS="$(EXTRACT_LIBS)" EXTRACT_LEFS="$(PLATFORM_LEFS)" \
+EXTRACT_DEF=$(1) EXTRACT_RULES=$(EXTRACT_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$(2).tmp \
+$(DEF_EXTRACT) flow/eco/extract_def.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+mv $(2).tmp $(2)
+endef
+
+$(VT_PART_DIR)/input.spef: $(VT_PART_DIR)/vt.sha256
+	$(call extract_def,$(ECO_PART_STAGE_DIR)/6_final.def,$@,$(VT_PART_DIR)/extract.log)
 
 $(VT_PART_DIR)/6_final.odb $(VT_PART_DIR)/6_final.v: $(VT_PART_DIR)/6_final.gds
-$(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256
+$(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256 $(VT_PART_DIR)/input.spef
 	mkdir -p $(VT_PART_DIR)/logs
 	cp -r $(ECO_PART_STAGE_DIR)/objects $(ECO_PART_STAGE_DIR)/reports $(VT_PART_DIR)/
 	cp $(ECO_PART_STAGE_DIR)/6_final.sdc $(VT_PART_DIR)/6_1_fill.sdc
 	$(ORFS) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(VT_PART_DIR)/vt_settings.txt
 	setting() { sed -n "s/^$$1: //p" $(VT_PART_DIR)/vt_settings.txt; }; \
-	ECO_INPUT_ODB=$(ECO_PART_STAGE_DIR)/6_final.odb ECO_OUTPUT_ODB=$(VT_PART_DIR)/6_1_fill.odb \
+	ECO_INPUT_ODB=$(ECO_PART_STAGE_DIR)/6_final.odb ECO_OUTPUT_ODB=$(VT_PART_DIR)/6_1_fill.odb ECO_SPEF=$(VT_PART_DIR)/input.spef \
 	ECO_REPORTS_DIR=$(VT_PART_DIR)/reports ECO_SDC=$(PART_SDC) ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
 	ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
 	ECO_RCX_RULES="$$(setting RCX_RULES)" ECO_FILL_CELLS="$$(setting FILL_CELLS)" \

@@ -23,10 +23,20 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $platform/setRC.tcl
 
-# An unclean route is refused by extraction, and takes estimates
+# An unclean route is refused by extraction. The stage then reads the
+# parasitics that the open extractor wrote from the same layout's DEF
+# (ECO_SPEF), which takes the shorts as they stand; without them it takes
+# global route estimates, which read the worst path of sign-off run S09
+# (-95.5 ps on a scan input) as passing.
 if {[catch {extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)} message]} {
-    puts "vt: extraction refused ($message), global route estimates used"
-    estimate_parasitics -global_routing
+    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+        puts "vt: extraction refused ($message), parasitics read from $::env(ECO_SPEF)"
+        read_spef -corner slow $::env(ECO_SPEF)
+        read_spef -corner fast $::env(ECO_SPEF)
+    } else {
+        puts "vt: extraction refused ($message), global route estimates used"
+        estimate_parasitics -global_routing
+    }
 } else {
     set spef $::env(ECO_REPORTS_DIR)/vt_before.spef
     write_spef $spef
