@@ -103,5 +103,25 @@ foreach bterm [$block getBTerms] {
     lappend rebuffered [$bterm getName]
 }
 puts "place_repair: [llength $rebuffered] ports buffered again after setup repair: [join [lsort $rebuffered] {, }]"
+
+# Later repairs remove buffers too: in revision B the one on lnk_valid went
+# after this step (check run on the layout of commit d6a9cf8). The buffers
+# that an input port drives are therefore held from here on. Output buffers
+# stay free, since port hold puts its buffers before them.
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $clock_inputs} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "place_repair: $held buffers on input ports held from here on"
 detailed_placement
 check_placement
