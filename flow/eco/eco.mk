@@ -144,8 +144,8 @@ $(VT_PART_DIR)/vt.sha256: $(ECO_PART_STAGE_DIR)/6_final.odb $(ECO_PART_STAGE_DIR
 # none of a route with shorts, and the global route estimates that the stage
 # took in their place read the worst path of sign-off run S09 (-95.5 ps on a
 # scan input) as passing, so the open extractor extracts the DEF. On the
-# layout of run C20 its figures came within 0.5 ps of sign-off's worst setup
-# (-109.4 against -108.9 ps, S06).
+# route of run C20 the stage's input then read -109.4 ps of setup, where
+# sign-off read -108.9 ps after the Vt recovery of V01 (S06).
 EXTRACT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 EXTRACT_LIBS      = $(wildcard $(EXTRACT_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
 
