@@ -124,9 +124,16 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Hold between the clk ports and the top's registers and FIFO macros is held
-# to these margins by corner, which cover the partitions' registers in the
-# mean arrival of flat timing
-export TOP_PORT_HOLD_MARGIN_PS   = slow 80 fast 45
+# to these margins by corner. The input margins were 80 ps at slow and 45 ps
+# at fast while the top clocked the partitions about 60 ps ahead of its own
+# registers, which moved the mean arrival of flat timing (runs F02, T04).
+# Since the top balances to the partitions' mean (T06), the fast margin
+# covers the 16 ps by which the layout tool's extraction reads the clock
+# earlier than sign-off's (T07), and the padding they left on drn_ready
+# into the FIFO macros (eight buffers, 225 ps at SS) was the worst setup
+# path of sign-off runs S10 and S13. At 40 and 25 ps the flow's setup after
+# the ECO round went from -121.2 to -72.0 ps (trial T08t).
+export TOP_PORT_HOLD_MARGIN_PS   = slow 40 fast 25
 export TOP_OUTPUT_HOLD_MARGIN_PS = fast 35
 export TOP_PORT_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
