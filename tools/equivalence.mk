@@ -56,7 +56,7 @@ $(EQUIV_PART_LAYOUT_NETLISTS) $(EQUIV_TOP_LAYOUT_NETLISTS): %.v: %.odb
 # ---------------------------------------------------------------------------
 
 EQUIV_PART_DIR     := $(EQUIV_BUILD)/part
-EQUIV_PART_NETLIST ?= $(PART_STAGE_DIR)/6_final.v
+EQUIV_PART_NETLIST ?= $(VT_PART_DIR)/6_final.v
 EQUIV_PART_STAGES  ?= $(PART_SYNTH_DIR)/stages
 EQUIV_PART_HINTS   ?= $(PART_SYNTH_DIR)/hints
 EQUIV_PART_LIBRARY  = $(call equiv_libraries,$(PART_VT_ORDER),$(PART_MACROS))
@@ -104,7 +104,7 @@ equiv-part: $(EQUIV_PART_NETLIST) $(PART_NETLIST) $(PART_RTL) $(EQUIV_PART_LIBRA
 
 # The partitions are boxes of their slow Liberty view, as in synthesis
 EQUIV_TOP_DIR      := $(EQUIV_BUILD)/top
-EQUIV_TOP_NETLIST  ?= $(TOP_STAGE_DIR)/6_final.v
+EQUIV_TOP_NETLIST  ?= $(ECO_TOP_DIR)/6_final.v
 EQUIV_TOP_STAGES   ?= $(TOP_SYNTH_DIR)/stages
 EQUIV_TOP_LIBRARY   = $(call equiv_libraries,$(TOP_VT_ORDER),$(TOP_MACROS)) $(PART_LIB_SLOW)
 
