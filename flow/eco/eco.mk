@@ -65,6 +65,9 @@ $(TOP_STAGE_DIR)/6_final.odb $(TOP_STAGE_DIR)/6_final.sdc $(TOP_STAGE_DIR)/6_fin
 
 eco-top: $(ECO_TOP_DIR)/6_final.gds
 
+# The round's final netlist, which the equivalence proof takes
+$(ECO_TOP_DIR)/6_final.v: $(ECO_TOP_DIR)/6_final.gds
+
 $(ECO_TOP_DIR)/eco.sha256: $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc FORCE
 	@mkdir -p $(ECO_TOP_DIR)
 	@$(STAMP) $@ $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).odb $(ECO_TOP_SOURCE)/$(ECO_TOP_STAGE).sdc \
