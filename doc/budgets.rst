@@ -257,9 +257,13 @@ T03 found.
 The views step now writes the mean beside each view and the top balances to
 it. On the final layout of run C20 after its Vt recovery (check run P03,
 with the SS extraction of run S06) the mean is 388.68 ps and the view's
-mean 399.30 ps, 10.6 ps later, since the view is timed on global route
+mean 399.30 ps, 10.6 ps later, since the view was timed on global route
 estimates while sign-off extracts. The offsets are given in the table
-below.
+below. The views are now timed on the open extractor's parasitics of the
+final layout; after the Vt stage V03 (check run P04, with the SS extraction
+of run S12) the view's mean is 388.70 ps against the layout's 388.68 ps,
+every port register lies within 30 ps of both (worst -24.7 ps, an ingress
+register), and the check passes.
 
 .. table:: Port register offsets at SS, final layout of run C20 (P03)
 

@@ -257,15 +257,18 @@ corner's name. The views stay in the build folder and are never committed.
 8.2 What the models rest on
 ---------------------------
 
-The top's timing models come from the final layouts of runs T06a and T06b,
-after their ECO rounds, with extracted wires (run H02). Each contains the
-partitions through the partition's own timing views. Those views were
-written from the final partition of run C20, whose detailed route is not
-clean (run S06 counted 112 router violations and no open net). Its wires
-were therefore estimated from the global route, and its views are
-estimates. The partition's mean register clock arrival in them is 399.3 ps
-at SS and 254.7 ps at FF (specification, section 7.1), 10.6 ps later at SS
-than sign-off's extraction gives. The partition's hand-off SPEF is
+The top's timing models come from the final layouts of the top after their
+ECO rounds, with extracted wires. Each contains the partitions through the
+partition's own timing views. Those views were written from the final
+partition (the route of run C20 after the Vt stage V03), whose detailed
+route is not clean (sign-off counted 112 router violations and no open net).
+The layout tool keeps no parasitics of such a route, so the views are timed
+on the open extractor's parasitics of the same layout's DEF, which take the
+shorts as they stand. The partition's mean register clock arrival in them
+is 388.7 ps at SS and 247.9 ps at FF (specification, section 7.1), within
+0.1 ps of the mean that the port-latency check reads on sign-off's
+extraction at SS (check run P04); the earlier views on global route
+estimates had put it 10.6 ps later. The partition's hand-off SPEF is
 extracted from the same unclean route, so the nets of its shorts are not
 true.
 

@@ -97,3 +97,29 @@ I02,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final net
 S07,2026-12-26,cla_top_a,signoff,-133.2,,-11.6,,0,,28301,whole run on the layout of T06a after its ECO round; 25 checks pass (IR electrical crossings constrained routing lvs drc in 459 of 2291 windows among them); open slack levels goals; its power and IR counted the top alone since the partition's record was not yet written
 S07b,2026-12-26,cla_top_a,signoff,,,,,,,,power and IR again with each partition at the 96.28 mW of S06: 429.4 mW and a static drop of 0.79% (5.5 mV); both pass
 S08,2026-12-26,cla_top_b,signoff,-121.1,,-5.8,,0,,28050,whole run on the layout of T06b after its ECO round; 25 checks pass (drc in 459 of 2291 windows IR 0.90% with the partitions' power LVS routing); fails slack electrical (3 AXI ports without a buffer) and levels; die area open
+V02,2026-12-26,cla_part,vt,-87.7,-14409.8,-0.6,,103,,51648,Vt stage on C20 at commit d6a9cf8: 2068 cells of failing setup paths to SLVT then 2736 SLVT cells with 40 ps of slack to LVT; SLVT share 24.00%; global route estimates
+S09,2026-12-26,cla_part,signoff,-95.5,-2574,-1.1,,8,,51648,whole run on C20 after V02; 22 checks pass; open routing drc lvs slack (127 ends) electrical (31 slew pins) goals
+T07t1,2026-12-26,cla_top_a,eco,-137.6,-93587.0,0.7,,0,,26908,trial: clock roots balanced on the mean of the slow and fast lateness of the partitions; sign-off slack run -137.0 ps setup and -12.5 ps hold at FF on 3484 ends; taken back
+T07t2,2026-12-26,cla_top_a,eco,-117.7,-124879.6,-1.2,,0,,34275,trial: hold margin of 25 ps in the top's ECO round; 7990 cells added; sign-off slack run -133.2 ps setup and -15.6 ps hold at FF on 2588 ends; taken back
+T07a,2026-12-26,cla_top_a,route,-150.6,-173824.4,0.7,,0,,30911,built at commit e21a5a7 on the views of V02; input port buffers held from placement
+T07a,2026-12-26,cla_top_a,eco,-129.9,-175150.4,0.8,,0,,30911,ECO round; SLVT share 7.3%
+T07b,2026-12-26,cla_top_b,route,-160.7,-183733.5,-4.7,,0,,31958,revision B of T07a
+T07b,2026-12-26,cla_top_b,eco,-125.6,-230995.1,0.6,,0,,33372,ECO round; SLVT share 6.8%
+S10,2026-12-26,cla_top_a,signoff,-136.3,-156100,-9.0,,0,,30911,whole run on T07a; 26 checks pass; open slack (drn_ready into the FIFO macros; hold -7.5 ps at FF on 342 ends) levels goals
+S11,2026-12-26,cla_top_b,signoff,-125.4,-220700,-2.2,,0,,33372,whole run on T07b; 25 checks pass and electrical passes but for its stale open row; open slack levels goals
+V03,2026-12-26,cla_part,vt,-81.1,-2473.0,-1.7,,103,,51648,Vt stage on C20 at commit a9565f9 on the open extractor's parasitics: 840 cells to SLVT then 1508 to LVT; SLVT share 24.00%; views' mean 388.7 ps at SS and 247.9 ps at FF
+S12,2026-12-26,cla_part,signoff,-74.9,-2002,-1.6,,8,,51648,whole run on C20 after V03; 22 checks pass; open routing (112) drc (8) lvs (69 shorts) slack (99 ends) electrical (25 slew pins) goals; IR 1.10% power 96.3 mW
+P04,2026-12-26,cla_part,port_latency,,,,,,,,port registers within 30 ps of the layout's mean and of the view's mean (worst -24.7 ps; view's mean 388.70 ps against 388.68 ps); check passes
+T08a,2026-12-26,cla_top_a,route,-128.9,-143481.0,-5.1,,0,,29780,built at commit 6f1757e on the views of V03; port hold margins 80 and 45 ps
+T08a,2026-12-26,cla_top_a,eco,-121.2,-156115.6,0.7,,0,,30961,ECO round; SLVT share 6.5%
+T08b,2026-12-26,cla_top_b,route,-143.4,-138134.1,-12.3,,0,,30186,revision B of T08a
+T08b,2026-12-26,cla_top_b,eco,-143.4,-193195.6,0.9,,0,,32510,ECO round; SLVT share 6.2%
+S13,2026-12-26,cla_top_a,signoff,-126.0,-123200,-8.9,,,,30961,run on T08a stopped in drc when T09 replaced the layout; 20 checks had passed (electrical routing lvs ir among them); slack open: drn_ready into the FIFO macros; hold -7.3 ps at FF on 1038 ends
+S14,2026-12-26,cla_top_b,signoff,-147.0,-184400,-5.1,,,,32510,run on T08b stopped in drc when T09 replaced the layout; 20 checks had passed (electrical among them); slack open: drn_ready into the FIFO macros; hold -4.0 ps at FF on 75 ends
+T08t,2026-12-26,cla_top_a,eco,-72.0,-87143.3,1.0,,0,,29907,trial in its own build folder: port hold margins 40 and 25 ps; 148 input hold buffers against 310
+T09a,2026-12-26,cla_top_a,route,-83.9,-53832.0,-7.1,,0,,27480,built at commit fa70fa5 on the views of V03 with port hold margins 40 and 25 ps
+T09a,2026-12-26,cla_top_a,eco,-72.0,-87143.3,1.0,,0,,29907,ECO round; SLVT share 6.5%
+T09b,2026-12-26,cla_top_b,route,-99.3,-88377.4,-7.3,,0,,28197,revision B of T09a
+T09b,2026-12-26,cla_top_b,eco,-84.6,-148525.2,0.9,,0,,30684,ECO round; SLVT share 6.9%
+F04,2026-12-26,cla_part+cla_top_a,flat,-91.0,-147788.5,-41.7,,,,,flat timing on the outputs of S12 and S15; SS hold met; FF hold -41.7 ps on the top's drn_data outputs (1040 ends); shift hold -75.8 ps at FF (1078 ends) and -7.6 ps at SS (28 ends) on the AXI outputs
+I03,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final netlists of T09 with the partition of V03: A 3.56% and 3.56% at SS 1.50% at TT; B 3.57% and 3.56% at SS 1.50% at TT; limit 15% at SS
