@@ -70,3 +70,36 @@ The flow's figures on its own extraction:
    cells                           29,907      30,684
    SLVT share                      6.5%        6.9%
    ==============================  ==========  ==========
+
+.. table:: Sign-off runs S15 and S16 on T09 against S10 and S11 (ps)
+
+   ==============================  ==========  ==========  ==========  ==========
+   Figure                          S10 (A)     S15 (A)     S11 (B)     S16 (B)
+   ==============================  ==========  ==========  ==========  ==========
+   setup at SS                     -136.3      -77.5       -125.4      -85.7
+   setup ends missing at SS        4,614       4,772       4,932       4,758
+   setup TNS at SS                 -156,100    -74,000     -220,700    -135,400
+   min_period at the partitions    -80.2       -81.1       -80.2       -81.1
+   hold at FF, functional          -7.5        -4.0        -0.6        -4.9
+   hold ends missing at FF         342         684         19          192
+   hold at FF, shift               -9.0        -5.6        -2.2        -5.1
+   static IR drop                  (passed)    1.17%       (passed)    0.91%
+   checks passed                   26          26          25          26
+   ==============================  ==========  ==========  ==========  ==========
+
+Timed again on S15's extraction at SS in the layout tool (one corner), the
+failing setup ends of T09a fall into these classes: the link data into the
+partitions (4,509 ends, worst -52.3 ps), the partitions' ``drn_data`` into
+the FIFO macros' write data (201 ends, -46.1 ps), the partitions'
+``drn_data`` into the FIFO's output registers (20 ends), ``drn_ready`` into
+the FIFO macros' enables (16 ends, -77.5 ps) and its other loads, and a few
+link controls (``lnk_row``, ``lnk_pass``, ``lnk_valid``). The 605 failing
+hold ends at FF in that session are all link data into the partitions.
+
+Flat timing on the outputs of S12 and S15 (run F04): setup -91.0 ps at SS
+over 5,323 ends; hold met at SS, -41.7 ps at FF on 1,040 ends (the top's
+``drn_data`` outputs); in shift, hold -75.8 ps at FF on 1,078 ends and
+-7.6 ps at SS on 28 ends (the AXI outputs). Its report lists the worst
+paths only, so the classes of the 1,040 failing hold ends at FF were not
+counted; the 1,040 equal the count of run F03, where they were the drain
+outputs.

@@ -123,3 +123,6 @@ T09b,2026-12-26,cla_top_b,route,-99.3,-88377.4,-7.3,,0,,28197,revision B of T09a
 T09b,2026-12-26,cla_top_b,eco,-84.6,-148525.2,0.9,,0,,30684,ECO round; SLVT share 6.9%
 F04,2026-12-26,cla_part+cla_top_a,flat,-91.0,-147788.5,-41.7,,,,,flat timing on the outputs of S12 and S15; SS hold met; FF hold -41.7 ps on the top's drn_data outputs (1040 ends); shift hold -75.8 ps at FF (1078 ends) and -7.6 ps at SS (28 ends) on the AXI outputs
 I03,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final netlists of T09 with the partition of V03: A 3.56% and 3.56% at SS 1.50% at TT; B 3.57% and 3.56% at SS 1.50% at TT; limit 15% at SS
+S15,2026-12-26,cla_top_a,signoff,-77.5,-74000,-5.6,,0,,29907,whole run on T09a after its ECO round; 26 checks pass (electrical routing lvs IR 1.17% drc in 459 of 2291 windows among them); open slack (drn_ready into the FIFO macros and the link into the partitions; hold -4.0 ps at FF on 684 ends) levels goals
+S16,2026-12-26,cla_top_b,signoff,-85.7,-135400,-5.1,,0,,30684,whole run on T09b after its ECO round; 26 checks pass (electrical routing lvs IR 0.91% drc in 459 of 2291 windows among them); open slack (hold -4.9 ps at FF on 192 ends) levels goals
+H03,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C20 (V03) and T09a and T09b after their ECO rounds; minimum clk period at SS 705.2 ps (A) and 694.4 ps (B)

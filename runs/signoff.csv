@@ -13,10 +13,10 @@ cla_part,core_area_um2,40855.7
 cla_part,die_area_um2,41248.6
 cla_part,excepted_endpoints,0
 cla_part,exceptions,4
-cla_part,hold_slack_ns,-0.001493
+cla_part,hold_slack_ns,-0.001558
 cla_part,period_ns,0.6734
-cla_part,power_mw,96.2835
-cla_part,setup_slack_ns,-0.108856
+cla_part,power_mw,96.3134
+cla_part,setup_slack_ns,-0.074894
 cla_part,synth_cells,29437
 cla_part,timed_endpoints,45618
 cla_part,wire_length_um,1.23755e+06
@@ -29,19 +29,19 @@ cla_top_a,bench_layers_p3_row_pass_cycles,128
 cla_top_a,bench_row_pass_cycles,128
 cla_top_a,bench_workload_end_ns,2126.47
 cla_top_a,bench_workload_start_ns,56.616
-cla_top_a,cell_area_um2,3049.67
+cla_top_a,cell_area_um2,3262.09
 cla_top_a,core_area_um2,221986
 cla_top_a,die_area_um2,226857
 cla_top_a,excepted_endpoints,82
 cla_top_a,exceptions,9
-cla_top_a,hold_slack_ns,-0.011614
+cla_top_a,hold_slack_ns,-0.005636
 cla_top_a,max_delays_ns,2.0202
 cla_top_a,period_ns,0.6734
-cla_top_a,power_mw,44.2365
-cla_top_a,setup_slack_ns,-0.133182
-cla_top_a,synth_cells,10724
+cla_top_a,power_mw,430.608
+cla_top_a,setup_slack_ns,-0.077454
+cla_top_a,synth_cells,10725
 cla_top_a,timed_endpoints,27293
-cla_top_a,wire_length_um,531416
+cla_top_a,wire_length_um,529775
 cla_top_b,bench_drain_latency_cycles,11
 cla_top_b,bench_idle_nolayer_end_ns,5531.88
 cla_top_b,bench_idle_nolayer_start_ns,4531.88
@@ -51,16 +51,16 @@ cla_top_b,bench_layers_p3_row_pass_cycles,128
 cla_top_b,bench_row_pass_cycles,128
 cla_top_b,bench_workload_end_ns,2126.47
 cla_top_b,bench_workload_start_ns,56.616
-cla_top_b,cell_area_um2,3109.94
+cla_top_b,cell_area_um2,3315.24
 cla_top_b,core_area_um2,221986
 cla_top_b,die_area_um2,222409
 cla_top_b,excepted_endpoints,82
 cla_top_b,exceptions,9
-cla_top_b,hold_slack_ns,-0.005791
+cla_top_b,hold_slack_ns,-0.005077
 cla_top_b,max_delays_ns,2.0202
 cla_top_b,period_ns,0.6734
-cla_top_b,power_mw,429.467
-cla_top_b,setup_slack_ns,-0.121046
-cla_top_b,synth_cells,10724
+cla_top_b,power_mw,430.41
+cla_top_b,setup_slack_ns,-0.085683
+cla_top_b,synth_cells,10725
 cla_top_b,timed_endpoints,27293
-cla_top_b,wire_length_um,521537
+cla_top_b,wire_length_um,522427
