@@ -126,3 +126,4 @@ I03,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final net
 S15,2026-12-26,cla_top_a,signoff,-77.5,-74000,-5.6,,0,,29907,whole run on T09a after its ECO round; 26 checks pass (electrical routing lvs IR 1.17% drc in 459 of 2291 windows among them); open slack (drn_ready into the FIFO macros and the link into the partitions; hold -4.0 ps at FF on 684 ends) levels goals
 S16,2026-12-26,cla_top_b,signoff,-85.7,-135400,-5.1,,0,,30684,whole run on T09b after its ECO round; 26 checks pass (electrical routing lvs IR 0.91% drc in 459 of 2291 windows among them); open slack (hold -4.9 ps at FF on 192 ends) levels goals
 H03,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C20 (V03) and T09a and T09b after their ECO rounds; minimum clk period at SS 705.2 ps (A) and 694.4 ps (B)
+R01,2026-12-26,cla_part,release,-74.9,-2002,-1.6,,8,,51648,signoff run --release on the final partition of S12: SIGNOFF FAIL; 22 checks pass; fail mutants (83.3% by the top testbench alone against 85%) routing drc lvs slack electrical goals

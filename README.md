@@ -130,8 +130,11 @@ limits, the measured figure and the run that gave it.
 - **Release bars.** The partition's mutants are caught at 83.3% by the top
   testbench alone against 85%; the five survivors cannot reach the top's
   ports (verification plan, mutant survivors).
-- **Not run.** `signoff run --release` was not run, since every level has
-  open items.
+- **Release run.** `signoff run --release` ran on the partition (run R01,
+  `runs/R01_cla_part.txt`): SIGNOFF FAIL, with 22 checks passing and every
+  open item failing under the release bars, the mutant bar among them. It
+  was not run on the tops, whose open items (slack, levels, goals) stand
+  above.
 
 ## Layout
 
@@ -154,8 +157,9 @@ its coverage and mutants at both levels through the sign-off command, the
 four-state control-output check, the flow at full size to GDS at both
 levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
-the equivalence proofs of the final netlists. It took 46 minutes from a
-clean checkout on this machine (commit `3ec32e5`).
+the equivalence proofs of the final netlists (the top's after its ECO
+round). It took 48 minutes from a clean checkout on this machine (commit
+`2d68307`, whose code is that of this release).
 
 `make signoff` rebuilds both levels to GDS with the top's ECO round, runs
 the sign-off command on the partition and then on both revisions of the top
