@@ -56,7 +56,7 @@ a route with shorts), at commit ``d6a9cf8``:
 V01 ended at -107.4 ps and -30,747.1 ps with the share at 24.00%. A first
 trial of the swaps without hold buffers reached -107.4 ps (no gain on the
 worst path, whose hold buffers then stayed LVT and RVT). A trial with the
-router's own setup repair restricted to Vt swaps changed 4,058 cells, took
+layout tool's own setup repair restricted to Vt swaps changed 4,058 cells, took
 WNS to -98.6 ps and TNS from -30,747 to -38,485 ps, and ended with every
 change taken back.
 
@@ -71,7 +71,7 @@ passed.
 V03: parasitics of the open extractor
 =====================================
 
-The layout tool keeps no parasitics of a route with shorts (RCX-0577, 140
+The layout tool keeps no parasitics of a route with shorts (140
 faults), which is why the stage and the partition's timing views took global
 route estimates. The open extractor, which the partition's hand-off SPEF
 already came from, extracts the same layout from its DEF with the platform's

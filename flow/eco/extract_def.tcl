@@ -2,7 +2,7 @@
 # extract_def.tcl  Parasitics of a routed layout from its DEF
 # ===========================================================================
 
-# The layout tool keeps no parasitics of a route with shorts (RCX-0577 on
+# The layout tool keeps no parasitics of a route with shorts (on
 # the partition), so this session extracts the layout from its DEF with the
 # platform's rules, as the hand-off does. The Liberty file sets the units of
 # the SPEF alone.
