@@ -159,7 +159,8 @@ levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
 the equivalence proofs of the final netlists (the top's after its ECO
 round). It took 48 minutes from a clean checkout on this machine (commit
-`2d68307`, whose code is that of this release).
+`2d68307`, whose code differs from this release's in one comment of the
+extraction script).
 
 `make signoff` rebuilds both levels to GDS with the top's ECO round, runs
 the sign-off command on the partition and then on both revisions of the top
