@@ -127,3 +127,8 @@ S15,2026-12-26,cla_top_a,signoff,-77.5,-74000,-5.6,,0,,29907,whole run on T09a a
 S16,2026-12-26,cla_top_b,signoff,-85.7,-135400,-5.1,,0,,30684,whole run on T09b after its ECO round; 26 checks pass (electrical routing lvs IR 0.91% drc in 459 of 2291 windows among them); open slack (hold -4.9 ps at FF on 192 ends) levels goals
 H03,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of C20 (V03) and T09a and T09b after their ECO rounds; minimum clk period at SS 705.2 ps (A) and 694.4 ps (B)
 R01,2026-12-26,cla_part,release,-74.9,-2002,-1.6,,8,,51648,signoff run --release on the final partition of S12: SIGNOFF FAIL; 22 checks pass; fail mutants (83.3% by the top testbench alone against 85%) routing drc lvs slack electrical goals
+C23,2026-12-26,cla_part,groute,-264.0,-168088.6,-119.4,37193,,,,outline attempt: channels at 75% so that the width alone meets the goal; die 168.048 x 228.42 um (38386 um2); M6 and M3 overflow; rejected
+C24,2026-12-26,cla_part,groute,-139.1,-62724.9,-70.5,32976,,,,outline attempt: macro rows abutted (0.72 um apart) and channels at 64%; die 173.232 x 221.40 um (38354 um2); rejected
+C25,2026-12-26,cla_part,groute,-153.3,-27092.4,-2.8,19154,,,,outline attempt: macro rows abutted with bands at 78% and channels at 55%; die 178.416 x 214.38 um (38249 um2) meets the goal; M3 8837 and M6 6951; hold buffers 6522
+C25,2026-12-26,cla_part,route,-139.5,-20079.7,-1.2,,1049,,,router stopped after 8 rounds with 1049 violations at the pin edges of the middle columns; estimates; rejected
+C26,2026-12-26,cla_part,groute,-160.6,-83516.9,-9.2,23919,,,,macro rows abutted alone with C20's channels and bands; die 181.872 x 220.32 um (40070 um2); M3 overflow 11562 shows that the gaps carry escapes; rejected

@@ -49,6 +49,11 @@ puts [format "%-14s %10s %10s %8s %8s" region free_um2 cells_um2 util sized]
 dict for {name region} $regions {
     set free [part_region_free_area $region]
     set free_total [expr {$free_total + $free}]
+    # Rows of macros that abut leave their gaps without area
+    if {$free <= 0.0} {
+        puts [format "%-14s %10.1f %10.1f %8s %8s" $name 0.0 $used($name) - -]
+        continue
+    }
     set sized [expr {[dict exists $geometry budget $name] ? [dict get $geometry budget $name] / $free : 0.0}]
     puts [format "%-14s %10.1f %10.1f %7.1f%% %7.1f%%" $name $free $used($name) \
         [expr {100.0 * $used($name) / $free}] [expr {100.0 * $sized}]]
