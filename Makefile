@@ -187,8 +187,9 @@ endef
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_TREE  := $(if $(filter 6_final 5_route,$(PART_VIEW_STAGE)),1,0)
 
-# The final views come from the layout after its Vt recovery
-PART_VIEW_SOURCE ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(VT_PART_DIR),$(PART_STAGE_DIR))
+# The final views come from the layout after its Vt recovery and its sizing
+# rounds
+PART_VIEW_SOURCE ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(SIZE_PART_LAST),$(PART_STAGE_DIR))
 PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef

@@ -25,7 +25,11 @@ ECO_FLOW_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS RCX_RULES DONT_USE
 # ---------------------------------------------------------------------------
 
 # $(1) stock flow call of the level, $(2) source stage folder, $(3) source
-# stage, $(4) variant folder, $(5) constraints. The variant starts as a copy
+# stage, $(4) variant folder, $(5) constraints, $(6) repairs. A target may
+# set ECO_ROUND_SPEF (the input's parasitics where extraction refuses its
+# route), ECO_ROUND_SETUP_ARGS (options of setup repair) and
+# ECO_ROUND_HOLD_MARGIN (the hold margin of the round, in place of the
+# flow's). The variant starts as a copy
 # of the source folder's reports and objects, and takes the repaired layout
 # as its fill stage, from which the stock flow writes the final report, DEF
 # and GDS.
@@ -42,6 +46,7 @@ ECO_FILL_CELLS="$$(setting FILL_CELLS)" ECO_RCX_RULES="$$(setting RCX_RULES)" \
 ECO_DONT_USE="$$(setting DONT_USE_CELLS)" ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
 ECO_DROUTE_ARGS="$(ECO_DROUTE_ARGS)" ECO_REPAIRS="$(6)" ECO_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" ECO_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
 ECO_HOLD_MARGIN="$$(setting HOLD_SLACK_MARGIN)" ECO_SETUP_MARGIN="$$(setting SETUP_SLACK_MARGIN)" \
+ECO_SPEF="$(ECO_ROUND_SPEF)" ECO_SETUP_ARGS="$(ECO_ROUND_SETUP_ARGS)" ECO_HOLD_MARGIN_ROUND="$(ECO_ROUND_HOLD_MARGIN)" \
 $(PNR_BATCH) $(ECO_SCRIPT) > $(4)/logs/eco.log 2>&1 || (tail -20 $(4)/logs/eco.log; exit 1)
 python3 $(ECO_RECORD) $(4)/logs/eco.log > $(4)/reports/eco_record.txt
 @cat $(4)/reports/eco_record.txt
@@ -188,6 +193,88 @@ $(VT_PART_DIR)/6_final.gds: $(VT_PART_DIR)/vt.sha256 $(VT_PART_DIR)/input.spef
 	cp $(VT_PART_DIR)/6_final.gds $(ECO_PART_FINAL_DIR)/cla_part.gds
 	cp $(VT_PART_DIR)/6_final.v $(ECO_PART_FINAL_DIR)/cla_part.v
 	cp $(VT_PART_DIR)/6_1_fill.sdc $(ECO_PART_FINAL_DIR)/cla_part.sdc
+
+# ---------------------------------------------------------------------------
+# Sizing rounds of the partition
+# ---------------------------------------------------------------------------
+
+# After the Vt stage the partition still missed setup on paths whose cells
+# the route stage never sized (chains of INVx1 over 100 um wires), and slew
+# on 25 pins (sign-off run S12). Each round sizes the cells of the failing
+# setup paths and nothing else for setup (no buffers, no Vt swaps, no cell
+# moves), buffers the slew misses, repairs only the hold ends that miss, and
+# reroutes the nets whose pins changed. It times its input on the open
+# extractor's parasitics of that input's DEF. Full setup and hold repair in
+# one round resized 7,776 cells and its reroute did not converge (E02).
+# The second round repairs what the first round's reroute left.
+SIZE_SETUP_ARGS  := -sequence size -skip_vt_swap
+SIZE_REPAIRS     := design hold setup
+SIZE_HOLD_MARGIN := 0
+SIZE_PART_DIR1   := $(ECO_PART_STAGE_DIR)_size1
+SIZE_PART_DIR2   := $(ECO_PART_STAGE_DIR)_size2
+SIZE_PART_LAST   := $(SIZE_PART_DIR2)
+
+size-part: $(SIZE_PART_LAST)/6_final.gds
+
+# $(1) source folder, $(2) round folder
+define size_stamp
+@mkdir -p $(2)
+@$(STAMP) $(2)/eco.sha256 $(1)/6_1_fill.odb $(1)/6_1_fill.sdc $(1)/6_final.def \
+    $(PART_SDC) $(PART_CONFIG) $(ECO_FILES) flow/eco/extract_def.tcl -- \
+    $(STAGE_SETTINGS) "$(SIZE_SETUP_ARGS)" "$(SIZE_REPAIRS)" "$(SIZE_HOLD_MARGIN)" "$(ECO_DROUTE_ARGS)"
+endef
+
+# The round is taken back where its router leaves more violations than
+# the last route of its source
+define size_round
+$(call eco_round,$(ORFS),$(1),6_1_fill,$(2),$(PART_SDC),$(SIZE_REPAIRS))
+@before_report=$(1)/reports/eco_route_drc.rpt; \
+[ -f $$before_report ] || before_report=$(1)/reports/5_route_drc.rpt; \
+for report in $$before_report $(2)/reports/eco_route_drc.rpt; do \
+    test -f $$report || { echo "size-part: no router report $$report"; exit 1; }; \
+done; \
+before=$$(grep -c "^violation type" $$before_report); \
+after=$$(grep -c "^violation type" $(2)/reports/eco_route_drc.rpt); \
+echo "size-part: $$after router violations after the round against $$before before"; \
+if [ "$$after" -gt "$$before" ]; then \
+    echo "size-part: the round is taken back"; exit 1; \
+fi
+mkdir -p $(PART_FINAL_DIR)
+cp $(2)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+cp $(2)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+cp $(2)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+cp $(2)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
+endef
+
+$(VT_PART_DIR)/6_1_fill.odb $(VT_PART_DIR)/6_1_fill.sdc $(VT_PART_DIR)/6_final.def: $(VT_PART_DIR)/6_final.gds
+
+$(SIZE_PART_DIR1)/eco.sha256: $(VT_PART_DIR)/6_final.gds FORCE
+	$(call size_stamp,$(VT_PART_DIR),$(SIZE_PART_DIR1))
+
+$(SIZE_PART_DIR1)/input.spef: $(SIZE_PART_DIR1)/eco.sha256
+	$(call extract_def,$(VT_PART_DIR)/6_final.def,$@,$(SIZE_PART_DIR1)/extract.log)
+
+$(SIZE_PART_DIR1)/6_final.gds: ECO_ROUND_SPEF = $(SIZE_PART_DIR1)/input.spef
+$(SIZE_PART_DIR1)/6_final.gds: ECO_ROUND_SETUP_ARGS = $(SIZE_SETUP_ARGS)
+$(SIZE_PART_DIR1)/6_final.gds: ECO_ROUND_HOLD_MARGIN = $(SIZE_HOLD_MARGIN)
+$(SIZE_PART_DIR1)/6_final.gds: $(SIZE_PART_DIR1)/eco.sha256 $(SIZE_PART_DIR1)/input.spef
+	$(call size_round,$(VT_PART_DIR),$(SIZE_PART_DIR1))
+
+$(SIZE_PART_DIR1)/6_1_fill.odb $(SIZE_PART_DIR1)/6_1_fill.sdc $(SIZE_PART_DIR1)/6_final.def: $(SIZE_PART_DIR1)/6_final.gds
+
+$(SIZE_PART_DIR2)/eco.sha256: $(SIZE_PART_DIR1)/6_final.gds FORCE
+	$(call size_stamp,$(SIZE_PART_DIR1),$(SIZE_PART_DIR2))
+
+$(SIZE_PART_DIR2)/input.spef: $(SIZE_PART_DIR2)/eco.sha256
+	$(call extract_def,$(SIZE_PART_DIR1)/6_final.def,$@,$(SIZE_PART_DIR2)/extract.log)
+
+$(SIZE_PART_DIR2)/6_final.gds: ECO_ROUND_SPEF = $(SIZE_PART_DIR2)/input.spef
+$(SIZE_PART_DIR2)/6_final.gds: ECO_ROUND_SETUP_ARGS = $(SIZE_SETUP_ARGS)
+$(SIZE_PART_DIR2)/6_final.gds: ECO_ROUND_HOLD_MARGIN = $(SIZE_HOLD_MARGIN)
+$(SIZE_PART_DIR2)/6_final.gds: $(SIZE_PART_DIR2)/eco.sha256 $(SIZE_PART_DIR2)/input.spef
+	$(call size_round,$(SIZE_PART_DIR1),$(SIZE_PART_DIR2))
+
+$(SIZE_PART_DIR2)/6_final.odb $(SIZE_PART_DIR2)/6_final.v $(SIZE_PART_DIR2)/6_final.def: $(SIZE_PART_DIR2)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Record check

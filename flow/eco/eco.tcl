@@ -47,8 +47,20 @@ set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 
 # One rule set serves both corners. Each corner reads the SPEF on its own,
 # since a single read leaves the fast corner's hold a few ps off.
-proc extract_wires {spef} {
+# Where extraction refuses a route's shorts, the open extractor's parasitics
+# of the round's input (ECO_SPEF) stand in for the figures before the round
+# and for its repairs, never for the figures after it, which they no longer
+# describe.
+set ::eco_parasitics extraction
+proc extract_wires {spef {input_spef 1}} {
     if {[catch {extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)} message]} {
+        if {$input_spef && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+            puts "Extraction refused the route ($message), so the input's parasitics are read from $::env(ECO_SPEF)."
+            read_spef -corner slow $::env(ECO_SPEF)
+            read_spef -corner fast $::env(ECO_SPEF)
+            set ::eco_parasitics open_extraction
+            return 1
+        }
         puts "Extraction refused the route ($message), so global route estimates are used instead."
         return 0
     }
@@ -114,7 +126,7 @@ set extracted [extract_wires $reports/eco_before.spef]
 if {$extracted} {
     # Port budgets follow the clock arrivals, so they are read again
     source $::env(ECO_SDC)
-    report_state before extraction
+    report_state before $::eco_parasitics
 }
 
 # ---------------------------------------------------------------------------
@@ -176,7 +188,9 @@ proc repairable_limit_pins {} {
 
 set repairable [repairable_limit_pins]
 record round limit_pins_repairable [llength $repairable]
-if {[llength $repairable]} {
+if {"design" ni $::env(ECO_REPAIRS)} {
+    puts "repair_design is left out: the round does not ask for it."
+} elseif {[llength $repairable]} {
     repair_design -verbose
 } else {
     puts "repair_design is left out: every limit miss is on a net that a hardened block drives."
@@ -185,9 +199,14 @@ if {[llength $repairable]} {
 # Delay cells of LVT and RVT may serve hold. SLVT ones stay barred, since
 # the SLVT share of the level is bounded.
 set margin_hold  $::env(ECO_HOLD_MARGIN)
+# A round on a crowded route may repair only the ends that miss hold
+if {[info exists ::env(ECO_HOLD_MARGIN_ROUND)] && $::env(ECO_HOLD_MARGIN_ROUND) ne ""} {
+    set margin_hold $::env(ECO_HOLD_MARGIN_ROUND)
+}
 set margin_setup $::env(ECO_SETUP_MARGIN)
-record round hold_repair [expr {[worst_slack -min] < 0}]
-if {[worst_slack -min] < 0} {
+set hold_asked [expr {"hold" in $::env(ECO_REPAIRS)}]
+record round hold_repair [expr {$hold_asked && [worst_slack -min] < 0}]
+if {$hold_asked && [worst_slack -min] < 0} {
     set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup -verbose
@@ -199,7 +218,8 @@ if {[worst_slack -min] < 0} {
 set setup_asked [expr {"setup" in $::env(ECO_REPAIRS)}]
 record round setup_repair [expr {$setup_asked && [worst_slack -max] < 0}]
 if {$setup_asked && [worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
+    set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose {*}$setup_args
 }
 
 # ---------------------------------------------------------------------------
@@ -308,7 +328,7 @@ record output $::env(ECO_OUTPUT_ODB)
 # Violations after
 # ---------------------------------------------------------------------------
 
-if {[extract_wires $reports/eco_after.spef]} {
+if {[extract_wires $reports/eco_after.spef 0]} {
     source $::env(ECO_SDC)
     report_state after extraction
 } else {
