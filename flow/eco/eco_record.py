@@ -68,9 +68,11 @@ def read_log(path):
             continue
         if not NUMBER.match(value):
             raise SystemExit(f"eco_record: {' '.join(key)} is not a number: {value}")
-    if figures[("before", "parasitics")] not in ("extraction", "global_route") or \
+    # open_extraction: the open extractor's parasitics of the round's input,
+    # which describe the layout before the round only
+    if figures[("before", "parasitics")] not in ("extraction", "open_extraction", "global_route") or \
        figures[("after", "parasitics")] not in ("extraction", "global_route"):
-        raise SystemExit("eco_record: parasitics are neither extraction nor global_route")
+        raise SystemExit("eco_record: parasitics are neither extraction, the input's open extraction nor global_route")
     return figures
 
 # ---------------------------------------------------------------------------
