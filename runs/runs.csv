@@ -132,3 +132,6 @@ C24,2026-12-26,cla_part,groute,-139.1,-62724.9,-70.5,32976,,,,outline attempt: m
 C25,2026-12-26,cla_part,groute,-153.3,-27092.4,-2.8,19154,,,,outline attempt: macro rows abutted with bands at 78% and channels at 55%; die 178.416 x 214.38 um (38249 um2) meets the goal; M3 8837 and M6 6951; hold buffers 6522
 C25,2026-12-26,cla_part,route,-139.5,-20079.7,-1.2,,1049,,,router stopped after 8 rounds with 1049 violations at the pin edges of the middle columns; estimates; rejected
 C26,2026-12-26,cla_part,groute,-160.6,-83516.9,-9.2,23919,,,,macro rows abutted alone with C20's channels and bands; die 181.872 x 220.32 um (40070 um2); M3 overflow 11562 shows that the gaps carry escapes; rejected
+E04,2026-12-26,cla_part,eco,-7.1,-27.0,-0.3,,71,,51805,sizing round on V03: slew repair; hold repair of the ends that miss (margin 0); setup by sizing alone on the open extractor's parasitics; 157 cells added 593 resized 1535 nets rerouted; timing by the open extractor and openroad after the round; 5 slew pins; kept as the first round
+E05,2026-12-26,cla_part,eco,-7.9,-21.3,-1.5,,67,,,as E04 without hold repair; 19 cells added 125 resized 350 nets rerouted; 6 slew pins; not kept
+E06,2026-12-26,cla_part,eco,-7.9,-33.3,0.9,,67,,,second round as E04 on E04's layout; 18 cells added 424 resized 1021 nets rerouted; no slew pin over; kept as the second round
