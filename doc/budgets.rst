@@ -263,7 +263,11 @@ below. The views are now timed on the open extractor's parasitics of the
 final layout; after the Vt stage V03 (check run P04, with the SS extraction
 of run S12) the view's mean is 388.70 ps against the layout's 388.68 ps,
 every port register lies within 30 ps of both (worst -24.7 ps, an ingress
-register), and the check passes.
+register), and the check passes. After the partition's two sizing rounds
+(E04, E06; check run P05, with the SS extraction of sign-off run S17) the
+layout's mean over 9,110 registers is 390.14 ps and the view's 390.20 ps,
+and every port register still lies within 30 ps (worst -24.7 ps, an
+ingress register).
 
 .. table:: Port register offsets at SS, final layout of run C20 (P03)
 

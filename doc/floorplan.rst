@@ -377,3 +377,13 @@ document, section 6. Arrangement 2 (158.976 x 246.78 um) would give the top
 an aspect ratio of 2.23, but its global route fails, because every adder
 reads and writes all four macro rows and the narrow channels carry too few
 vertical tracks for those nets (runs G06 and G07).
+
+The outline is 7.7% over the specification's die area goal of
+38,300 um\ :sup:`2`. Three attempts at the goal failed the route: the
+channels alone at 75% (C23), the macro rows abutted with the channels at
+64% (C24), and the rows abutted with the bands at 78% and the channels at
+55% (C25, 178.416 x 214.38 um, which met the goal at global route and
+stopped its detailed route at 1,049 violations against C20's 103). Abutting
+the rows alone raised the global route's congestion from 4,442 to 23,919
+(C26), so the gaps between the rows carry the escapes between the channels
+and the macros. The record of runs C23 to C26 gives the figures.

@@ -260,15 +260,16 @@ corner's name. The views stay in the build folder and are never committed.
 The top's timing models come from the final layouts of the top after their
 ECO rounds, with extracted wires. Each contains the partitions through the
 partition's own timing views. Those views were written from the final
-partition (the route of run C20 after the Vt stage V03), whose detailed
-route is not clean (sign-off counted 112 router violations and no open net).
-The layout tool keeps no parasitics of such a route, so the views are timed
-on the open extractor's parasitics of the same layout's DEF, which take the
-shorts as they stand. The partition's mean register clock arrival in them
-is 388.7 ps at SS and 247.9 ps at FF (specification, section 7.1), within
-0.1 ps of the mean that the port-latency check reads on sign-off's
-extraction at SS (check run P04); the earlier views on global route
-estimates had put it 10.6 ps later. The partition's hand-off SPEF is
+partition (the route of run C20 after the Vt stage V03 and the sizing
+rounds E04 and E06), whose detailed route is not clean (sign-off run S20
+counted 74 router violations and no open net). The layout tool keeps no
+parasitics of such a route, so the views are timed on the open extractor's
+parasitics of the same layout's DEF, which take the shorts as they stand.
+The partition's mean register clock arrival in them is 390.2 ps at SS and
+248.8 ps at FF (specification, section 7.1), within 0.1 ps of the mean that
+the port-latency check reads on sign-off's extraction at SS (check run
+P05); the earlier views on global route estimates had put it 10.6 ps
+later. The partition's hand-off SPEF is
 extracted from the same unclean route, so the nets of its shorts are not
 true.
 
@@ -293,7 +294,7 @@ strip belongs to the neighbour. Every other coordinate is that of revision
 A: the partitions, the FIFO macros, the north and west pins, and the x
 positions and order of the south pins. The pin comparison of the final
 layouts found the 4,627 north and 191 west pins unchanged and the 1,045
-south pins at the same x in the same order (check-pins on the final layouts of run T06).
+south pins at the same x in the same order (check-pins on the final layouts of run T10).
 
 The abstract of revision B has its origin at its own lower left corner and
 places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um

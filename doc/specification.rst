@@ -28,8 +28,9 @@ link and drain widths in this document are given for that value.
 The plan put the design at about 270,000 cells with 60,000 in each
 partition. At ``LANES`` = 16, the top of its range, a partition synthesizes
 to 29,437 cells and the top to 10,736 of its own, so that the design
-is about 128,000 synthesized cells, and about 235,000 once placed and routed
-with its repair and hold buffers (runs C20 and T06). The design is neither
+is about 128,000 synthesized cells, and about 234,000 once placed and routed
+with its repair and hold buffers (51,823 in each partition after its sizing
+rounds, run E06, and 26,684 at the top, run T10a). The design is neither
 padded nor cut to meet the plan's figure.
 
 2 Function
@@ -452,20 +453,21 @@ given below as its timing views state it, at zero input slew. The mean is
 the midpoint of early and late arrival averaged over every register, which
 the port budgets count from and which the views step writes beside each
 view. The top's tree is balanced to that mean. The views' own
-``max_clock_tree_path`` is the latest register and lies 40 to 60 ps past
+``max_clock_tree_path`` is the latest register and lies 31 to 42 ps past
 the mean. The tree is built of ``BUFx12f`` cells with wires priced on M5.
-These figures come from the partition of run C20, whose wires are
-estimated from its global route because its detailed route is not clean,
-so they are estimates.
+These figures come from the views of the final partition (the route of run
+C20 after its Vt stage V03 and its sizing rounds E04 and E06), timed on the
+open extractor's parasitics of its DEF. The route is not clean, and those
+parasitics take its shorts as they stand, so the figures are estimates.
 
 .. table:: Partition clock arrival, rising edge
 
    ==========  ==========  ===================  ===================
    Corner      Mean (ps)   Earliest (ps)        Latest (ps)
    ==========  ==========  ===================  ===================
-   SS          399.3       349.5                445.5
-   TT          306.2       269.3                344.5
-   FF          254.7       223.4                289.8
+   SS          390.2       342.7                432.0
+   TT          299.2       262.4                333.1
+   FF          248.8       217.6                279.4
    ==========  ==========  ===================  ===================
 
 7.2 Resets

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. E04.rst  Sizing rounds on the final partition (E04 to E06)
+.. E04.rst  Sizing rounds on the final partition (E04 to E07)
 .. ===========================================================================
 
 ===========
-E04 to E06
+E04 to E07
 ===========
 
 Cause
@@ -97,6 +97,13 @@ violations. What remains of setup is about 8 ps on 16 ends, the worst an
 output register of ``drn_data``, the enable of an alignment gate and three
 sum registers; each round's reroute moves wires near the paths that it
 sized, so a further round would chase the same few ps.
+
+A third round on E06's layout (E07) resized 45 cells, rerouted 120 nets and
+ended at 64 router violations, with setup at -6.6 ps over 7 ends after
+extraction and hold and slew met. The gain of 1.3 ps did not warrant a new
+build of both tops on new views, so E07 is not kept; the enable of the
+``g_slot[1]`` alignment gate copy misses by 6 to 7 ps after every round,
+since no cell size closes it.
 
 The two rounds are now the partition's sizing stage (``size-part`` in
 ``flow/eco/eco.mk``) after the Vt stage, and the views, the final layout

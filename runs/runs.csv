@@ -135,3 +135,6 @@ C26,2026-12-26,cla_part,groute,-160.6,-83516.9,-9.2,23919,,,,macro rows abutted 
 E04,2026-12-26,cla_part,eco,-7.1,-27.0,-0.3,,71,,51805,sizing round on V03: slew repair; hold repair of the ends that miss (margin 0); setup by sizing alone on the open extractor's parasitics; 157 cells added 593 resized 1535 nets rerouted; timing by the open extractor and openroad after the round; 5 slew pins; kept as the first round
 E05,2026-12-26,cla_part,eco,-7.9,-21.3,-1.5,,67,,,as E04 without hold repair; 19 cells added 125 resized 350 nets rerouted; 6 slew pins; not kept
 E06,2026-12-26,cla_part,eco,-7.9,-33.3,0.9,,67,,,second round as E04 on E04's layout; 18 cells added 424 resized 1021 nets rerouted; no slew pin over; kept as the second round
+E07,2026-12-26,cla_part,eco,-6.6,-20.5,1.5,,64,,,third round as E04 on E06's layout; 1 cell added 45 resized 120 nets rerouted; the g_slot[1] alignment gate enable still misses; not kept
+P05,2026-12-26,cla_part,check,,,,,,,,port register latency on the final layout after the sizing rounds E04 and E06 with the SS extraction of S17: layout mean 390.14 ps over 9110 registers; views' mean 390.20 ps; worst -24.7 ps (ingress); 0 of 1566 beyond 30 ps; PASS
+F05,2026-12-26,cla_part+cla_top_a,check,-108.1,-127350.0,-45.9,,,,,flat timing over both levels on the outputs of S17 and S18: SS setup -108.1 ps (4702 ends; drn_ready into the FIFO macros); hold -2.3 ps at SS (7 ends) and -45.9 ps at FF (1044 ends) on the top's drn_data outputs; in shift hold -68.4 ps at FF (1085 ends; AXI outputs) and met at SS
