@@ -64,15 +64,15 @@ of global route on its estimates, at SS for setup and FF for hold.
 
 .. table:: Global route of the outline attempts
 
-   ======  ===============  ==========  ===========  ==========  ==========  ==========
-   Run     Die (um)         um2         Congestion   WNS (ps)    TNS (ns)    Hold (ps)
-   ======  ===============  ==========  ===========  ==========  ==========  ==========
-   C20     181.872 x 226.80  41,249      4,442        -146.4      -48.6       4.3
-   C23     168.048 x 228.42  38,386      37,193       -264.0      -168.1      -119.4
-   C24     173.232 x 221.40  38,354      32,976       -139.1      -62.7       -70.5
-   C25     178.416 x 214.38  38,249      19,154       -153.3      -27.1       -2.8
-   C26     181.872 x 220.32  40,070      23,919       -160.6      -83.5       -9.2
-   ======  ===============  ==========  ===========  ==========  ==========  ==========
+   ======  ==================  ==========  ===========  ==========  ==========  ==========
+   Run     Die (um)            um2         Congestion   WNS (ps)    TNS (ns)    Hold (ps)
+   ======  ==================  ==========  ===========  ==========  ==========  ==========
+   C20     181.872 x 226.80    41,249      4,442        -146.4      -48.6       4.3
+   C23     168.048 x 228.42    38,386      37,193       -264.0      -168.1      -119.4
+   C24     173.232 x 221.40    38,354      32,976       -139.1      -62.7       -70.5
+   C25     178.416 x 214.38    38,249      19,154       -153.3      -27.1       -2.8
+   C26     181.872 x 220.32    40,070      23,919       -160.6      -83.5       -9.2
+   ======  ==================  ==========  ===========  ==========  ==========  ==========
 
 C23 and C24 miss the goal by 0.2% and 0.1%, since the channels and the
 bands snap to the grids of their edges; both failed by so much at global

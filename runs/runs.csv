@@ -138,3 +138,6 @@ E06,2026-12-26,cla_part,eco,-7.9,-33.3,0.9,,67,,,second round as E04 on E04's la
 E07,2026-12-26,cla_part,eco,-6.6,-20.5,1.5,,64,,,third round as E04 on E06's layout; 1 cell added 45 resized 120 nets rerouted; the g_slot[1] alignment gate enable still misses; not kept
 P05,2026-12-26,cla_part,check,,,,,,,,port register latency on the final layout after the sizing rounds E04 and E06 with the SS extraction of S17: layout mean 390.14 ps over 9110 registers; views' mean 390.20 ps; worst -24.7 ps (ingress); 0 of 1566 beyond 30 ps; PASS
 F05,2026-12-26,cla_part+cla_top_a,check,-108.1,-127350.0,-45.9,,,,,flat timing over both levels on the outputs of S17 and S18: SS setup -108.1 ps (4702 ends; drn_ready into the FIFO macros); hold -2.3 ps at SS (7 ends) and -45.9 ps at FF (1044 ends) on the top's drn_data outputs; in shift hold -68.4 ps at FF (1085 ends; AXI outputs) and met at SS
+S17,2026-12-26,cla_part,signoff,-7.9,-33.3,0.9,,4,,51823,whole run on C20 after V03 and the sizing rounds E04 and E06: SIGNOFF FAIL only for its stale open row on electrical, which passed; open routing (74) drc (4) lvs (42 shorts) slack (16 ends) goals; IR 1.09%
+S20,2026-12-26,cla_part,signoff,-7.9,-33.3,0.9,,4,,51823,whole run as S17 with the electrical row removed: SIGNOFF OPEN; 23 checks pass; open routing drc lvs slack goals; power 96.3 mW
+H04,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of E06 and T10a and T10b after their ECO rounds; minimum clk period at SS 705.9 ps (A) and 711.8 ps (B); clk insertion at SS 634 to 771 ps (A) and 641 to 790 ps (B)
