@@ -106,16 +106,16 @@ of equal paths, and the top's registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H03).
+rising edge over the range of input slews of the view (run H04).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      628 to 765      633 to 770      666 to 729      692 to 758
-   TT      486 to 591      491 to 596      487 to 531      508 to 553
-   FF      399 to 493      400 to 498      382 to 413      400 to 431
+   SS      634 to 771      641 to 790      684 to 749      691 to 762
+   TT      491 to 596      498 to 614      499 to 545      504 to 555
+   FF      405 to 497      416 to 515      391 to 424      395 to 432
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
@@ -282,7 +282,7 @@ The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
 tighter than sign-off's. At SS the models of both revisions give a minimum
-``clk`` period above 673.4 ps (705.2 ps for A and 694.4 ps for B, run H03),
+``clk`` period above 673.4 ps (705.9 ps for A and 711.8 ps for B, run H04),
 in line with the setup miss of section 1.
 
 9 Revision B
