@@ -14,7 +14,12 @@ HANDOFF_MACRO_LIB  := $(HANDOFF_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 # The extraction session reads Liberty only for the units of its SPEF
 HANDOFF_UNITS_LIBS  = $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*) $(HANDOFF_MACRO_LIB)
 
-handoff: handoff-part handoff-top-a handoff-top-b
+# The final folders are copies that the last stage of each level writes, so
+# the layouts are brought up to date first; from a clean checkout that builds
+# both levels and both revisions, and otherwise it reruns nothing
+handoff:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory handoff-part handoff-top-a handoff-top-b
 
 # ---------------------------------------------------------------------------
 # Partition
