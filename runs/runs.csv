@@ -141,3 +141,12 @@ F05,2026-12-26,cla_part+cla_top_a,check,-108.1,-127350.0,-45.9,,,,,flat timing o
 S17,2026-12-26,cla_part,signoff,-7.9,-33.3,0.9,,4,,51823,whole run on C20 after V03 and the sizing rounds E04 and E06: SIGNOFF FAIL only for its stale open row on electrical, which passed; open routing (74) drc (4) lvs (42 shorts) slack (16 ends) goals; IR 1.09%
 S20,2026-12-26,cla_part,signoff,-7.9,-33.3,0.9,,4,,51823,whole run as S17 with the electrical row removed: SIGNOFF OPEN; 23 checks pass; open routing drc lvs slack goals; power 96.3 mW
 H04,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views of the three levels from the final layouts of E06 and T10a and T10b after their ECO rounds; minimum clk period at SS 705.9 ps (A) and 711.8 ps (B); clk insertion at SS 634 to 771 ps (A) and 641 to 790 ps (B)
+I04,2026-12-26,cla_top_a+cla_top_b,check,,,,,,,,idle ratios on the final netlists of E06 and T10 with extracted wires: A 0.0347 (no layer) and 0.0346 (paused) at SS and 0.0140 at TT; B 0.0346 and 0.0346 at SS and 0.0138 at TT; workload 308.1 mW (A) and 308.7 mW (B) at SS; PASS
+T10a,2026-12-26,cla_top_a,route,-111.3,,0.0,,0,,26684,top A built again on the views of the sized partition (E06); stage figures on the layout tool's extraction before the ECO round; the round resized 2 cells and repaired no hold, which it read as met
+T10b,2026-12-26,cla_top_b,route,-111.5,,-0.3,,0,,28881,top B built again on the views of the sized partition; stage figures before the ECO round
+S18,2026-12-26,cla_top_a,signoff,-98.3,-85610,-12.1,,2,,26684,whole run on T10a: SIGNOFF FAIL on 2 deck violations that are the partition's M5 violation in u_part0 (then listed); 25 checks pass; open slack (drn_ready -98.3; hold -12.1 ps at FF on 1566 link ends; min_period -7.9) levels goals; IR 0.88%
+S19,2026-12-26,cla_top_b,signoff,-90.5,-168500,-2.4,,2,,31033,whole run on T10b: SIGNOFF FAIL on the same 2 deck violations (then listed); 25 checks pass; open slack (hold -2.4 ps at FF on 403 ends; min_period -7.9) levels goals; IR 0.98%
+R02,2026-12-26,cla_part,release,-7.9,-33.3,0.9,,4,,51823,signoff run --release on the final partition of S20: SIGNOFF FAIL; 23 checks pass; fail mutants (83.3% by the top testbench alone against 85%) routing drc lvs slack goals
+H04b,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,make handoff in the clean-checkout tree of the CI run of 8d57dfc after make ci at commit e5af1d4: it ran revision B's ECO round and wrote every view; exit 0
+S21,2026-12-26,cla_top_a,signoff,-98.3,-85610,-12.1,,2,,26684,whole run on T10a as S18 with the partition's deck violations listed: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals
+S22,2026-12-26,cla_top_b,signoff,-90.5,-168500,-2.4,,2,,31033,whole run on T10b as S19 with the partition's deck violations listed: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals
