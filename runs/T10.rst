@@ -72,6 +72,8 @@ could not trade that slack.
 Hold lost 8 ps at FF. Before its ECO round, revision A read hold as met on
 the layout tool's extraction (0.0 ps), so the round repaired no hold; in
 T09a it read -7.1 ps and the round's hold repair left sign-off at -4.0 ps.
+Revision B read -0.3 ps before its round, whose hold repair added 2,152
+cells and left sign-off at -2.4 ps.
 The layout tool reads the partitions' clock branch about 16 ps earlier at
 FF than sign-off does (T07), so a route that it reads as met misses hold at
 sign-off by about that much.

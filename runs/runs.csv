@@ -150,3 +150,5 @@ R02,2026-12-26,cla_part,release,-7.9,-33.3,0.9,,4,,51823,signoff run --release o
 H04b,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,make handoff in the clean-checkout tree of the CI run of 8d57dfc after make ci at commit e5af1d4: it ran revision B's ECO round and wrote every view; exit 0
 S21,2026-12-26,cla_top_a,signoff,-98.3,-85610,-12.1,,2,,26684,whole run on T10a as S18 with the partition's deck violations listed: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals
 S22,2026-12-26,cla_top_b,signoff,-90.5,-168500,-2.4,,2,,31033,whole run on T10b as S19 with the partition's deck violations listed: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals
+R03,2026-12-26,cla_top_a,release,-98.3,-85610,-12.1,,2,,26684,signoff run --release on the layout of S21: SIGNOFF FAIL; 26 checks pass; fail drc (the partition's) slack levels goals
+R04,2026-12-26,cla_top_b,release,-90.5,-168500,-2.4,,2,,31033,signoff run --release on the layout of S22: SIGNOFF FAIL; 26 checks pass; fail drc (the partition's) slack levels goals

@@ -9,31 +9,37 @@ identical hardened partitions (`cla_part`, 16 lanes and 16
 `fakeram7_64x256` each) and a top (`cla_top`) with the link control, the
 sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 
-![Top, revision A, routed (run T09a)](runs/T09a_top_routed.png)
+![Top, revision A, routed (run T10a)](runs/T10a_top_routed.png)
 
-Revision B: `runs/T09b_top_routed.png`. Partition: `runs/C20_part_routed.png`.
+Revision B: `runs/T10b_top_routed.png`. Partition: `runs/E06_part_routed.png`.
 
 **Status: not signed off; release 1.0 with the open items listed below.**
 Both levels and both revisions of the top go through every stage to GDS,
-and the sign-off command has run in full on each final layout (runs S12,
-S15 and S16). None passes. The partition's route leaves 112 router
-violations with no open net (run C20), and its setup misses by 74.9 ps at
-SS (108.9 ps in S06) after a Vt stage that swaps the cells of failing paths
-to SLVT on the open extractor's parasitics (V03). The top misses setup by
-77.5 ps at SS (revision A; 133.2 ps in S07) and hold by 4.0 ps at FF on the
-link data into the partitions; its electrical, grid, crossing, routing, LVS,
-IR and deck checks pass at both revisions. Each miss stands in
-`signoff/pending` with its figure and cause. The tools and their versions
-are listed in `tools/README.rst`.
+and the sign-off command has run in full on each final layout (runs S20,
+S21 and S22). None passes. The partition's setup now misses by 7.9 ps at
+SS over 16 ends (74.9 ps over 99 in S12): two sizing rounds after its Vt
+stage size the cells of the failing paths on the open extractor's
+parasitics and reroute only the nets that changed (E04, E06), which also
+cleared its slew and hold misses and left 74 router violations against 112.
+Its electrical check now passes. The top misses setup by 98.3 ps at SS
+(revision A, `drn_ready` into the FIFO macros; 77.5 ps in S15) and hold by
+12.1 ps at FF on the link data into the partitions; the partition view's
+minimum period is 7.9 ps over the clock (81.1 ps in S15). Three attempts at
+the partition's die area goal failed the route (C23 to C25). Each miss
+stands in `signoff/pending` with its figure and cause. The tools and their
+versions are listed in `tools/README.rst`.
 
 **Release 1.0** is the commit that carries this README (`git log -1`). Its
-layouts were built at commit `fa70fa5` (the partition's final layout at
-`6f1757e`, which differs from `fa70fa5` only in the top's port hold
-margins), and every figure below comes from the runs named with it on those
-layouts; the commits after `fa70fa5` change the equivalence targets, which
-now take each level's last netlist, and documents and records. The top's
-ECO round, run again under its new make rule, wrote the same DEF and
-netlist, byte for byte.
+layouts were built at commit `8d57dfc`, and every figure below comes from
+the runs named with it on those layouts. A clean-checkout `.ci/run` of
+`8d57dfc` passed in 72 minutes and wrote the same DEF, byte for byte, for
+the final partition (after its second sizing round), the final top of
+revision A (after its ECO round) and the routed top of revision B (CI runs
+no ECO round at B). The GDS files of the partition and of top A differ only
+in the dates of their library and cell headers: every other record is equal
+(compared with a record-by-record hash that skips those dates). The commits after `8d57dfc` change
+documents, records and the open list, and the hand-off target, which now
+brings the layouts up to date before it writes the views.
 
 **RTL freeze** is declared at commit `671cb56`. After it, the RTL
 assertions were made to wait for the synchronized reset (the gate-level
@@ -42,11 +48,13 @@ byte-identical.
 
 The runs are recorded in `runs/`: `runs/runs.csv` holds every run, and each
 run that decided something has a record (C08 for the partition's closure
-attempts, V02 for its Vt stage (V02, V03), T04, T06, T07 and T08 for the
+attempts, C23 for its outline attempts, V02 for its Vt stage (V02, V03),
+E04 for its sizing rounds (E04 to E07), T04, T06, T07, T08 and T10 for the
 top, H01 for the hand-off views, S02 for the earlier sign-off runs), with
-short excerpts of the sign-off reports (`runs/S12_cla_part.txt`,
-`runs/S15_cla_top_a.txt`, `runs/S16_cla_top_b.txt`, and the earlier S06 to
-S11). `runs/signoff.csv` is written by the sign-off command (`--record`).
+short excerpts of the sign-off reports (`runs/S20_cla_part.txt`,
+`runs/S21_cla_top_a.txt`, `runs/S22_cla_top_b.txt`, and the earlier S06
+to S16) and of the release runs (`runs/R02_cla_part.txt` to
+`runs/R04_cla_top_b.txt`, and the earlier R01). `runs/signoff.csv` is written by the sign-off command (`--record`).
 
 ## Targets and results
 
@@ -55,86 +63,91 @@ limits, the measured figure and the run that gave it.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -74.9 ps (99 ends), hold -1.6 ps at FF (5 ends) | S12 | open |
-| Core clock, top A | same | setup -77.5 ps (4,772 ends), hold -4.0 ps at FF on the link data into the partitions (684 ends), minimum period 81.1 ps short at the partition pins | S15 | open |
-| Core clock, top B | same | setup -85.7 ps (4,758 ends), hold -4.9 ps at FF (192 ends; -5.1 ps in shift) on the link data into the partitions | S16 | open |
-| Flat timing over both levels | setup and hold met at SS and FF | SS setup -91.0 ps; hold met at SS, -41.7 ps at FF on the drain outputs; in shift -75.8 ps at FF and -7.6 ps at SS on the AXI outputs | F04 | open |
-| Routing, partition | clean, to M6 | 112 router violations, no open net; 8 deck violations; 69 shorts in LVS | S12 | open |
-| Routing, top | clean, to M7 | 0 router violations; no deck violation in the 459 of 2,291 windows that the deck drew; LVS passes, at both revisions | S15, S16 | met |
-| Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 378.7 to 386.0 ps at SS against the partition's mean of 388.7 ps, so its registers lie 2.7 to 10.0 ps after the top's; at FF 217.3 to 223.6 ps against 247.9 ps, 24.3 to 30.6 ps after (stage report, the layout tool's extraction) | T09a | met at SS; 0.6 ps over at FF for one partition |
-| Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's mean (worst -24.7 ps, the ingress lead; the view's mean 388.70 ps against 388.68 ps) | P04 | met |
+| Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -7.9 ps (16 ends); hold met at every corner | S20 | open |
+| Core clock, top A | same | setup -98.3 ps (3,875 ends: `drn_ready` into the FIFO macros to -98.3 ps, the link data into the partitions, 3,739 ends, to -44.0 ps), hold -12.1 ps at FF on the link data into the partitions (1,566 ends; -13.7 ps in shift), minimum period 7.9 ps short at the partition pins | S21 | open |
+| Core clock, top B | same | setup -90.5 ps (4,695 ends) and minimum period 7.9 ps short, as at A; hold -2.4 ps at FF on the link data into the partitions (403 ends; -3.8 ps in shift) | S22 | open |
+| Flat timing over both levels | setup and hold met at SS and FF | SS setup -108.1 ps; hold -2.3 ps at SS and -45.9 ps at FF on the drain outputs; in shift -68.4 ps at FF on the AXI outputs, met at SS | F05 | open |
+| Routing, partition | clean, to M6 | 74 router violations, no open net; 4 deck violations in the 88 windows that the deck drew; 42 shorts in LVS | S20 | open |
+| Routing, top | clean, to M7 | 0 router violations and LVS passes at both revisions; the deck's windows found 2 violations at A, the partition's own M5 violation in `u_part0` and the same 2 at B | S21, S22 | open (the partition's) |
+| Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 395.1 to 402.8 ps at SS against the partition's mean of 390.2 ps, so its registers lie 4.9 to 12.6 ps before the top's; at FF 227.5 to 233.0 ps against 248.8 ps, 15.8 to 21.3 ps after (stage report, the layout tool's extraction) | T10a | met |
+| Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's mean (worst -24.7 ps, the ingress lead; the view's mean 390.20 ps against 390.14 ps) | P05 | met |
 | SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | 5 to 43 ps, median 26 ps, at route | C20 | met |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Row latency | <= 12 cycles | 11 | bench `workload` | met |
 | One-row layer after a row pair at P = 2 | never stalled | held about 250 cycles | bench `layers` | requirement conflict (review R23) |
-| Idle power at SS | <= 15% of full load | A 3.56% with no layer and 3.56% with a paused layer, B 3.57% and 3.56% (SS, 0.63 V, 100 C; TT 1.50% for both); final netlists with extracted wires, activity from the gate-level workload | I03 | met |
-| Static IR drop | partition 1.5%, top 1.4% | 1.10% partition; 1.17% top A and 0.91% top B with each partition's 96.3 mW (430.6 mW and 430.4 mW in all); the grid was 3.12% in S04 | S12, S15, S16 | met |
-| SLVT share | <= 25% per level | 24.0% partition (Vt stage V03), 6.5% top A, 6.9% top B | V03, T09 | met |
-| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,648 routed | C20 | met |
-| Cells, top | ceiling 60,000 (estimate 30,000) | 29,907 (A) and 30,684 (B) after the ECO round | T09 | met |
-| Die area, partition | 38,300 um2 (the specification's goal) | 41,249 um2 (181.872 x 226.80 um) | C20 | open |
-| Die area, top | 213,000 um2 (A), 208,800 um2 (B) | 226,857 um2 (A), 222,409 um2 (B) | T09 | open |
+| Idle power at SS | <= 15% of full load | A 3.47% with no layer and 3.46% with a paused layer, B 3.46% and 3.46% (SS, 0.63 V, 100 C; TT 1.40% at A and 1.38% at B); final netlists with extracted wires, activity from the gate-level workload | I04 | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.09% partition; 0.88% top A and 0.98% top B with each partition's 96.3 mW; the grid was 3.12% in S04 | S20, S21, S22 | met |
+| SLVT share | <= 25% per level | 23.9% partition, 6.9% top A, 6.9% top B | vt-share on the final netlists | met |
+| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,823 routed | S20 | met |
+| Cells, top | ceiling 60,000 (estimate 30,000) | 26,684 (A) and 31,033 (B) after the ECO round | S21, S22 | met |
+| Die area, partition | 38,300 um2 (the specification's goal) | 41,249 um2 (181.872 x 226.80 um); three attempts at the goal failed the route, the one that met it (C25, 38,249 um2) with 1,049 router violations | C20, C23 to C25 | open |
+| Die area, top | 213,000 um2 (A), 208,800 um2 (B) | 226,857 um2 (A), 222,409 um2 (B); set by the partition's outline | T10 | open |
 | Partition utilization | about 62% | 47.2% placed, 56.4% after global route; channels sized at 50% for their wires | C20 | open |
-| Top aspect ratio | about 2:1 | 2.71 (784.512 x 289.17 um) | T09a | open |
-| Channels between partitions | <= 12 um | 11.664 um | T09a | met |
+| Top aspect ratio | about 2:1 | 2.71 (784.512 x 289.17 um) | T10a | open |
+| Channels between partitions | <= 12 um | 11.664 um | T10a | met |
 | Band utilization | 55% (A), 65% (B) | 7.4% (A), 8.8% (B) by the floorplan check | H01 | cannot be met (review R8) |
-| Scan | 8 chains per partition, 4 at the top | all 36 chains shift on the final netlists | scan-sim | met |
-| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared on the final layouts, equal | check-pins | met |
+| Scan | 8 chains per partition, 4 at the top | all 36 chains shift on the final netlists | scan-sim on the final netlists | met |
+| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared on the final layouts, equal | check-pins on T10 | met |
 | Control outputs after reset | none unknown (four states) | none unknown over 200 cycles | xcheck | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.72% and 99.64% | S12, S15 | met |
-| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S12, S15 | met (partition 83.3% by the top's bench alone, which binds at a release) |
-| Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its Vt stage, against the netlist of synthesis with its clock gate copies allowed, and the top's after its ECO round | S12, S15, S16, equiv-part, equiv-top | met |
-| Gate-level runs | pass from random and all-ones starts | pass at both levels | S12, S15 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition and both revisions of the top (22, 26 and 26 checks pass) | S12, S15, S16 | open |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.72% and 99.64% | S20, S21 | met |
+| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S20, S21 | met (partition 83.3% by the top's bench alone, which binds at a release) |
+| Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its second sizing round, against the netlist of synthesis with its clock gate copies allowed, and the top's after its ECO round | S20, S21, S22, `make ci` at 8d57dfc | met |
+| Gate-level runs | pass from random and all-ones starts | pass at both levels | S20, S21 | met |
+| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition and both revisions of the top (23, 25 and 25 checks pass) | S20, S21, S22 | open |
 
 ## Open
 
-- **Partition route.** 112 router violations and no open net remain, most
-  of them M6 shorts over the pin edge of the middle column of half B in
-  macro rows 1 and 2, with 8 deck violations and 69 LVS shorts at the same
-  places. The strips in front of the SRAM pin zones took the count from
-  1,273 to about 100 (runs C13 to C20); two ECO rounds on the routed
-  partition did not converge in their reroutes and were taken back (E02,
-  E03).
-- **Partition timing.** Setup misses by 74.9 ps at SS over 99 ends: the
-  read words into the sum registers across the macro rows. The Vt stage
-  (V03) took the cells of the failing paths to SLVT where the route stays
-  as it is (from -108.9 ps in S06 and -95.5 ps after V02 on estimates);
-  their sizes were never repaired after the route, since the ECO rounds
-  were taken back. Spreading the alignment registers towards the adders
-  gained 60 to 120 ps at global route but tripled the overflow (C11, C12a,
-  C15, C21). Hold misses by 1.6 ps at five ingress registers, and 25 pins
-  exceed the slew limit.
-- **Hold buffers.** 8,698 in the partition, 80% of them on the ingress and
-  alignment registers. Their cause is the link's minimum budget of -20 ps
-  and the alignment stages on separately gated branches; the budget was
-  not changed.
-- **Top timing.** Setup misses by 77.5 ps at SS (A) and 85.7 ps (B):
-  `drn_ready` into the FIFO macros' enables, padded for the macros' 50 ps
-  of hold; the link data into the partitions (4,509 ends at A), whose
-  window the partitions' 203 ps of hold at FF and the clock's OCV on two
-  unshared branches leave too narrow; and the partitions' `drn_data` into
-  the FIFO macros. The partition view gives a minimum period 81.1 ps over
-  the clock. Hold misses by 4.0 ps (A) and 4.9 ps (B) at FF on the link
-  data into the partitions, where the layout tool's extraction reads the
-  partition branch of the clock about 16 ps earlier than sign-off's (T07);
-  two trials against it, a balance on both corners and a hold margin of
-  25 ps in the ECO round, ended worse and were taken back (T07). Flat
-  timing adds hold misses at FF on the drain outputs (-41.7 ps) and, in
-  shift, on the AXI outputs (-75.8 ps at FF).
+- **Partition route.** 74 router violations and no open net remain, 42 of
+  them M6 shorts and 59 of them over the pin edge of the middle column of
+  half B in macro rows 1 and 2, with 4 deck violations in the sampled
+  windows and 42 LVS shorts at the same places. The strips in front of the
+  SRAM pin zones took the count from 1,273 to about 100 (runs C13 to C20),
+  and the sizing rounds' reroutes to 74 (E04, E06). One of the partition's
+  M5 violations lies in a window that the top's deck sampled, so the top
+  shows it too.
+- **Partition timing.** Setup misses by 7.9 ps at SS over 16 ends: a
+  `drn_data` output register, the enable of the `g_slot[1]` alignment gate
+  copy and sum registers. Each sizing round's reroute moves wires near the
+  paths that it sized; a third round reached -6.6 ps over 7 ends and was not
+  kept (E07), and the alignment gate enable misses by 6 to 7 ps after every
+  round, since no cell size closes it.
+- **Hold buffers.** 8,698 in the partition's route (C20), 80% of them on
+  the ingress and alignment registers, and 154 more from the sizing rounds'
+  repair of the ends that missed. Their cause is the link's minimum budget
+  of -20 ps and the alignment stages on separately gated branches; the
+  budget was not changed.
+- **Top timing.** Setup misses by 98.3 ps at SS (A) and 90.5 ps (B):
+  `drn_ready` into the FIFO macros' chip enables, padded with eight port
+  hold buffers for the macros' 50 ps of hold, since at FF the macros' clock
+  arrives 65.6 ps after the reference of the port's input delay with the
+  clock's OCV on both; the link data into the partitions (3,739 ends at A,
+  to -44.0 ps), whose window the partitions' 203 ps of hold at FF and the
+  clock's OCV on two unshared branches leave too narrow; and the
+  partitions' `drn_data` into the FIFO macros. Hold misses by 12.1 ps (A)
+  and 2.4 ps (B) at FF on the link data into the partitions: the layout
+  tool reads the partition branch of the clock about 16 ps earlier than
+  sign-off's extraction (T07). At A it read the route's hold as met, so the
+  ECO round repaired none; at B it read -0.3 ps, and the round added 2,152
+  cells (T10). Flat timing adds hold misses at FF on the drain
+  outputs (-45.9 ps) and, in shift, on the AXI outputs (-68.4 ps at FF).
 - **Outline.** The die areas miss the specification's goals by 7.7%
-  (partition) and 6.5% (both tops); utilization is 47.2% against 62%, the
-  aspect ratio 2.71, and the band utilization cannot reach its target
-  (review R8). No outline attempt was made in this round. The one-row layer
-  case conflicts with the latency bound (review R23).
+  (partition) and 6.5% (both tops). Three attempts on the partition, by
+  its channels, by its row gaps with the channels and by its bands with the
+  row gaps, failed the route (C23 to C25); the top's outline follows from
+  the partition's. Utilization is 47.2% against 62%, the aspect ratio 2.71,
+  and the band utilization cannot reach its target (review R8). The
+  one-row layer case conflicts with the latency bound (review R23).
 - **Release bars.** The partition's mutants are caught at 83.3% by the top
   testbench alone against 85%; the five survivors cannot reach the top's
   ports (verification plan, mutant survivors).
-- **Release run.** `signoff run --release` ran on the partition (run R01,
-  `runs/R01_cla_part.txt`): SIGNOFF FAIL, with 22 checks passing and every
-  open item failing under the release bars, the mutant bar among them. It
-  was not run on the tops, whose open items (slack, levels, goals) stand
-  above.
+- **Release runs.** `signoff run --release` ran on each level's final layout. R02
+  on the partition (`runs/R02_cla_part.txt`) ends SIGNOFF FAIL with 23
+  checks passing, and fails the mutant bar above with routing, drc, lvs,
+  slack and goals. R03 on revision A (`runs/R03_cla_top_a.txt`) and R04 on
+  revision B (`runs/R04_cla_top_b.txt`) end SIGNOFF FAIL with 26 checks
+  passing, and fail drc (the partition's violation), slack, levels and
+  goals. Under the release bars each open item above fails, and no other
+  check does.
 
 ## Layout
 
@@ -158,11 +171,12 @@ four-state control-output check, the flow at full size to GDS at both
 levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
 the equivalence proofs of the final netlists (the top's after its ECO
-round). It took 48 minutes from a clean checkout on this machine (commit
-`2d68307`, whose code differs from this release's in one comment of the
-extraction script).
+round). It passed in 72 minutes from a clean checkout on this machine
+(commit `8d57dfc`, while sign-off runs shared the machine), and wrote the
+same final DEF files as the layouts of this release.
 
-`make signoff` rebuilds both levels to GDS with the top's ECO round, runs
+`make signoff` rebuilds both levels to GDS, with the partition's Vt stage
+and sizing rounds and the top's ECO round, runs
 the sign-off command on the partition and then on both revisions of the top
 (`cla_top_a`, `cla_top_b`), and then the
 project's own checks on their final netlists: the scan shift through every
@@ -173,9 +187,11 @@ both revisions at SS and TT (`idle-power-signoff`), the SLVT share
 (`check-pins`) and the four-state check (`xcheck`). Each own check has a
 fault target that must fail. The build folder `build/` is made by the flow.
 
-`make handoff` writes the hand-off views of the partition and of both
-revisions from the final layouts into `build/handoff/`: GDS, LEF, Liberty
-at SS, TT and FF, the netlist, SPEF and the SDC of each mode (run H03).
+`make handoff` brings the layouts up to date (from a clean checkout it
+builds both levels and both revisions first) and writes the hand-off views
+of the partition and of both revisions from the final layouts into
+`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and
+the SDC of each mode (run H04).
 The integration notes (`doc/integration.rst`) say how the block is
 instanced and what the views rest on.
 
