@@ -2,13 +2,17 @@
 # clock_balance.tcl  Arrivals shared by the clock balance hooks
 # ===========================================================================
 
-# Clock arrival at a pin, midway between early and late at the slow corner
-proc slow_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+# Clock arrival at a pin, midway between early and late at a corner
+proc corner_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock_balance: no rising clock arrival at $pin"
+        error "clock_balance: no rising clock arrival at $pin at $scene"
     }
     expr {($early + $late) / 2}
+}
+
+proc slow_arrival {pin} {
+    corner_arrival $pin slow
 }
 
 proc microns {value} {
@@ -42,11 +46,11 @@ proc partition_pins {} {
     return $pins
 }
 
-proc partition_arrival {} {
+proc partition_arrival {{scene slow}} {
     set pins [partition_pins]
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [slow_arrival $pin]}]
+        set total [expr {$total + [corner_arrival $pin $scene]}]
     }
     expr {$total / [llength $pins]}
 }

@@ -100,17 +100,33 @@ export TOP_FIFO_CLOCKS_OFF    = 0
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_DELAY_BUFFER       = BUFx4f_ASAP7_75t_L
+
+# Delay between the trees and the partition branch scales between the
+# corners as its cells do. The fast view's mean arrival is 248.8 ps against
+# 390.2 ps at slow, a ratio of 1.57, and the balance is set at slow alone,
+# so a chain of a higher ratio leaves the registers early against the
+# partitions at FF (hold on the link) and a lower one late. BUFx4f_L, lightly
+# loaded, scales by about 1.8 in the platform's tables and BUFx16f_SL by
+# 1.53 (run T11). The FIFO macros keep BUFx4f_L: a higher ratio there clocks
+# them earlier at FF, where drn_ready needs hold, and later at SS.
+export TOP_DELAY_BUFFER       = BUFx16f_ASAP7_75t_SL
+export TOP_FIFO_DELAY_BUFFER  = BUFx4f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 
 # The partitions' clock pins get a branch of their own, with repeaters at
 # most this many um apart, and the register tree is delayed until it trails
-# them by the views' insertion delay to within the balance given
-export TOP_BRANCH_SPACING     = 100
+# them by the views' insertion delay to within the balance given. At 100 um
+# the branch's delay was mostly wire, which does not scale between the
+# corners (1.32 from FF to SS in sign-off run S21, against 1.61 for the
+# register tree), so the registers trailed the partition pins by about 40 ps
+# less than the fast view's mean at FF and the link missed hold there.
+# Repeaters at half the distance take a quarter of the wire delay each.
+export TOP_BRANCH_SPACING     = 50
 export TOP_PART_BALANCE_PS    = 10
 export TOP_PART_LIB_SLOW      = $(PART_LIB_SLOW)
+export TOP_PART_LIB_FAST      = $(PART_LIB_FAST)
 
 # Each FIFO macro is delayed at its clock pin until it comes within this
 # many ps of the register mean
@@ -135,7 +151,15 @@ export SETUP_SLACK_MARGIN     = 0
 # the ECO round went from -121.2 to -72.0 ps (trial T08t).
 export TOP_PORT_HOLD_MARGIN_PS   = slow 40 fast 25
 export TOP_OUTPUT_HOLD_MARGIN_PS = fast 35
-export TOP_PORT_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
+# Hold delay at FF costs setup at SS on the same path by the cell's ratio
+# between the corners: about 1.9 to 2.0 for BUFx2_R, 1.53 for BUFx16f_SL
+# (platform tables, lightly loaded). drn_ready needs about 120 ps of hold at
+# FF into the FIFO macros and has about 250 ps of room at SS, so port hold
+# takes the lower ratio, and hold repair takes delay cells and buffers of
+# LVT and SLVT only (RVT's scale by 1.9 to 2.1).
+export TOP_PORT_HOLD_BUFFER      = BUFx16f_ASAP7_75t_SL
+export TOP_HOLD_DELAY_CELLS      = HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL
+export TOP_HOLD_BARRED_CELLS     = BUF*_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -75,3 +75,22 @@ proc repair_port_hold {parasitics} {
         puts "port_hold: $added buffers in $round rounds, $left $direction paths of clk under the margins ($margins ps)"
     }
 }
+
+# Hold repair runs with the delay cells of TOP_HOLD_DELAY_CELLS freed and the
+# buffers of TOP_HOLD_BARRED_CELLS barred, those whose delay scales most
+# between FF and SS. After it the stage's own list (DONT_USE_CELLS) is set
+# again, which bars the delay cells once more.
+proc hold_repair_cells {body} {
+    set freed [get_lib_cells $::env(TOP_HOLD_DELAY_CELLS)]
+    set barred [get_lib_cells $::env(TOP_HOLD_BARRED_CELLS)]
+    set stage [get_lib_cells $::env(DONT_USE_CELLS)]
+    if {[llength $freed] == 0 || [llength $barred] == 0 || [llength $stage] == 0} {
+        error "hold_repair_cells: no cell matches TOP_HOLD_DELAY_CELLS, TOP_HOLD_BARRED_CELLS or DONT_USE_CELLS"
+    }
+    unset_dont_use $freed
+    set_dont_use $barred
+    set failed [catch {uplevel 1 $body} message options]
+    unset_dont_use $barred
+    set_dont_use $stage
+    if {$failed} { return -options $options $message }
+}

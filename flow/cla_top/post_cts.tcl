@@ -153,6 +153,10 @@ for {set round 0} {$round < 64} {incr round} {
     estimate_parasitics -placement
 }
 puts "post_cts: $delays delay buffers between the register tree and the partition branch"
+# The balance is set at slow. At fast it is only reported, against the fast
+# view's mean arrival, since the link's hold at FF follows it.
+puts [format "post_cts: registers trail the partition pins by %.1f ps at fast, views %.1f ps" \
+    [expr {[mean_clock_arrival clk fast] - [partition_arrival fast]}] [view_insertion $::env(TOP_PART_LIB_FAST)]]
 
 # ---------------------------------------------------------------------------
 # FIFO macro clock lag
@@ -162,6 +166,7 @@ puts "post_cts: $delays delay buffers between the register tree and the partitio
 # ahead of the register mean, and it ignores set_clock_latency on pins.
 # Each SRAM gets delay cells before its clock pin instead, until it comes
 # within TOP_FIFO_BALANCE_PS of the mean.
+set fifo_delay_cell [get_lib_cells $::env(TOP_FIFO_DELAY_BUFFER)]
 set delays 0
 foreach macro [$block getInsts] {
     if {![string match fakeram* [[$macro getMaster] getName]]} continue
@@ -171,7 +176,7 @@ foreach macro [$block getInsts] {
     for {set round 0} {$round < 16} {incr round} {
         set lag [expr {[slow_arrival $pin] - [mean_clock_arrival clk slow]}]
         if {$lag >= -$::env(TOP_FIFO_BALANCE_PS)} break
-        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+        set buffer [insert_buffer -buffer_cell $fifo_delay_cell -load_pins [list $pin] -location $location \
             -buffer_name fifo_clock_delay -net_name fifo_clock_delay]
         lappend ::top_clock_buffers $buffer
         incr delays
@@ -231,9 +236,9 @@ repair_timing_helper -setup
 repair_port_hold placement
 set_dont_touch [get_cells -quiet port_hold*]
 
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+hold_repair_cells {
+    repair_timing_helper -hold
+}
 
 detailed_placement
 check_placement -verbose

@@ -91,9 +91,16 @@ for {set round 0} {$round < $rounds} {incr round} {
     puts [format "post_detail_route: round %d, registers trail the partition pins by %.1f ps (views %.1f),\
         clk crossing registers trail aclk's by %.1f ps, %.1f ps a delay cell" $round $lead $insertion $gap $step]
 
-    set registers 0
-    if {abs($insertion - $lead) > $::env(TOP_PART_BALANCE_PS)} {
-        set registers [expr {round(($insertion - $lead) / $step)}]
+    # The register tree ends at most one delay cell ahead of the views'
+    # insertion and never behind it. Each ps by which it trails costs the
+    # link about 1.05 ps of setup at SS and gives it about 0.6 ps of hold at
+    # FF, and the link missed setup by far more than its hold margin
+    # (run T11). Sign-off's extraction read the registers 12 ps further
+    # behind than this one in T11a.
+    if {$lead > $insertion} {
+        set registers [expr {-int(ceil(($lead - $insertion) / $step))}]
+    } else {
+        set registers [expr {int(floor(($insertion - $lead) / $step))}]
     }
     set gap [expr {$gap + $registers * $step}]
     set clocks 0

@@ -19,8 +19,8 @@ set_extraction_rules_file -flow $::env(RCX_RULES)
 
 # The stage bars every cell of the *xp* pattern before its repair. Delay
 # cells are freed for hold repair alone, since setup and slew repair take
-# them as buffers on the worst paths. Hold from the clk ports is mended
-# first, at its endpoints.
+# them as buffers on the worst paths (hold_repair_cells, port_hold.tcl).
+# Hold from the clk ports is mended first, at its endpoints.
 source $::env(DESIGN_DIR)/port_hold.tcl
 
 rename repair_timing_helper stock_repair_timing_helper
@@ -28,9 +28,9 @@ proc repair_timing_helper {args} {
     stock_repair_timing_helper -setup {*}$args
     repair_port_hold global_routing
     set_dont_touch [get_cells -quiet port_hold*]
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    stock_repair_timing_helper -hold {*}$args
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    hold_repair_cells {
+        stock_repair_timing_helper -hold {*}$args
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -27,6 +27,12 @@ TOP_SDC := sdc/cla_top.sdc
 # insertion and must stay free for repair in the layout.
 TOP_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+# The layout also bars the RVT buffers, whose delay scales most between FF
+# and SS (1.9 to 2.0 against 1.6 to 1.8 for LVT and SLVT, platform tables):
+# at the top every port and partition path is bounded at both corners, and
+# the worst drn_ready path of run T11a carried a slew buffer of RVT at
+# 81 ps. Synthesis keeps them, so that its netlist stays as proven.
+TOP_LAYOUT_DONT_USE := $(TOP_DONT_USE) BUF*_ASAP7_75t_R
 TOP_VT_ORDER       := LVT SLVT RVT
 TOP_MACROS         := fakeram7_64x256
 
@@ -84,7 +90,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PART_LIB_SLOW=$(abspath $(PART_LIB_SLOW)) \
     PART_LIB_FAST=$(abspath $(PART_LIB_FAST)) \
     PART_GDS=$(if $(TOP_PART_GDS),$(abspath $(TOP_PART_GDS))) \
-    DONT_USE_CELLS='$(TOP_DONT_USE)' \
+    DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
     WORK_HOME=$(abspath $(TOP_STAGE_DIR)) \
     RESULTS_DIR=$(abspath $(TOP_STAGE_DIR)) \
     LOG_DIR=$(abspath $(TOP_STAGE_DIR))/logs \
@@ -92,7 +98,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OBJECTS_DIR=$(abspath $(TOP_STAGE_DIR))/objects \
     $(ORFS_TOOL_VARS)
 
-TOP_STAGE_SETTINGS = "revision $(TOP_REVISION)" "$(TOP_DONT_USE)"
+TOP_STAGE_SETTINGS = "revision $(TOP_REVISION)" "$(TOP_LAYOUT_DONT_USE)"
 
 # DEF copies serve the picture and the early sign-off run
 define top_def
