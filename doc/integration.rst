@@ -106,19 +106,33 @@ of equal paths, and the top's registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H04).
+rising edge over the range of input slews of the view (run H05).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      634 to 771      641 to 790      684 to 749      691 to 762
-   TT      491 to 596      498 to 614      499 to 545      504 to 555
-   FF      405 to 497      416 to 515      391 to 424      395 to 432
+   SS      724 to 869      723 to 867      783 to 844      765 to 825
+   TT      556 to 667      554 to 664      614 to 660      596 to 646
+   FF      460 to 553      458 to 550      527 to 564      508 to 553
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
+
+The register tree is delayed at its root until its mean arrival trails the
+partition pins by the partition views' mean register arrival at SS
+(390.2 ps), at most one delay cell short of it and never beyond it. The
+balance is set at SS alone, so it holds at FF only where both clock paths
+scale alike between the corners, as the partition's own tree does (by
+1.57, against 248.8 ps at FF). The root delay chains are therefore built
+of ``BUFx16f_ASAP7_75t_SL``, whose delay scales by 1.53, and the partition
+branch has a repeater every 50 um, so that less of its delay is wire,
+which does not scale. In the layout of record the registers trail the
+partition pins by 378 to 390 ps at SS and by 260 to 269 ps at FF on the
+flow's extraction (run T12a). With repeaters 100 um apart and a chain of
+``BUFx4f_ASAP7_75t_L`` they trailed by about 40 ps less than the fast view
+at FF, and the link missed hold there (runs T10a and T11).
 
 4 Resets
 ========
@@ -282,7 +296,7 @@ The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
 tighter than sign-off's. At SS the models of both revisions give a minimum
-``clk`` period above 673.4 ps (705.9 ps for A and 711.8 ps for B, run H04),
+``clk`` period above 673.4 ps (711.9 ps for A and 708.9 ps for B, run H05),
 in line with the setup miss of section 1.
 
 9 Revision B
@@ -294,7 +308,7 @@ strip belongs to the neighbour. Every other coordinate is that of revision
 A: the partitions, the FIFO macros, the north and west pins, and the x
 positions and order of the south pins. The pin comparison of the final
 layouts found the 4,627 north and 191 west pins unchanged and the 1,045
-south pins at the same x in the same order (check-pins on the final layouts of run T10).
+south pins at the same x in the same order (check-pins on the final layouts of run T12).
 
 The abstract of revision B has its origin at its own lower left corner and
 places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um

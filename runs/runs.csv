@@ -152,3 +152,15 @@ S21,2026-12-26,cla_top_a,signoff,-98.3,-85610,-12.1,,2,,26684,whole run on T10a 
 S22,2026-12-26,cla_top_b,signoff,-90.5,-168500,-2.4,,2,,31033,whole run on T10b as S19 with the partition's deck violations listed: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals
 R03,2026-12-26,cla_top_a,release,-98.3,-85610,-12.1,,2,,26684,signoff run --release on the layout of S21: SIGNOFF FAIL; 26 checks pass; fail drc (the partition's) slack levels goals
 R04,2026-12-26,cla_top_b,release,-90.5,-168500,-2.4,,2,,31033,signoff run --release on the layout of S22: SIGNOFF FAIL; 26 checks pass; fail drc (the partition's) slack levels goals
+T11a,2026-12-26,cla_top_a,route,-68.6,-66249.9,8.9,,0,,23967,top A built again with the root delay chains of BUFx16f_SL; partition branch repeaters every 50 um; port hold of BUFx16f_SL; hold repair with LVT and SLVT cells only; stage figures on the layout tool's extraction before the ECO round; registers 258.4 ps behind the partition pins at FF (placement estimates) against the fast view's 248.8 ps
+T11b,2026-12-26,cla_top_b,route,-87.8,-67518.1,9.7,,0,,27613,top B built as T11a; registers 265.7 ps behind the partition pins at FF (placement estimates)
+S23,2026-12-26,cla_top_a,signoff,-70.8,-57420,-1.8,,,,23967,slack and electrical only on T11a after its ECO round: setup -70.8 ps over 4118 ends (drn_ready); functional hold met; shift hold -1.8 ps on 4 AXI inputs; electrical passes
+S24,2026-12-26,cla_top_b,signoff,-72.0,-89610,6.7,,,,27613,slack and electrical only on T11b after its ECO round: setup -72.0 ps over 4724 ends (drn_ready; link 4450 ends to -47.5 ps); hold met in both modes; electrical passes
+C27,2026-12-26,cla_part,route,,,,,47,,,probe on the final partition (E06): the router's mending pass on the routed design left 63 of its 67 violations in 8 s; a further detailed-route call with off-track spreading 49 in 184 s; five more calls 47 each; a rip-up of 6132 nets around the four crowded places 1862; not adopted (record C27)
+T12a,2026-12-26,cla_top_a,route,-83.5,-11025.7,-1.9,,0,,30324,top A as T11a with the routed trim at most one delay cell ahead of the views' insertion and RVT buffers barred in the layout; stage figures before the ECO round (which repaired hold to +2.9 ps and setup to -59.3 ps); the same DEF in the experiment folder and from the committed flow
+T12b,2026-12-26,cla_top_b,route,-65.9,-9190.4,4.3,,0,,26943,top B as T12a; stage figures before the ECO round (setup -47.3 ps after it, no hold repair)
+S25,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,,,30324,slack and electrical only on T12a after its ECO round: setup -66.8 ps over 2090 ends (drn_ready 53 to -66.8; drn_data into the FIFO 319 to -42.9; link 1374 to -21.8; partition outputs into the top 331 to -24.2); hold met in both modes (+7.2 ps); electrical passes
+S26,2026-12-26,cla_top_b,signoff,-57.6,-9824,3.1,,,,26943,slack and electrical only on T12b after its ECO round: setup -57.6 ps over 974 ends (drn_ready 56; drn_data into the FIFO 442 to -40.0; partition outputs 421 to -34.5; link 50 to -11.4); hold met in both modes (+3.1 ps); electrical passes
+F06,2026-12-26,cla_part+cla_top_a,check,-78.8,-47336.3,-7.3,,,,,flat timing over both levels on the outputs of S20 and S27: SS setup -78.8 ps (4468 ends); hold +2.1 ps at SS and -7.3 ps at FF (126 ends); in shift hold -11.6 ps at SS (34 ends; AXI outputs) and -9.1 ps at FF (215 ends)
+H05,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views from the final layouts of E06 and T12a and T12b after their ECO rounds; minimum clk period at SS 711.9 ps (A) and 708.9 ps (B); clk insertion at SS 724 to 869 ps (A) and 723 to 867 ps (B)
+I05,2026-12-26,cla_top_a+cla_top_b,check,,,,,,,,idle ratios on the final netlists of E06 and T12 with extracted wires: A 0.0399 (no layer) and 0.0398 (paused) at SS and 0.0164 at TT; B 0.0386 and 0.0385 at SS and 0.0163 at TT; limit 0.15 at SS; PASS
