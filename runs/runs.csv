@@ -164,3 +164,7 @@ S26,2026-12-26,cla_top_b,signoff,-57.6,-9824,3.1,,,,26943,slack and electrical o
 F06,2026-12-26,cla_part+cla_top_a,check,-78.8,-47336.3,-7.3,,,,,flat timing over both levels on the outputs of S20 and S27: SS setup -78.8 ps (4468 ends); hold +2.1 ps at SS and -7.3 ps at FF (126 ends); in shift hold -11.6 ps at SS (34 ends; AXI outputs) and -9.1 ps at FF (215 ends)
 H05,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views from the final layouts of E06 and T12a and T12b after their ECO rounds; minimum clk period at SS 711.9 ps (A) and 708.9 ps (B); clk insertion at SS 724 to 869 ps (A) and 723 to 867 ps (B)
 I05,2026-12-26,cla_top_a+cla_top_b,check,,,,,,,,idle ratios on the final netlists of E06 and T12 with extracted wires: A 0.0399 (no layer) and 0.0398 (paused) at SS and 0.0164 at TT; B 0.0386 and 0.0385 at SS and 0.0163 at TT; limit 0.15 at SS; PASS
+S27,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,2,,30324,whole run on T12a without --record: SIGNOFF FAIL only on its record check (cell area, hold, setup and wire length moved from the figures of S21); 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals; IR 1.25% VDD and 1.22% VSS
+S28,2026-12-26,cla_top_b,signoff,-57.6,-9824,3.1,,2,,26943,whole run on T12b with --record: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals; IR 1.32% VDD and 1.15% VSS
+S29,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,,,30324,signoff --only slack routing goals size power bench constrained exceptions --record on T12a: renewed the figures that S27 compared with S21's
+S30,2026-12-26,cla_top_a,signoff,,,,,,,30324,signoff --only placement --record on T12a: renewed the cell area (3689.3 um2)
