@@ -168,3 +168,4 @@ S27,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,2,,30324,whole run on T12a wi
 S28,2026-12-26,cla_top_b,signoff,-57.6,-9824,3.1,,2,,26943,whole run on T12b with --record: SIGNOFF OPEN; 25 checks pass; open drc (the partition's 2 in u_part0) slack levels goals; IR 1.32% VDD and 1.15% VSS
 S29,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,,,30324,signoff --only slack routing goals size power bench constrained exceptions --record on T12a: renewed the figures that S27 compared with S21's
 S30,2026-12-26,cla_top_a,signoff,,,,,,,30324,signoff --only placement --record on T12a: renewed the cell area (3689.3 um2)
+K01,2026-12-26,cla_part+cla_top_a+cla_top_b,ci,,,,,,,,clean-checkout .ci/run of ab4d8cb with an empty HOME: exit 0 in 61 minutes; stage gates pass (top_place -38.9 ps; top_route -83.5 ps and hold -1.9 ps); the final DEF files of the partition and of top A after its ECO round and the routed DEF of top B equal those of the layouts of record

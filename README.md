@@ -35,8 +35,12 @@ partition as at release 1.0 (built at `8d57dfc`, its flow unchanged since),
 both tops by the flow of `8d21762`. Every figure below comes from the runs
 named with it on those layouts. The tops' layouts were built twice, in an
 experiment folder and from the committed flow, and the final DEF files
-were the same byte for byte. The clean-checkout `.ci/run` last ran at
-`8d57dfc` (72 minutes, passed); it has not run on `8d21762`.
+were the same byte for byte. A clean-checkout `.ci/run` of `ab4d8cb` (run K01, the
+flow of `8d21762` with documents and records after it) passed in 61
+minutes and wrote the same DEF files, byte for byte, for the final
+partition, the final top of revision A (after its ECO round) and the routed
+top of revision B (CI runs no ECO round at B). The commits after `ab4d8cb`
+change documents only.
 
 **RTL freeze** is declared at commit `671cb56`. After it, the RTL
 assertions were made to wait for the synchronized reset (the gate-level
@@ -127,10 +131,11 @@ limits, the measured figure and the run that gave it.
   insertion on its two unshared ends at SS, on which the derates of 5% cost
   about 60 ps, and the timer gives the reference pin of an input delay no
   common-path credit (T11). The partition view's minimum period misses by
-  7.9 ps. Hold is met in both modes at both revisions. Flat timing misses
-  hold by 7.3 ps at FF and, in shift, by 11.6 ps at SS on the AXI outputs
-  (F06). Not run: a shorter partition branch, and a register tree with
-  fewer than its 14 levels.
+  7.9 ps. Hold is met in both modes at both revisions. Flat timing (F06)
+  misses setup by 78.8 ps at SS and hold by 7.3 ps at FF, and in shift
+  hold by 11.6 ps at SS (the AXI outputs) and by 9.1 ps at FF (scan, drain
+  and link inputs). Not run: a shorter partition branch, and a register
+  tree with fewer than its 14 levels.
 - **IR margin.** The top's static drop is 1.25% (A) and 1.32% (B) against
   its 1.4%, worst at the root delay chains beside the `clk` port, whose
   SLVT cells stand together there (S27, S28); it was 0.88% and 0.98% in
@@ -145,7 +150,8 @@ limits, the measured figure and the run that gave it.
 - **Release bars.** The partition's mutants are caught at 83.3% by the top
   testbench alone against 85%; the five survivors cannot reach the top's
   ports (verification plan, mutant survivors).
-- **Release runs.** `signoff run --release` ran on each level's final layout of release 1.0 (the tops of T10), and has not run on T12. R02
+- **Release runs.** `signoff run --release` ran on each level's final
+  layout of release 1.0 (the tops of T10), and has not run on T12. R02
   on the partition (`runs/R02_cla_part.txt`) ends SIGNOFF FAIL with 23
   checks passing, and fails the mutant bar above with routing, drc, lvs,
   slack and goals. R03 on revision A (`runs/R03_cla_top_a.txt`) and R04 on
@@ -176,9 +182,9 @@ four-state control-output check, the flow at full size to GDS at both
 levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
 the equivalence proofs of the final netlists (the top's after its ECO
-round). It passed in 72 minutes from a clean checkout on this machine
-(commit `8d57dfc`, while sign-off runs shared the machine), and wrote the
-same final DEF files as the layouts of this release.
+round). It passed in 61 minutes from a clean checkout on this machine
+(commit `ab4d8cb`), and wrote the same final DEF files as the layouts of
+record.
 
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage
 and sizing rounds and the top's ECO round, runs
