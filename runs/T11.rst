@@ -149,3 +149,39 @@ What stays
 
 The shortest insertion that the partition branch allows, and a top register
 tree with fewer levels than its 14, are the next steps; neither was run.
+
+Trials after T12
+================
+
+Two single changes were tried on revision A, each built from the
+floorplan in an experiment folder and judged by ``signoff run --only
+slack,electrical`` after its ECO round. Neither was adopted; the layouts of
+record stay those of T12.
+
+.. table:: Trials on revision A against T12a (S25)
+
+   ==================================  ============  =============  ============
+   Figure                              T12a (S25)    T12t1          T12t2
+   ==================================  ============  =============  ============
+   change                              none          branch         port hold
+                                                     repeaters      margin at FF
+                                                     70 um apart    10 ps
+   setup at SS (ps)                    -66.8         -59.3          -51.5
+   setup ends missing                  2,090         1,493          2,544
+   setup, sum of misses (ns)           13.8          17.3           27.5
+   worst hold (ps)                     +7.2          +1.2           -0.8 at FF
+   ==================================  ============  =============  ============
+
+- **T12t1, repeaters 70 um apart** (21 in place of 25): the registers
+  trailed the partition pins by 262.2 ps at FF against 270.6 ps (placement
+  estimates), so the link kept less hold margin, and the sum of the setup
+  misses grew although the worst miss and the count fell.
+- **T12t2, a port hold margin of 10 ps at FF**: ``drn_ready`` lost its
+  worst miss (171 input port hold buffers in place of 240), the worst
+  setup moved to the partitions' ``drn_data`` into the FIFO macros, and
+  ``drn_ready`` missed hold at FF by 0.8 ps into one FIFO macro's write
+  enable; flat timing was not run on it.
+
+Neither gives a layout that is better on every figure, and each was one
+run on one revision, so the difference in the sum of the misses may be as
+much the route's as the change's.

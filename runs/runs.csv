@@ -169,3 +169,7 @@ S28,2026-12-26,cla_top_b,signoff,-57.6,-9824,3.1,,2,,26943,whole run on T12b wit
 S29,2026-12-26,cla_top_a,signoff,-66.8,-13760,7.2,,,,30324,signoff --only slack routing goals size power bench constrained exceptions --record on T12a: renewed the figures that S27 compared with S21's
 S30,2026-12-26,cla_top_a,signoff,,,,,,,30324,signoff --only placement --record on T12a: renewed the cell area (3689.3 um2)
 K01,2026-12-26,cla_part+cla_top_a+cla_top_b,ci,,,,,,,,clean-checkout .ci/run of ab4d8cb with an empty HOME: exit 0 in 61 minutes; stage gates pass (top_place -38.9 ps; top_route -83.5 ps and hold -1.9 ps); the final DEF files of the partition and of top A after its ECO round and the routed DEF of top B equal those of the layouts of record
+T12t1,2026-12-26,cla_top_a,route,,,,,0,,,trial on T12a with the partition branch's repeaters 70 um apart (21 buffers); registers 262.2 ps behind the partition pins at FF (placement estimates); not adopted
+S31,2026-12-26,cla_top_a,signoff,-59.3,-17330,1.2,,,,,slack and electrical only on T12t1 after its ECO round: setup -59.3 ps over 1493 ends; hold met (+1.2 ps); electrical passes
+T12t2,2026-12-26,cla_top_a,route,,,,,0,,,trial on T12a with the port hold margin at FF lowered from 25 to 10 ps (171 input port hold buffers against 240); not adopted
+S32,2026-12-26,cla_top_a,signoff,-51.5,-27500,-0.8,,,,,slack and electrical only on T12t2 after its ECO round: setup -51.5 ps over 2544 ends (worst the partitions' drn_data into the FIFO macros); hold -0.8 ps at FF on drn_ready into one FIFO macro's write enable; electrical passes

@@ -134,7 +134,10 @@ limits, the measured figure and the run that gave it.
   7.9 ps. Hold is met in both modes at both revisions. Flat timing (F06)
   misses setup by 78.8 ps at SS and hold by 7.3 ps at FF, and in shift
   hold by 11.6 ps at SS (the AXI outputs) and by 9.1 ps at FF (scan, drain
-  and link inputs). Not run: a shorter partition branch, and a register
+  and link inputs). Two single trials after T12, repeaters 70 um apart
+  on the partition branch and a port hold margin of 10 ps at FF, were not
+  adopted (T11: the first grew the sum of the misses and thinned the hold
+  margin to 1.2 ps, the second missed hold by 0.8 ps). Not run: a register
   tree with fewer than its 14 levels.
 - **IR margin.** The top's static drop is 1.25% (A) and 1.32% (B) against
   its 1.4%, worst at the root delay chains beside the `clk` port, whose
