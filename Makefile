@@ -6,6 +6,7 @@ include tools/flow.mk
 -include flow/cla_top/top.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
+include flow/eco/mend.mk
 
 .DEFAULT_GOAL := all
 
@@ -187,9 +188,9 @@ endef
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_TREE  := $(if $(filter 6_final 5_route,$(PART_VIEW_STAGE)),1,0)
 
-# The final views come from the layout after its Vt recovery and its sizing
-# rounds
-PART_VIEW_SOURCE ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(SIZE_PART_LAST),$(PART_STAGE_DIR))
+# The final views come from the layout after its Vt recovery, its sizing
+# rounds and its route mend
+PART_VIEW_SOURCE ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_LAST),$(PART_STAGE_DIR))
 PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef

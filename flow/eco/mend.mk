@@ -1,0 +1,100 @@
+# ===========================================================================
+# mend.mk  Route mend of the partition's routed database
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Route mend of the partition
+# ---------------------------------------------------------------------------
+
+# The sizing rounds' reroutes leave a few dozen router violations where the
+# wires crowd (67 after the second round of run E06, 42 of them M6 shorts
+# over the pin edges of the middle macros). Further router calls on the
+# whole database kept 47 of them and a rip-up of the 6,132 nets whose boxes
+# met the crowded places left 1,862 (run C27). The stage takes up the nets
+# with wire within MEND_RADIUS_UM of a violation, on any layer, and routes
+# them again around the rest; it changes no cell. It is taken back where
+# its router leaves more violations than its input's, or a net without wire.
+# An input without violations passes through unchanged.
+MEND_RADIUS_UM ?= 0.3
+MEND_PART_DIR  := $(ECO_PART_STAGE_DIR)_mend
+MEND_FILES      = flow/eco/route_mend.tcl flow/eco/mend_nets.py flow/eco/mend_check.py flow/eco/mend.mk
+
+# The partition's last stage: the source of its views and of its final
+# netlist's proof
+PART_LAST := $(MEND_PART_DIR)
+
+mend-part: $(MEND_PART_DIR)/6_final.gds
+
+$(SIZE_PART_LAST)/reports/eco_route_drc.rpt: $(SIZE_PART_LAST)/6_final.gds
+
+$(MEND_PART_DIR)/mend.sha256: $(SIZE_PART_LAST)/6_final.gds FORCE
+	@mkdir -p $(MEND_PART_DIR)
+	@$(STAMP) $@ $(SIZE_PART_LAST)/6_1_fill.odb $(SIZE_PART_LAST)/6_1_fill.sdc $(SIZE_PART_LAST)/6_final.def \
+	    $(SIZE_PART_LAST)/reports/eco_route_drc.rpt $(PART_SDC) $(PART_CONFIG) $(MEND_FILES) -- \
+	    $(STAGE_SETTINGS) "$(MEND_RADIUS_UM)"
+
+$(MEND_PART_DIR)/6_final.gds: $(MEND_PART_DIR)/mend.sha256
+	mkdir -p $(MEND_PART_DIR)/logs
+	cp -r $(SIZE_PART_LAST)/objects $(SIZE_PART_LAST)/reports $(MEND_PART_DIR)/
+	rm -f $(MEND_PART_DIR)/reports/figures_6_final.txt $(MEND_PART_DIR)/reports/final.png
+	cp $(SIZE_PART_LAST)/6_1_fill.sdc $(MEND_PART_DIR)/6_1_fill.sdc
+	@before=$$(grep -c "^violation type" $(SIZE_PART_LAST)/reports/eco_route_drc.rpt || true); \
+	if [ "$$before" = 0 ]; then \
+	    echo "mend-part: the input has no router violation and passes through"; \
+	    cp $(SIZE_PART_LAST)/6_1_fill.odb $(SIZE_PART_LAST)/6_final.odb $(SIZE_PART_LAST)/6_final.def \
+	       $(SIZE_PART_LAST)/6_final.v $(SIZE_PART_LAST)/6_final.gds $(MEND_PART_DIR)/; \
+	    exit 0; \
+	fi; \
+	set -e; \
+	python3 flow/eco/mend_nets.py $(MEND_RADIUS_UM) $(SIZE_PART_LAST)/reports/eco_route_drc.rpt \
+	    $(SIZE_PART_LAST)/6_final.def > $(MEND_PART_DIR)/mend_nets.txt; \
+	$(ORFS) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(MEND_PART_DIR)/mend_settings.txt; \
+	setting() { sed -n "s/^$$1: //p" $(MEND_PART_DIR)/mend_settings.txt; }; \
+	MEND_INPUT_ODB=$(SIZE_PART_LAST)/6_1_fill.odb MEND_OUTPUT_ODB=$(MEND_PART_DIR)/6_1_fill.odb \
+	MEND_REPORTS_DIR=$(MEND_PART_DIR)/reports MEND_NETS=$(MEND_PART_DIR)/mend_nets.txt MEND_SDC=$(PART_SDC) \
+	MEND_PLATFORM_DIR="$$(setting PLATFORM_DIR)" MEND_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" \
+	MEND_FAST_LIBS="$$(setting FAST_LIB_FILES)" MEND_FILL_CELLS="$$(setting FILL_CELLS)" \
+	MEND_RCX_RULES="$$(setting RCX_RULES)" MEND_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" \
+	MEND_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
+	$(PNR_BATCH) flow/eco/route_mend.tcl > $(MEND_PART_DIR)/logs/mend.log 2>&1 || { tail -20 $(MEND_PART_DIR)/logs/mend.log; exit 1; }; \
+	python3 flow/eco/mend_check.py $(MEND_PART_DIR)/logs/mend.log $(SIZE_PART_LAST)/reports/eco_route_drc.rpt \
+	    $(MEND_PART_DIR)/reports/mend_route_drc.rpt > $(MEND_PART_DIR)/reports/mend_record.txt \
+	    || { cat $(MEND_PART_DIR)/reports/mend_record.txt; exit 1; }; \
+	cat $(MEND_PART_DIR)/reports/mend_record.txt; \
+	$(ORFS) WORK_HOME=$(abspath $(MEND_PART_DIR)) RESULTS_DIR=$(abspath $(MEND_PART_DIR)) LOG_DIR=$(abspath $(MEND_PART_DIR))/logs \
+	    REPORTS_DIR=$(abspath $(MEND_PART_DIR))/reports OBJECTS_DIR=$(abspath $(MEND_PART_DIR))/objects do-6_report do-gds
+	mkdir -p $(PART_FINAL_DIR)
+	cp $(MEND_PART_DIR)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+	cp $(MEND_PART_DIR)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+	cp $(MEND_PART_DIR)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+	cp $(MEND_PART_DIR)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
+
+$(MEND_PART_DIR)/6_final.odb $(MEND_PART_DIR)/6_final.v $(MEND_PART_DIR)/6_final.def: $(MEND_PART_DIR)/6_final.gds
+
+# The guard refuses each bad copy of a good log and a report with more
+# violations than the input's
+MEND_CHECK_DIR ?= build/eco/mend_faults
+
+.PHONY: mend-part check-mend-faults
+check-mend-faults: $(MEND_PART_DIR)/6_final.gds
+	@mkdir -p $(MEND_CHECK_DIR)
+	@log=$(MEND_PART_DIR)/logs/mend.log; before=$(SIZE_PART_LAST)/reports/eco_route_drc.rpt; \
+	after=$(MEND_PART_DIR)/reports/mend_route_drc.rpt; missed=0; \
+	python3 flow/eco/mend_check.py $$log $$before $$after > /dev/null || { echo "check-mend-faults: the good log is refused"; exit 1; }; \
+	grep -v "^mend: done" $$log > $(MEND_CHECK_DIR)/no_done.log; \
+	sed 's/^mend: slow setup_wns_ps .*/mend: slow setup_wns_ps nan/' $$log > $(MEND_CHECK_DIR)/bad_number.log; \
+	sed 's/^mend: router_violations .*/mend: router_violations 999/' $$log > $(MEND_CHECK_DIR)/wrong_count.log; \
+	sed 's/^mend: nets_without_wire .*/mend: nets_without_wire 3/' $$log > $(MEND_CHECK_DIR)/open_net.log; \
+	for bad in no_done bad_number wrong_count open_net; do \
+	    if python3 flow/eco/mend_check.py $(MEND_CHECK_DIR)/$$bad.log $$before $$after > $(MEND_CHECK_DIR)/$$bad.out; then \
+	        echo "missed  $$bad"; missed=$$((missed + 1)); \
+	    else echo "caught  $$bad: $$(tail -1 $(MEND_CHECK_DIR)/$$bad.out)"; fi; \
+	done; \
+	{ cat $$after; for i in 1 2 3 4 5 6 7 8 9 10; do printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M6\n'; done; \
+	  cat $$before; } > $(MEND_CHECK_DIR)/worse.rpt; \
+	sed "s/^mend: router_violations .*/mend: router_violations $$(grep -c '^violation type' $(MEND_CHECK_DIR)/worse.rpt)/" $$log > $(MEND_CHECK_DIR)/worse.log; \
+	if python3 flow/eco/mend_check.py $(MEND_CHECK_DIR)/worse.log $$before $(MEND_CHECK_DIR)/worse.rpt > $(MEND_CHECK_DIR)/worse.out; then \
+	    echo "missed  worse"; missed=$$((missed + 1)); \
+	else echo "caught  worse: $$(tail -1 $(MEND_CHECK_DIR)/worse.out)"; fi; \
+	[ $$missed -eq 0 ]
+
