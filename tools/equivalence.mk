@@ -56,7 +56,7 @@ $(EQUIV_PART_LAYOUT_NETLISTS) $(EQUIV_TOP_LAYOUT_NETLISTS): %.v: %.odb
 # ---------------------------------------------------------------------------
 
 EQUIV_PART_DIR     := $(EQUIV_BUILD)/part
-EQUIV_PART_NETLIST ?= $(SIZE_PART_LAST)/6_final.v
+EQUIV_PART_NETLIST ?= $(PART_LAST)/6_final.v
 EQUIV_PART_STAGES  ?= $(PART_SYNTH_DIR)/stages
 EQUIV_PART_HINTS   ?= $(PART_SYNTH_DIR)/hints
 EQUIV_PART_LIBRARY  = $(call equiv_libraries,$(PART_VT_ORDER),$(PART_MACROS))
