@@ -17,11 +17,12 @@
 # An input without violations passes through unchanged.
 MEND_RADIUS_UM ?= 0.3
 MEND_PART_DIR  := $(ECO_PART_STAGE_DIR)_mend
+MEND_VT_DIR    := $(ECO_PART_STAGE_DIR)_mend_vt
 MEND_FILES      = flow/eco/route_mend.tcl flow/eco/mend_nets.py flow/eco/mend_check.py flow/eco/mend.mk
 
-# The partition's last stage: the source of its views and of its final
-# netlist's proof
-PART_LAST := $(MEND_PART_DIR)
+# The partition's last stage, the Vt pass after the mend below: the source
+# of its views and of its final netlist's proof
+PART_LAST := $(MEND_VT_DIR)
 
 mend-part: $(MEND_PART_DIR)/6_final.gds
 
@@ -98,3 +99,46 @@ check-mend-faults: $(MEND_PART_DIR)/6_final.gds
 	else echo "caught  worse: $$(tail -1 $(MEND_CHECK_DIR)/worse.out)"; fi; \
 	[ $$missed -eq 0 ]
 
+
+# ---------------------------------------------------------------------------
+# Vt pass after the mend
+# ---------------------------------------------------------------------------
+
+# The mend's reroute lengthened some of the nets that it took up, among
+# them read words into the sum registers, and the partition's setup went
+# from -7.9 ps over 16 ends (S20) to -35.5 ps over 50 (S33). A third
+# sizing round on the mended layout left 31 router violations, and a mend
+# after it 5,805 (run M01), so the setup is won back without new wires: the
+# Vt stage's script swaps the cells of the failing paths to their SLVT twins
+# and the SLVT cells with slack to spare back to LVT, on the same footprint.
+$(MEND_PART_DIR)/6_1_fill.odb $(MEND_PART_DIR)/6_1_fill.sdc: $(MEND_PART_DIR)/6_final.gds
+
+$(MEND_VT_DIR)/vt.sha256: $(MEND_PART_DIR)/6_final.gds FORCE
+	@mkdir -p $(MEND_VT_DIR)
+	@$(STAMP) $@ $(MEND_PART_DIR)/6_1_fill.odb $(MEND_PART_DIR)/6_1_fill.sdc $(PART_SDC) $(PART_CONFIG) \
+	    flow/eco/vt_recover.tcl flow/eco/mend.mk -- $(STAGE_SETTINGS) "$(VT_TARGET_PCT) $(VT_MIN_SLACK_PS) $(VT_HOLD_KEEP_PS)"
+
+$(MEND_VT_DIR)/6_final.odb $(MEND_VT_DIR)/6_final.v $(MEND_VT_DIR)/6_final.def: $(MEND_VT_DIR)/6_final.gds
+$(MEND_VT_DIR)/6_final.gds: $(MEND_VT_DIR)/vt.sha256
+	mkdir -p $(MEND_VT_DIR)/logs
+	cp -r $(MEND_PART_DIR)/objects $(MEND_PART_DIR)/reports $(MEND_VT_DIR)/
+	rm -f $(MEND_VT_DIR)/reports/figures_6_final.txt $(MEND_VT_DIR)/reports/final.png
+	cp $(MEND_PART_DIR)/6_1_fill.sdc $(MEND_VT_DIR)/6_1_fill.sdc
+	$(ORFS) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(MEND_VT_DIR)/vt_settings.txt
+	setting() { sed -n "s/^$$1: //p" $(MEND_VT_DIR)/vt_settings.txt; }; \
+	ECO_INPUT_ODB=$(MEND_PART_DIR)/6_1_fill.odb ECO_OUTPUT_ODB=$(MEND_VT_DIR)/6_1_fill.odb ECO_SPEF= \
+	ECO_REPORTS_DIR=$(MEND_VT_DIR)/reports ECO_SDC=$(PART_SDC) ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" \
+	ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" \
+	ECO_RCX_RULES="$$(setting RCX_RULES)" ECO_FILL_CELLS="$$(setting FILL_CELLS)" \
+	VT_TARGET_PCT=$(VT_TARGET_PCT) VT_MIN_SLACK_PS=$(VT_MIN_SLACK_PS) VT_HOLD_KEEP_PS=$(VT_HOLD_KEEP_PS) \
+	$(PNR_BATCH) flow/eco/vt_recover.tcl > $(MEND_VT_DIR)/logs/vt.log 2>&1 || (tail -20 $(MEND_VT_DIR)/logs/vt.log; exit 1)
+	@grep "^vt:" $(MEND_VT_DIR)/logs/vt.log
+	@test "$$(grep '^vt:' $(MEND_VT_DIR)/logs/vt.log | tail -1)" = "vt: done"
+	$(ORFS) WORK_HOME=$(abspath $(MEND_VT_DIR)) RESULTS_DIR=$(abspath $(MEND_VT_DIR)) \
+	    LOG_DIR=$(abspath $(MEND_VT_DIR))/logs REPORTS_DIR=$(abspath $(MEND_VT_DIR))/reports \
+	    OBJECTS_DIR=$(abspath $(MEND_VT_DIR))/objects do-6_report do-gds
+	mkdir -p $(PART_FINAL_DIR)
+	cp $(MEND_VT_DIR)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+	cp $(MEND_VT_DIR)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+	cp $(MEND_VT_DIR)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+	cp $(MEND_VT_DIR)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
