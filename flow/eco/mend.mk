@@ -18,11 +18,12 @@
 MEND_RADIUS_UM ?= 0.3
 MEND_PART_DIR  := $(ECO_PART_STAGE_DIR)_mend
 MEND_VT_DIR    := $(ECO_PART_STAGE_DIR)_mend_vt
+LENGTH_DIR     := $(ECO_PART_STAGE_DIR)_length
 MEND_FILES      = flow/eco/route_mend.tcl flow/eco/mend_nets.py flow/eco/mend_check.py flow/eco/mend.mk
 
-# The partition's last stage, the Vt pass after the mend below: the source
-# of its views and of its final netlist's proof
-PART_LAST := $(MEND_VT_DIR)
+# The partition's last stage, the length repair after the mend and its Vt
+# pass below: the source of its views and of its final netlist's proof
+PART_LAST := $(LENGTH_DIR)
 
 mend-part: $(MEND_PART_DIR)/6_final.gds
 
@@ -142,3 +143,65 @@ $(MEND_VT_DIR)/6_final.gds: $(MEND_VT_DIR)/vt.sha256
 	cp $(MEND_VT_DIR)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
 	cp $(MEND_VT_DIR)/6_final.v $(PART_FINAL_DIR)/cla_part.v
 	cp $(MEND_VT_DIR)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
+
+# ---------------------------------------------------------------------------
+# Length repair after the Vt pass
+# ---------------------------------------------------------------------------
+
+# After the Vt pass the partition still missed setup by -39.1 ps on the
+# layout tool's extraction, on read words whose nets the mend had made 20
+# to 45 um longer. The nets of the failing paths that the mend lengthened
+# by more than LENGTH_GROWTH_UM are routed again, each bounded at
+# LENGTH_FACTOR times its length before the mend (run M01: 6 nets, -39.1
+# to -23.1 ps, no router violation). The mend's guard takes the stage back
+# where it leaves a router violation or a net without wire.
+LENGTH_GROWTH_UM ?= 5
+LENGTH_FACTOR    ?= 1.05
+LENGTH_PATHS     ?= 500
+LENGTH_FILES      = flow/eco/length_repair.tcl flow/eco/grown_nets.py flow/eco/mend_check.py flow/eco/mend.mk
+
+$(MEND_VT_DIR)/6_1_fill.odb $(MEND_VT_DIR)/6_1_fill.sdc: $(MEND_VT_DIR)/6_final.gds
+$(MEND_PART_DIR)/6_final.def $(MEND_PART_DIR)/mend_nets.txt $(MEND_PART_DIR)/reports/mend_route_drc.rpt: $(MEND_PART_DIR)/6_final.gds
+
+$(LENGTH_DIR)/length.sha256: $(MEND_VT_DIR)/6_final.gds FORCE
+	@mkdir -p $(LENGTH_DIR)
+	@$(STAMP) $@ $(MEND_VT_DIR)/6_1_fill.odb $(MEND_VT_DIR)/6_1_fill.sdc $(MEND_PART_DIR)/6_final.def \
+	    $(SIZE_PART_LAST)/6_final.def $(PART_SDC) $(PART_CONFIG) $(LENGTH_FILES) -- \
+	    $(STAGE_SETTINGS) "$(LENGTH_GROWTH_UM) $(LENGTH_FACTOR) $(LENGTH_PATHS)"
+
+$(LENGTH_DIR)/6_final.odb $(LENGTH_DIR)/6_final.v $(LENGTH_DIR)/6_final.def: $(LENGTH_DIR)/6_final.gds
+$(LENGTH_DIR)/6_final.gds: $(LENGTH_DIR)/length.sha256
+	mkdir -p $(LENGTH_DIR)/logs
+	cp -r $(MEND_VT_DIR)/objects $(MEND_VT_DIR)/reports $(LENGTH_DIR)/
+	rm -f $(LENGTH_DIR)/reports/figures_6_final.txt $(LENGTH_DIR)/reports/final.png $(LENGTH_DIR)/reports/mend_route_drc.rpt
+	cp $(MEND_VT_DIR)/6_1_fill.sdc $(LENGTH_DIR)/6_1_fill.sdc
+	@set -e; \
+	if [ -f $(MEND_PART_DIR)/mend_nets.txt ]; then \
+	    python3 flow/eco/grown_nets.py $(LENGTH_GROWTH_UM) $(MEND_PART_DIR)/mend_nets.txt $(SIZE_PART_LAST)/6_final.def \
+	        $(MEND_PART_DIR)/6_final.def > $(LENGTH_DIR)/grown_nets.txt; \
+	else \
+	    echo "length-part: the mend routed no net again"; : > $(LENGTH_DIR)/grown_nets.txt; \
+	fi; \
+	$(ORFS) $(addprefix print-,$(ECO_FLOW_SETTINGS)) > $(LENGTH_DIR)/length_settings.txt; \
+	setting() { sed -n "s/^$$1: //p" $(LENGTH_DIR)/length_settings.txt; }; \
+	MEND_INPUT_ODB=$(MEND_VT_DIR)/6_1_fill.odb MEND_OUTPUT_ODB=$(LENGTH_DIR)/6_1_fill.odb \
+	MEND_REPORTS_DIR=$(LENGTH_DIR)/reports LENGTH_GROWN=$(LENGTH_DIR)/grown_nets.txt MEND_SDC=$(PART_SDC) \
+	LENGTH_FACTOR=$(LENGTH_FACTOR) LENGTH_PATHS=$(LENGTH_PATHS) \
+	MEND_PLATFORM_DIR="$$(setting PLATFORM_DIR)" MEND_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" \
+	MEND_FAST_LIBS="$$(setting FAST_LIB_FILES)" MEND_FILL_CELLS="$$(setting FILL_CELLS)" \
+	MEND_RCX_RULES="$$(setting RCX_RULES)" MEND_MIN_LAYER="$$(setting MIN_ROUTING_LAYER)" \
+	MEND_MAX_LAYER="$$(setting MAX_ROUTING_LAYER)" \
+	$(PNR_BATCH) flow/eco/length_repair.tcl > $(LENGTH_DIR)/logs/length.log 2>&1 || { tail -20 $(LENGTH_DIR)/logs/length.log; exit 1; }; \
+	grep "^length:" $(LENGTH_DIR)/logs/length.log; \
+	before=$(MEND_PART_DIR)/reports/mend_route_drc.rpt; [ -f $$before ] || before=$(SIZE_PART_LAST)/reports/eco_route_drc.rpt; \
+	python3 flow/eco/mend_check.py $(LENGTH_DIR)/logs/length.log $$before $(LENGTH_DIR)/reports/mend_route_drc.rpt \
+	    > $(LENGTH_DIR)/reports/length_record.txt || { cat $(LENGTH_DIR)/reports/length_record.txt; exit 1; }; \
+	cat $(LENGTH_DIR)/reports/length_record.txt
+	$(ORFS) WORK_HOME=$(abspath $(LENGTH_DIR)) RESULTS_DIR=$(abspath $(LENGTH_DIR)) \
+	    LOG_DIR=$(abspath $(LENGTH_DIR))/logs REPORTS_DIR=$(abspath $(LENGTH_DIR))/reports \
+	    OBJECTS_DIR=$(abspath $(LENGTH_DIR))/objects do-6_report do-gds
+	mkdir -p $(PART_FINAL_DIR)
+	cp $(LENGTH_DIR)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+	cp $(LENGTH_DIR)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+	cp $(LENGTH_DIR)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+	cp $(LENGTH_DIR)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
