@@ -12,7 +12,8 @@
 # before and after in um), bounds each at LENGTH_FACTOR times its length
 # before the mend, and routes them again. It changes no cell. It prints
 # its figures as the mend does, so that the mend's guard takes the stage
-# back where it leaves a router violation or a net without wire.
+# back where it leaves a router violation or a net without wire. Ends that
+# then miss hold take slower Vt twins on their paths, with no wire moved.
 
 set platform $::env(MEND_PLATFORM_DIR)
 set reports  $::env(MEND_REPORTS_DIR)
@@ -109,10 +110,73 @@ record nets_without_wire $open_nets
 
 filler_placement $::env(MEND_FILL_CELLS)
 global_connect
+extracted length_after
+
+# ---------------------------------------------------------------------------
+# Hold by Vt
+# ---------------------------------------------------------------------------
+
+# Ends with less than LENGTH_HOLD_MARGIN_PS of hold slack at the fast
+# corner take a slower Vt twin (SLVT to
+# LVT, LVT to RVT) on a data cell of their worst path, one cell a round,
+# where the cell's output keeps LENGTH_HOLD_SETUP_PS of setup slack at the
+# slow corner. The twin has the same footprint and pins, so no wire moves.
+proc vt_slower {master_name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master_name]} {
+            return [string range $master_name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+# The bounds stand here, since the stage's settings in the make file name
+# only the length repair: a hold margin of 5 ps, 30 ps of setup slack kept,
+# at most 8 rounds. Sign-off run S35 read -1.0 ps of hold at FF on two
+# ingress registers behind SLVT hold cells after the Vt pass and the length
+# repair, where this stage's extraction read +0.5 ps.
+foreach {name value} {LENGTH_HOLD_MARGIN_PS 5 LENGTH_HOLD_SETUP_PS 30 LENGTH_HOLD_ROUNDS 8} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
+}
+set db [ord::get_db]
+set swaps 0
+for {set round 0} {$round < $::env(LENGTH_HOLD_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner fast -slack_max $::env(LENGTH_HOLD_MARGIN_PS) \
+                   -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set swapped_round 0
+    foreach path $paths {
+        set best ""
+        set best_slack -1e9
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+            set twin_name [vt_slower [$master getName]]
+            if {$twin_name eq ""} continue
+            set twin [$db findMaster $twin_name]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup] || $setup < $::env(LENGTH_HOLD_SETUP_PS)} continue
+            if {$setup > $best_slack} { set best_slack $setup; set best [list $inst $twin] }
+        }
+        if {$best eq ""} continue
+        lassign $best inst twin
+        puts "length: hold, [$inst getName] [[$inst getMaster] getName] to [$twin getName] (setup slack [format %.1f $best_slack] ps)"
+        $inst swapMaster $twin
+        incr swaps
+        incr swapped_round
+    }
+    if {$swapped_round == 0} break
+}
+puts [format "length: hold, %d Vt swaps, fast hold WNS %.1f ps" $swaps [worst_slack -min -corner fast]]
+
 write_db $::env(MEND_OUTPUT_ODB)
 record output $::env(MEND_OUTPUT_ODB)
-
-extracted length_after
 record parasitics extraction
 foreach corner {slow fast} {
     record $corner setup_wns_ps [format %.1f [worst_slack -max -corner $corner]]
