@@ -13,13 +13,13 @@ cla_part,core_area_um2,40855.7
 cla_part,die_area_um2,41248.6
 cla_part,excepted_endpoints,0
 cla_part,exceptions,4
-cla_part,hold_slack_ns,0.000921
+cla_part,hold_slack_ns,0.001841
 cla_part,period_ns,0.6734
-cla_part,power_mw,96.3034
-cla_part,setup_slack_ns,-0.007871
+cla_part,power_mw,96.2957
+cla_part,setup_slack_ns,-0.012212
 cla_part,synth_cells,29437
 cla_part,timed_endpoints,45618
-cla_part,wire_length_um,1.23367e+06
+cla_part,wire_length_um,1.2264e+06
 cla_top_a,bench_drain_latency_cycles,11
 cla_top_a,bench_idle_nolayer_end_ns,5531.88
 cla_top_a,bench_idle_nolayer_start_ns,4531.88
