@@ -195,9 +195,10 @@ PART_VIEW_DIR   ?= $(PART_BUILD)/views
 
 views-part: $(PART_VIEW_DIR)/cla_part.lef
 
-# The layout tool keeps no parasitics of a route with shorts, so views of a
-# routed stage read those of the open extractor, as the partition's Vt stage
-# does
+# Views of a routed stage read the open extractor's parasitics, which put
+# the final partition's mean register arrival within 0.1 ps of sign-off's
+# extraction (P05); the layout tool's extraction of the clean route put it
+# 5.0 ps later (P06)
 PART_VIEW_SPEF := $(if $(filter 1,$(PART_VIEW_TREE)),$(PART_VIEW_DIR)/layout.spef)
 
 $(PART_VIEW_DIR)/views.sha256: $(PART_VIEW_SOURCE)/$(PART_VIEW_STAGE).odb FORCE

@@ -23,18 +23,19 @@ if {$::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 if {$::env(CLOCK_TREE_BUILT)} {
-    # An unclean route is refused by extraction, and reads the open
-    # extractor's parasitics of the same layout (VIEW_SPEF) where given; on
-    # global route estimates the view put the mean register arrival 10.6 ps
-    # later than extraction (check run P03)
-    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-        if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-            puts "views: extraction refused ($message), parasitics read from $::env(VIEW_SPEF)"
-            read_spef $::env(VIEW_SPEF)
-        } else {
-            puts "views: extraction refused ($message), global route estimates used"
-            estimate_parasitics -global_routing
-        }
+    # The views read the open extractor's parasitics of the same layout
+    # (VIEW_SPEF) where given, the extractor that the hand-off uses: on the
+    # final partition they put the mean register arrival within 0.1 ps of
+    # sign-off's extraction (check run P05), where the layout tool's
+    # extraction put it 5.0 ps later (P06). Without them the layout tool
+    # extracts; an unclean route, which it refuses, takes global route
+    # estimates, which put the mean 10.6 ps later than extraction (P03).
+    if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+        puts "views: parasitics read from $::env(VIEW_SPEF)"
+        read_spef $::env(VIEW_SPEF)
+    } elseif {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        puts "views: extraction refused ($message), global route estimates used"
+        estimate_parasitics -global_routing
     } else {
         # Timing reads the extracted wires only from a SPEF
         set spef [file rootname $::env(VIEW_LIB)].spef
