@@ -267,7 +267,15 @@ register), and the check passes. After the partition's two sizing rounds
 (E04, E06; check run P05, with the SS extraction of sign-off run S17) the
 layout's mean over 9,110 registers is 390.14 ps and the view's 390.20 ps,
 and every port register still lies within 30 ps (worst -24.7 ps, an
-ingress register).
+ingress register). After the route mend, its Vt pass and the length repair
+(record M01; check run P06, with the SS extraction of sign-off run S36)
+the route is clean, and views taken from the layout tool's extraction put
+the mean at 395.00 ps against the layout's 390.01 ps, 5.0 ps later; every
+port register still lay within 30 ps of both (worst -24.5 ps from the
+layout's mean and -29.5 ps from the view's, an ingress register). The views
+keep the open extractor's parasitics for that reason: their mean is 390.10 ps,
+0.09 ps after the layout's, and the worst port register lies -24.6 ps from
+it (check run P07), so the check passes.
 
 .. table:: Port register offsets at SS, final layout of run C20 (P03)
 

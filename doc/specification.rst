@@ -453,21 +453,24 @@ given below as its timing views state it, at zero input slew. The mean is
 the midpoint of early and late arrival averaged over every register, which
 the port budgets count from and which the views step writes beside each
 view. The top's tree is balanced to that mean. The views' own
-``max_clock_tree_path`` is the latest register and lies 31 to 42 ps past
+``max_clock_tree_path`` is the latest register and lies 32 to 43 ps past
 the mean. The tree is built of ``BUFx12f`` cells with wires priced on M5.
 These figures come from the views of the final partition (the route of run
-C20 after its Vt stage V03 and its sizing rounds E04 and E06), timed on the
-open extractor's parasitics of its DEF. The route is not clean, and those
-parasitics take its shorts as they stand, so the figures are estimates.
+C20 after its Vt stage V03, its sizing rounds E04 and E06, and the route
+mend, Vt pass and length repair of record M01), timed on the open
+extractor's parasitics of its DEF, which put the mean at 390.1 ps at SS
+against 390.01 ps by sign-off's extraction (S36). The layout tool's own
+extraction, which takes the route now that it is clean, put it 5.0 ps
+later (check run P06), so the views keep the open extractor.
 
 .. table:: Partition clock arrival, rising edge
 
    ==========  ==========  ===================  ===================
    Corner      Mean (ps)   Earliest (ps)        Latest (ps)
    ==========  ==========  ===================  ===================
-   SS          390.2       342.7                432.0
-   TT          299.2       262.4                333.1
-   FF          248.8       217.6                279.4
+   SS          390.1       342.5                433.4
+   TT          299.1       262.2                334.1
+   FF          248.7       217.4                280.3
    ==========  ==========  ===================  ===================
 
 7.2 Resets

@@ -173,3 +173,34 @@ T12t1,2026-12-26,cla_top_a,route,,,,,0,,,trial on T12a with the partition branch
 S31,2026-12-26,cla_top_a,signoff,-59.3,-17330,1.2,,,,,slack and electrical only on T12t1 after its ECO round: setup -59.3 ps over 1493 ends; hold met (+1.2 ps); electrical passes
 T12t2,2026-12-26,cla_top_a,route,,,,,0,,,trial on T12a with the port hold margin at FF lowered from 25 to 10 ps (171 input port hold buffers against 240); not adopted
 S32,2026-12-26,cla_top_a,signoff,-51.5,-27500,-0.8,,,,,slack and electrical only on T12t2 after its ECO round: setup -51.5 ps over 2544 ends (worst the partitions' drn_data into the FIFO macros); hold -0.8 ps at FF on drn_ready into one FIFO macro's write enable; electrical passes
+M01,2026-12-26,cla_part,eco,,,,,0,,,route mend probes on the final partition of E06 (67 router violations): the 103 nets of the violations 56; with M6 capacity cut around them global route stopped; the 1006 nets with wire within 0.3 um of a violation 0 in 261 s; wires off track 56; M5 strips over the pin edges 5273; timing-driven global route 41; those nets first 661; critical neighbours kept 41 and 45; probe b2 adopted as the route mend stage (record M01)
+M01m,2026-12-26,cla_part,eco,-45.5,-1832.3,2.5,,0,,51823,route mend stage on E06 at commit aa4be92: 1005 nets routed again; no open net and no antenna net; layout tool's extraction; built twice with the same result
+S33,2026-12-26,cla_part,signoff,-35.5,-339.2,,,0,,51823,signoff --only routing drc lvs slack electrical on M01m: routing drc (88 windows) and LVS pass and fail only on their open rows; electrical passes; setup -35.5 ps over 50 ends behind read words whose nets the mend lengthened
+M01s,2026-12-26,cla_part,eco,,,,,5805,,,trial: a third sizing round on M01m (116 cells resized 312 nets rerouted 31 router violations) and a route mend after it (599 nets) left 5805; not adopted
+M01v,2026-12-26,cla_part,vt,-39.1,-898.2,0.5,,0,,51823,Vt pass on M01m with the Vt stage's script at commit 17ddb9b: 371 cells of failing paths to SLVT (94 taken back for hold) then 340 to LVT; SLVT share 24.00%; no wire changed
+S34,2026-12-26,cla_part,signoff,-29.0,-201.2,,,,,51823,signoff --only slack electrical on M01v: setup -29.0 ps over 26 ends; electrical passes
+M01l,2026-12-26,cla_part,eco,-23.4,-452.7,3.5,,0,,51823,length repair on M01v at commit 680503b: 6 of the 894 nets of failing paths that the mend lengthened by over 5 um routed again within 1.05 times their length before (-39.1 to -23.4 ps); then 35 Vt swaps for hold (ends under 5 ps at FF; +0.5 to +3.5 ps); the partition's final layout
+S35,2026-12-26,cla_part,signoff,-12.2,-69.4,-1.0,,,,51823,whole run with --record on the length repair before its hold step (commit 343b118); stopped after 17 checks once superseded: routing and LVS pass; setup -12.2 ps over 15 ends; hold -1.0 ps at FF on two ingress registers behind SLVT hold cells; figures not kept
+S36,2026-12-26,cla_part,signoff,-12.2,-69.4,1.8,,0,,51823,whole run with --record on M01l: SIGNOFF OPEN; 26 checks pass; open slack (15 ends) and goals; routing drc (88 windows) and LVS pass; IR 1.09%; power 96.3 mW
+P06,2026-12-26,cla_part,port_latency,,,,,,,,port register latency on M01l with the SS extraction of S36: all 1566 within 30 ps of the layout's mean (390.01 ps; worst -24.5 ps) and of the view's (395.00 ps; worst -29.5 ps); the views take the layout tool's extraction now that the route is clean; pass
+T13a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit aa4be92 on M01m's views (mean 395.0 ps at SS and 250.4 ps at FF); superseded
+S41,2026-12-26,cla_top_a,signoff,-58.1,-24600,,,,,,slack and electrical only on T13a after its ECO round: setup -58.1 ps over 2676 ends; min_period -45.5 ps from the partition view; hold met
+T13b,2026-12-26,cla_top_b,route,,,,,0,,,as T13a at revision B; superseded
+S42,2026-12-26,cla_top_b,signoff,-82.0,-26280,-4.0,,,,,slack and electrical only on T13b after its ECO round: setup -82.0 ps over 2493 ends; hold -4.0 ps at FF in shift on 9 AXI inputs
+T14a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit 17ddb9b on M01v's views; superseded
+S43,2026-12-26,cla_top_a,signoff,-93.6,-8776,,,,,,slack and electrical only on T14a after its ECO round: setup -93.6 ps over 900 ends (drn_ready into a FIFO macro's chip enable); min_period -39.1 ps; hold met
+T14b,2026-12-26,cla_top_b,route,,,,,0,,,as T14a at revision B; superseded
+S44,2026-12-26,cla_top_b,signoff,-54.7,-22990,,,,,,slack and electrical only on T14b after its ECO round: setup -54.7 ps over 2424 ends; hold met
+T15a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit 343b118 on the length repair's views before its hold step; superseded
+S45,2026-12-26,cla_top_a,signoff,-90.9,-20870,-3.5,,,,,slack and electrical only on T15a after its ECO round: setup -90.9 ps over 2267 ends (drn_ready into the FIFO output clock gate's enable); min_period -23.4 ps; hold -3.5 ps at FF in shift on 10 AXI inputs
+T15b,2026-12-26,cla_top_b,route,,,,,0,,,as T15a at revision B; superseded
+S46,2026-12-26,cla_top_b,signoff,-64.6,-29050,-4.2,,,,,slack and electrical only on T15b after its ECO round: setup -64.6 ps over 3122 ends; hold -4.2 ps at FF in shift on 12 AXI inputs
+T16a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit 680503b on the final partition's views (M01l); superseded by T17 once the views read the open extractor again
+S37,2026-12-26,cla_top_a,signoff,-73.7,-13050,,,,,,slack and electrical only on T16a after its ECO round: setup -73.7 ps over 1454 ends; min_period -23.4 ps from the partition view; hold met in both modes; electrical passes
+T16b,2026-12-26,cla_top_b,route,,,,,0,,,as T16a at revision B; superseded by T17
+S38,2026-12-26,cla_top_b,signoff,-81.2,-23710,,,,,,slack and electrical only on T16b after its ECO round: setup -81.2 ps over 2512 ends (drn_ready into the FIFO output clock gate's enable); min_period -23.4 ps; hold met in both modes; electrical passes
+P07,2026-12-26,cla_part,port_latency,,,,,,,,port register latency on M01l with the SS extraction of S36 and the views read from the open extractor's parasitics again (commit a07020b): the view's mean 390.10 ps against the layout's 390.01 ps; worst -24.5 ps from the layout's mean and -24.6 ps from the view's; pass
+T17a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit a07020b on the final partition's views read from the open extractor's parasitics (mean 390.1 ps at SS and 248.7 ps at FF); the layouts of record
+S47,2026-12-26,cla_top_a,signoff,-70.9,-45640,,,,,,slack and electrical only on T17a after its ECO round: setup -70.9 ps over 2323 ends (drn_ready into a FIFO macro's chip enable); min_period -12.2 ps from the partition view; hold met in both modes; electrical passes
+T17b,2026-12-26,cla_top_b,route,,,,,0,,,as T17a at revision B; the layout of record
+S48,2026-12-26,cla_top_b,signoff,-131.7,-19780,,,,,,slack and electrical only on T17b after its ECO round: setup -131.7 ps over 2455 ends (drn_ready through nine repair buffers into a FIFO macro's chip enable) and -33.6 ps at TT on 2 ends; min_period -12.2 ps; hold met in both modes; electrical passes
