@@ -104,12 +104,33 @@ proc root_loads {net skip} {
 }
 
 # A delay buffer after a clock port, beside its pin
+# Place of the k-th delay buffer of a chain that starts at (x, y) beside a
+# port: the chain winds through a grid of TOP_DELAY_COLUMNS columns,
+# TOP_DELAY_PITCH um apart, towards the die's middle, so that consecutive
+# buffers stand one pitch apart. Stacked at the port, the 22 BUFx16f_SL of
+# the clk root chain drew the top's worst static drop, 1.411% on VDD against
+# 1.4% (sign-off run S49).
+proc spread_location {x y k} {
+    set pitch $::env(TOP_DELAY_PITCH)
+    set columns $::env(TOP_DELAY_COLUMNS)
+    set die [[ord::get_db_block] getDieArea]
+    set sx [expr {$x < [microns [expr {([$die xMin] + [$die xMax]) / 2}]] ? 1 : -1}]
+    set sy [expr {$y < [microns [expr {([$die yMin] + [$die yMax]) / 2}]] ? 1 : -1}]
+    set row [expr {$k / $columns}]
+    set column [expr {$k % $columns}]
+    if {$row % 2} { set column [expr {$columns - 1 - $column}] }
+    list [expr {$x + $sx * $column * $pitch}] [expr {$y + $sy * $row * $pitch}]
+}
+
+set ::top_port_delays [dict create]
 proc port_delay {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
     set x [expr {[microns [$box xMax]] + 2.0}]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict incr ::top_port_delays $port
+    set k [expr {[dict get $::top_port_delays $port] - 1}]
     insert_buffer -buffer_cell [get_lib_cells $::env(TOP_DELAY_BUFFER)] -net [$bterm getNet] \
-        -location [list $x $y] -buffer_name ${port}_delay -net_name ${port}_delay
+        -location [spread_location $x $y $k] -buffer_name ${port}_delay -net_name ${port}_delay
 }

@@ -110,6 +110,11 @@ export TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # 1.53 (run T11). The FIFO macros keep BUFx4f_L: a higher ratio there clocks
 # them earlier at FF, where drn_ready needs hold, and later at SS.
 export TOP_DELAY_BUFFER       = BUFx16f_ASAP7_75t_SL
+# The root chains wind through a grid beside their port, four columns of
+# buffers 4 um apart, rather than stand in one place, where the clk chain
+# drew the top's worst static drop (1.411% on VDD, sign-off run S49)
+export TOP_DELAY_PITCH        = 4
+export TOP_DELAY_COLUMNS      = 4
 export TOP_FIFO_DELAY_BUFFER  = BUFx4f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

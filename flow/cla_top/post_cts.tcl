@@ -146,7 +146,7 @@ for {set round 0} {$round < 64} {incr round} {
         set loads [list $branch_root]
         set name part_clock_delay
     }
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $port_x $port_y] \
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [spread_location $port_x $port_y $delays] \
         -buffer_name $name -net_name $name]
     lappend ::top_clock_buffers $buffer
     incr delays
