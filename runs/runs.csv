@@ -200,7 +200,12 @@ S37,2026-12-26,cla_top_a,signoff,-73.7,-13050,,,,,,slack and electrical only on 
 T16b,2026-12-26,cla_top_b,route,,,,,0,,,as T16a at revision B; superseded by T17
 S38,2026-12-26,cla_top_b,signoff,-81.2,-23710,,,,,,slack and electrical only on T16b after its ECO round: setup -81.2 ps over 2512 ends (drn_ready into the FIFO output clock gate's enable); min_period -23.4 ps; hold met in both modes; electrical passes
 P07,2026-12-26,cla_part,port_latency,,,,,,,,port register latency on M01l with the SS extraction of S36 and the views read from the open extractor's parasitics again (commit a07020b): the view's mean 390.10 ps against the layout's 390.01 ps; worst -24.5 ps from the layout's mean and -24.6 ps from the view's; pass
-T17a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit a07020b on the final partition's views read from the open extractor's parasitics (mean 390.1 ps at SS and 248.7 ps at FF); the layouts of record
+T17a,2026-12-26,cla_top_a,route,,,,,0,,,tops built at commit a07020b on the final partition's views read from the open extractor's parasitics (mean 390.1 ps at SS and 248.7 ps at FF); superseded by T18 (the IR drop at its clk root chain, S49)
 S47,2026-12-26,cla_top_a,signoff,-70.9,-45640,,,,,,slack and electrical only on T17a after its ECO round: setup -70.9 ps over 2323 ends (drn_ready into a FIFO macro's chip enable); min_period -12.2 ps from the partition view; hold met in both modes; electrical passes
-T17b,2026-12-26,cla_top_b,route,,,,,0,,,as T17a at revision B; the layout of record
+T17b,2026-12-26,cla_top_b,route,,,,,0,,,as T17a at revision B; superseded by T18
 S48,2026-12-26,cla_top_b,signoff,-131.7,-19780,,,,,,slack and electrical only on T17b after its ECO round: setup -131.7 ps over 2455 ends (drn_ready through nine repair buffers into a FIFO macro's chip enable) and -33.6 ps at TT on 2 ends; min_period -12.2 ps; hold met in both modes; electrical passes
+S49,2026-12-26,cla_top_a,signoff,-70.9,-45640,,,,,,whole run with --record on T17a; stopped after 15 checks once superseded: ir fails at 1.411% on VDD against 1.4% at clk_tree_delay8841 beside the clk port (the 22 BUFx16f_SL of the clk root chain stacked there); routing lvs power and gatesim pass; figures not kept
+T18a,2026-12-26,cla_top_a,route,,,,,0,,30457,tops built at commit 328caa4: the root delay chains wind through a grid of four columns 4 um apart beside their port; on the final partition's views (M01l; 390.1 ps at SS); the layouts of record
+S51,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,,,,slack electrical and ir only on T18a after its ECO round: setup -67.4 ps over 1117 ends (worst u_part0 drn_data into a FIFO macro's write data); min_period -12.2 ps; hold met in both modes; IR 1.22% on VDD; electrical passes
+T18b,2026-12-26,cla_top_b,route,,,,,0,,28730,as T18a at revision B; the layout of record
+S52,2026-12-26,cla_top_b,signoff,-73.8,-9566,1.9,,,,,slack electrical and ir only on T18b after its ECO round: setup -73.8 ps over 1541 ends (drn_ready into a FIFO macro's write enable); min_period -12.2 ps; hold met in both modes; IR 1.08% on VDD; electrical passes
