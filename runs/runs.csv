@@ -205,7 +205,7 @@ S47,2026-12-26,cla_top_a,signoff,-70.9,-45640,,,,,,slack and electrical only on 
 T17b,2026-12-26,cla_top_b,route,,,,,0,,,as T17a at revision B; superseded by T18
 S48,2026-12-26,cla_top_b,signoff,-131.7,-19780,,,,,,slack and electrical only on T17b after its ECO round: setup -131.7 ps over 2455 ends (drn_ready through nine repair buffers into a FIFO macro's chip enable) and -33.6 ps at TT on 2 ends; min_period -12.2 ps; hold met in both modes; electrical passes
 S49,2026-12-26,cla_top_a,signoff,-70.9,-45640,,,,,,whole run with --record on T17a; stopped after 15 checks once superseded: ir fails at 1.411% on VDD against 1.4% at clk_tree_delay8841 beside the clk port (the 22 BUFx16f_SL of the clk root chain stacked there); routing lvs power and gatesim pass; figures not kept
-T18a,2026-12-26,cla_top_a,route,,,,,0,,30457,tops built at commit 328caa4: the root delay chains wind through a grid of four columns 4 um apart beside their port; on the final partition's views (M01l; 390.1 ps at SS); the layouts of record
+T18a,2026-12-26,cla_top_a,route,,,,,0,,28404,tops built at commit 328caa4: the root delay chains wind through a grid of four columns 4 um apart beside their port; on the final partition's views (M01l; 390.1 ps at SS); the layouts of record
 S51,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,,,,slack electrical and ir only on T18a after its ECO round: setup -67.4 ps over 1117 ends (worst u_part0 drn_data into a FIFO macro's write data); min_period -12.2 ps; hold met in both modes; IR 1.22% on VDD; electrical passes
-T18b,2026-12-26,cla_top_b,route,,,,,0,,28730,as T18a at revision B; the layout of record
+T18b,2026-12-26,cla_top_b,route,,,,,0,,25111,as T18a at revision B; the layout of record
 S52,2026-12-26,cla_top_b,signoff,-73.8,-9566,1.9,,,,,slack electrical and ir only on T18b after its ECO round: setup -73.8 ps over 1541 ends (drn_ready into a FIFO macro's write enable); min_period -12.2 ps; hold met in both modes; IR 1.08% on VDD; electrical passes
