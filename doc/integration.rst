@@ -106,31 +106,34 @@ of equal paths, and the top's registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H05).
+rising edge over the range of input slews of the view (run H06).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      724 to 869      723 to 867      783 to 844      765 to 825
-   TT      556 to 667      554 to 664      614 to 660      596 to 646
-   FF      460 to 553      458 to 550      527 to 564      508 to 553
+   SS      716 to 860      727 to 877      765 to 821      782 to 843
+   TT      549 to 659      558 to 673      598 to 642      612 to 661
+   FF      454 to 545      463 to 563      512 to 550      525 to 567
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
 
 The register tree is delayed at its root until its mean arrival trails the
 partition pins by the partition views' mean register arrival at SS
-(390.2 ps), at most one delay cell short of it and never beyond it. The
+(390.1 ps), at most one delay cell short of it and never beyond it. The
 balance is set at SS alone, so it holds at FF only where both clock paths
 scale alike between the corners, as the partition's own tree does (by
-1.57, against 248.8 ps at FF). The root delay chains are therefore built
+1.57, against 248.7 ps at FF). The root delay chains are therefore built
 of ``BUFx16f_ASAP7_75t_SL``, whose delay scales by 1.53, and the partition
 branch has a repeater every 50 um, so that less of its delay is wire,
-which does not scale. In the layout of record the registers trail the
-partition pins by 378 to 390 ps at SS and by 260 to 269 ps at FF on the
-flow's extraction (run T12a). With repeaters 100 um apart and a chain of
+which does not scale. The chains wind through a grid of four columns,
+4 um apart, beside their port: stacked in one place, the 22 buffers of
+the ``clk`` chain drew the top's worst static drop, 1.411% against 1.4%
+(run S49), and spread it is 1.22% (S51). In the layout of record the
+registers trail the partition pins by 374 to 383 ps at SS and by 256 to
+263 ps at FF on the flow's extraction (run T18a). With repeaters 100 um apart and a chain of
 ``BUFx4f_ASAP7_75t_L`` they trailed by about 40 ps less than the fast view
 at FF, and the link missed hold there (runs T10a and T11).
 
@@ -295,9 +298,11 @@ estimate.
 The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
-tighter than sign-off's. At SS the models of both revisions give a minimum
-``clk`` period above 673.4 ps (711.9 ps for A and 708.9 ps for B, run H05),
-in line with the setup miss of section 1.
+tighter than sign-off's. At SS the models of both revisions of the T12
+layouts gave a minimum ``clk`` period above 673.4 ps (711.9 ps for A and
+708.9 ps for B, run H05), in line with the setup miss of section 1; that
+figure was not read again from the models of the layouts of record (run
+H06).
 
 9 Revision B
 ============

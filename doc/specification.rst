@@ -28,9 +28,9 @@ link and drain widths in this document are given for that value.
 The plan put the design at about 270,000 cells with 60,000 in each
 partition. At ``LANES`` = 16, the top of its range, a partition synthesizes
 to 29,437 cells and the top to 10,736 of its own, so that the design
-is about 128,000 synthesized cells, and about 238,000 once placed and routed
+is about 128,000 synthesized cells, and about 236,000 once placed and routed
 with its repair and hold buffers (51,823 in each partition after its sizing
-rounds, run E06, and 30,324 at the top, run T12a). The design is neither
+rounds and route mend, runs E06 and M01, and 28,404 at the top, run T18a). The design is neither
 padded nor cut to meet the plan's figure.
 
 2 Function

@@ -209,3 +209,7 @@ T18a,2026-12-26,cla_top_a,route,,,,,0,,28404,tops built at commit 328caa4: the r
 S51,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,,,,slack electrical and ir only on T18a after its ECO round: setup -67.4 ps over 1117 ends (worst u_part0 drn_data into a FIFO macro's write data); min_period -12.2 ps; hold met in both modes; IR 1.22% on VDD; electrical passes
 T18b,2026-12-26,cla_top_b,route,,,,,0,,25111,as T18a at revision B; the layout of record
 S52,2026-12-26,cla_top_b,signoff,-73.8,-9566,1.9,,,,,slack electrical and ir only on T18b after its ECO round: setup -73.8 ps over 1541 ends (drn_ready into a FIFO macro's write enable); min_period -12.2 ps; hold met in both modes; IR 1.08% on VDD; electrical passes
+I06,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final netlists of T18 with M01l: A 3.94% and 3.94% at SS 1.65% at TT; B 3.94% and 3.94% at SS 1.69% at TT; limit 15% at SS; partition wires from S36
+H06,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views from the final layouts of M01l and T18a and T18b after their ECO rounds; clk insertion at SS 716 to 860 ps (A) and 727 to 877 ps (B); the minimum clk period of the models was not read
+F07,2026-12-26,cla_part+cla_top_a,check,-89.2,-46976.4,-15.2,,,,,flat timing over both levels on the outputs of S36 and S53 (T18a): SS setup -89.2 ps (4890 ends; drn_ready into a FIFO macro); hold -15.2 ps at SS (568 ends; AXI registers) and -10.5 ps at FF (898 ends; AXI write data inputs); in shift hold -17.3 ps at SS (361 ends) and -7.8 ps at FF (807 ends)
+S53,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,0,,28404,whole run with --record on T18a: SIGNOFF OPEN; 26 checks pass; open slack levels (the partition's S36 is OPEN) goals; drc passes in 459 windows; IR 1.22%; power 431.5 mW

@@ -29,19 +29,19 @@ cla_top_a,bench_layers_p3_row_pass_cycles,128
 cla_top_a,bench_row_pass_cycles,128
 cla_top_a,bench_workload_end_ns,2126.47
 cla_top_a,bench_workload_start_ns,56.616
-cla_top_a,cell_area_um2,3689.28
+cla_top_a,cell_area_um2,3459.82
 cla_top_a,core_area_um2,221986
 cla_top_a,die_area_um2,226857
 cla_top_a,excepted_endpoints,82
 cla_top_a,exceptions,9
-cla_top_a,hold_slack_ns,0.007248
+cla_top_a,hold_slack_ns,0.004035
 cla_top_a,max_delays_ns,2.0202
 cla_top_a,period_ns,0.6734
-cla_top_a,power_mw,432
-cla_top_a,setup_slack_ns,-0.066807
-cla_top_a,synth_cells,10783
+cla_top_a,power_mw,431.508
+cla_top_a,setup_slack_ns,-0.067408
+cla_top_a,synth_cells,10722
 cla_top_a,timed_endpoints,27293
-cla_top_a,wire_length_um,543771
+cla_top_a,wire_length_um,537898
 cla_top_b,bench_drain_latency_cycles,11
 cla_top_b,bench_idle_nolayer_end_ns,5531.88
 cla_top_b,bench_idle_nolayer_start_ns,4531.88
