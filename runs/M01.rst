@@ -151,10 +151,12 @@ slack check after their ECO rounds:
    T14       M01v                -93.6 ps, 900, 8.8 ns (S43)  -54.7 ps, 2,424, 23.0 ns (S44)
    T15       M01l before hold    -90.9 ps, 2,267, 20.9 ns;    -64.6 ps, 3,122, 29.1 ns;
                                  shift hold -3.5 ps (S45)     shift hold -4.2 ps (S46)
-   T16       M01l, views at       -73.7 ps, 1,454, 13.05 ns    -81.2 ps, 2,512, 23.7 ns
-             395.0 ps             (S37)                        (S38)
-   T17       M01l, views at       -70.9 ps, 2,323, 45.6 ns     -131.7 ps, 2,455, 19.8 ns;
-             390.1 ps             (S47)                        TT -33.6 ps (S48)
+   T16       M01l, views at      -73.7 ps, 1,454, 13.05 ns    -81.2 ps, 2,512, 23.7 ns
+             395.0 ps            (S37)                        (S38)
+   T17       M01l, views at      -70.9 ps, 2,323, 45.6 ns     -131.7 ps, 2,455, 19.8 ns;
+             390.1 ps            (S47)                        TT -33.6 ps (S48)
+   T18       T17, root chains    -67.4 ps, 1,117, 11.6 ns     -73.8 ps, 1,541, 9.6 ns
+             spread              (S51, S53)                   (S52, S54)
    ========  ==================  ===========================  ===========================
 
 The partition view's minimum period went from -7.9 ps (T12) to -45.5,
@@ -165,6 +167,14 @@ is always ``drn_ready`` into the FIFO macros' chip and write enables or into
 the FIFO output clock gate's enable. At T17b that path runs through nine
 repair buffers across the FIFO band, and its input delay counts from a
 register that sign-off clocks 110 ps after the FIFO macro once its derates
-apply, since the reference pin gets no common-path credit (T11). T17 are
-the layouts of record, built by the committed flow; their whole sign-off
-runs are S49 and S50.
+apply, since the reference pin gets no common-path credit (T11).
+
+Sign-off's whole run on T17a (S49, stopped once it had read it) failed the
+IR check: 1.411% on VDD against 1.4%, at ``clk_tree_delay8841`` beside the
+``clk`` port, where the 22 ``BUFx16f_ASAP7_75t_SL`` of the root delay chain
+stood in one place. The chains now wind through a grid of four columns,
+4 um apart, beside their port (commit ``328caa4``), and T18 reads 1.22% at
+A and 1.08% at B (S51, S52). T18 are the layouts of record; their whole
+sign-off runs are S53 (SIGNOFF OPEN, 26 checks passing; open slack,
+levels and goals) and S54.
+

@@ -9,32 +9,35 @@ identical hardened partitions (`cla_part`, 16 lanes and 16
 `fakeram7_64x256` each) and a top (`cla_top`) with the link control, the
 sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 
-![Top, revision A, routed (run T17a)](runs/T17a_top_routed.png)
+![Top, revision A, routed (run T18a)](runs/T18a_top_routed.png)
 
-Revision B: `runs/T17b_top_routed.png`. Partition, final layout:
+Revision B: `runs/T18b_top_routed.png`. Partition, final layout:
 `runs/M01_part_routed.png`.
 
 **Status: not signed off.** Both levels and both revisions of the top go
 through every stage to GDS, and the sign-off command has run in full on
-each final layout (runs S36, S49 and S50). None passes. The partition's
+each final layout (runs S36, S53 and S54). None passes. The partition's
 route is now clean: a route mend stage takes up the nets around the
 router's last violations and routes them again, a Vt pass and a length
 repair win back the setup that the mend cost, and sign-off's routing, drc
 and LVS checks pass on the partition for the first time (record M01). The
 partition ends SIGNOFF OPEN with 26 checks passing (S36): setup misses by
 12.2 ps at SS over 15 ends, and its die area misses the specification's
-goal. The tops were built again on the new partition (T17): revision A
-misses setup by 70.9 ps over 2,323 ends and revision B by 131.7 ps over
-2,455 ends, both on `drn_ready` into the FIFO macros, and hold is met in
-both modes at both revisions. Each miss stands in `signoff/pending` with
-its figure and cause. The tools and their versions are listed in
-`tools/README.rst`.
+goal. The tops were built again on the new partition, with their root
+delay chains spread beside the clock ports, where the clk chain had drawn
+an IR drop of 1.411% against 1.4% (S49; T18). Revision A ends SIGNOFF OPEN
+with 26 checks passing (S53): setup misses by 67.4 ps over 1,117 ends,
+the partition level is open and its die area misses its goal; drc now
+passes at the top as well. Revision B misses setup by 73.8 ps over 1,541
+ends (S52, S54). Hold is met in both modes at both revisions. Each miss
+stands in `signoff/pending` with its figure and cause. The tools and their
+versions are listed in `tools/README.rst`.
 
-**Figures.** The layouts of record were built at commit `a07020b`: the
+**Figures.** The layouts of record were built at commit `328caa4`: the
 partition by the flow of `680503b` (its views by that of `a07020b`), both
-tops by the top's flow of `8d21762`, unchanged since, on those views. Every
-figure below comes from the runs named with it on those layouts. The
-pictures were drawn from the final DEF files of T17 and M01.
+tops by the top's flow of `328caa4` on those views. Every figure below
+comes from the runs named with it on those layouts. The pictures were
+drawn from the final DEF files of T18 and M01.
 
 **RTL freeze** is declared at commit `671cb56`. After it, the RTL
 assertions were made to wait for the synchronized reset (the gate-level
@@ -46,7 +49,7 @@ run that decided something has a record (C08 for the partition's closure
 attempts, C23 for its outline attempts, C27 for router calls on its final
 database, V02 for its Vt stage (V02, V03), E04 for its sizing rounds (E04
 to E07), M01 for its route mend, Vt pass and length repair and the tops
-built on them (T13 to T17), T04, T06, T07, T08, T10 and T11 for the top
+built on them (T13 to T18), T04, T06, T07, T08, T10 and T11 for the top
 (T11 covers T11 and T12), H01 for the hand-off views, S02 for the earlier
 sign-off runs), with short excerpts of the sign-off reports
 (`runs/S36_cla_part.txt`, `runs/S49_cla_top_a.txt`,
@@ -113,28 +116,27 @@ limits, the measured figure and the run that gave it.
   repair of the ends that missed. Their cause is the link's minimum budget
   of -20 ps and the alignment stages on separately gated branches; the
   budget was not changed.
-- **Top timing.** Setup misses by 70.9 ps at SS at A (2,323 ends, 45.6 ns
-  in all) and by 131.7 ps at B (2,455 ends, and 33.6 ps at TT on 2 ends).
-  The worst ends are `drn_ready` into the FIFO macros' chip and write
-  enables and into the FIFO output clock gate's enable: the port fans out
-  across the FIFO band through chains of repair buffers (nine at B's worst
-  end), and its input delay counts from a register that sign-off clocks
-  up to 110 ps after the FIFO macros once its derates apply, with no
-  common-path credit for the reference pin (T11). Then come the
-  partitions' `drn_data` into the FIFO macros' write data, padded by hold
-  repair for the macros' 50 ps of hold at FF, and the link data and the
-  partitions' other outputs, each with about 1.2 ns of unshared clock
-  insertion at SS, on which the 5% derates cost about 60 ps. The
-  partition view's minimum period misses by 12.2 ps. Hold is met in both
-  modes at both revisions. The worst end moved by up to 60 ps between
-  builds of the same top flow on partitions whose ports changed little
-  (M01: T13 to T17), so the tops' figures are not stable to within that.
-  Not run: a register tree with fewer than its 14 levels, and a
-  registered `drn_ready` near its port (an RTL change). Flat timing:
-  see the table (F07).
-- **IR margin.** The top's static drop is close to its 1.4% (see the
-  table), worst at the root delay chains beside the `clk` port, whose
-  SLVT cells stand together there; it was 0.88% and 0.98% in S21 and S22.
+- **Top timing.** Setup misses by 67.4 ps at SS at A (1,117 ends, 11.6 ns
+  in all) and by 73.8 ps at B (1,541 ends, 9.6 ns). The worst ends are
+  the partitions' `drn_data` into the FIFO macros' write data, padded by
+  hold repair for the macros' 50 ps of hold at FF, and `drn_ready` into
+  the FIFO macros' chip and write enables and into the FIFO output clock
+  gate's enable: the port fans out across the FIFO band through chains of
+  repair buffers, and its input delay counts from a register that
+  sign-off clocks up to 110 ps after the FIFO macros once its derates
+  apply, with no common-path credit for the reference pin (T11, M01).
+  Then come the link data and the partitions' other outputs, each with
+  about 1.2 ns of unshared clock insertion at SS, on which the 5% derates
+  cost about 60 ps. The partition view's minimum period misses by
+  12.2 ps. Hold is met in both modes at both revisions. The worst end
+  moved by up to 60 ps between builds of the same top flow on partitions
+  whose ports changed little (M01: T13 to T18; B read -131.7 ps at T17),
+  so the tops' figures are not stable to within that. Not run: a register
+  tree with fewer than its 14 levels, and a registered `drn_ready` near
+  its port (an RTL change). Flat timing: see the table (F07).
+- **IR margin.** The top's static drop is 1.22% (A) and 1.08% (B)
+  against its 1.4% (S51, S52), worst near the `clk` root delay chain; the
+  chain stacked in one place read 1.411% at A (S49).
 - **Outline.** The die areas miss the specification's goals by 7.7%
   (partition) and 6.5% (both tops). Three attempts on the partition, by
   its channels, by its row gaps with the channels and by its bands with the
@@ -180,8 +182,9 @@ round). It passed in 61 minutes from a clean checkout on this machine
 (commit `ab4d8cb`), and wrote the same final DEF files as the layouts of
 record.
 
-`make signoff` rebuilds both levels to GDS, with the partition's Vt stage
-and sizing rounds and the top's ECO round, runs
+`make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
+sizing rounds, route mend, Vt pass and length repair and the top's ECO
+round, runs
 the sign-off command on the partition and then on both revisions of the top
 (`cla_top_a`, `cla_top_b`), and then the
 project's own checks on their final netlists: the scan shift through every
@@ -196,7 +199,7 @@ fault target that must fail. The build folder `build/` is made by the flow.
 builds both levels and both revisions first) and writes the hand-off views
 of the partition and of both revisions from the final layouts into
 `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and
-the SDC of each mode (run H05).
+the SDC of each mode (run H06).
 The integration notes (`doc/integration.rst`) say how the block is
 instanced and what the views rest on.
 
