@@ -277,18 +277,16 @@ corner's name. The views stay in the build folder and are never committed.
 The top's timing models come from the final layouts of the top after their
 ECO rounds, with extracted wires. Each contains the partitions through the
 partition's own timing views. Those views were written from the final
-partition (the route of run C20 after the Vt stage V03 and the sizing
-rounds E04 and E06), whose detailed route is not clean (sign-off run S20
-counted 74 router violations and no open net). The layout tool keeps no
-parasitics of such a route, so the views are timed on the open extractor's
-parasitics of the same layout's DEF, which take the shorts as they stand.
-The partition's mean register clock arrival in them is 390.2 ps at SS and
-248.8 ps at FF (specification, section 7.1), within 0.1 ps of the mean that
-the port-latency check reads on sign-off's extraction at SS (check run
-P05); the earlier views on global route estimates had put it 10.6 ps
-later. The partition's hand-off SPEF is
-extracted from the same unclean route, so the nets of its shorts are not
-true.
+partition (the route of run C20 after the Vt stage V03, the sizing rounds
+E04 and E06, and the route mend, Vt pass and length repair of record M01),
+whose detailed route is clean (sign-off run S36: routing, drc and LVS
+pass). The views are timed on the open extractor's parasitics of the
+layout's DEF, as the hand-off is. The partition's mean register clock
+arrival in them is 390.1 ps at SS and 248.7 ps at FF (specification,
+section 7.1), within 0.1 ps of the mean that the port-latency check reads
+on sign-off's extraction at SS (check run P07); views on the layout tool's
+extraction had put it 5.0 ps later (P06), and earlier views on global
+route estimates 10.6 ps later.
 
 The SRAM macro ``fakeram7_64x256`` has a typical view only, which every
 corner uses with a derate of 10%. Every figure of the models that passes
