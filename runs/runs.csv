@@ -213,3 +213,5 @@ I06,2026-12-26,cla_top_a+cla_top_b,idle_power,,,,,,,,idle ratio on the final net
 H06,2026-12-26,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views from the final layouts of M01l and T18a and T18b after their ECO rounds; clk insertion at SS 716 to 860 ps (A) and 727 to 877 ps (B); the minimum clk period of the models was not read
 F07,2026-12-26,cla_part+cla_top_a,check,-89.2,-46976.4,-15.2,,,,,flat timing over both levels on the outputs of S36 and S53 (T18a): SS setup -89.2 ps (4890 ends; drn_ready into a FIFO macro); hold -15.2 ps at SS (568 ends; AXI registers) and -10.5 ps at FF (898 ends; AXI write data inputs); in shift hold -17.3 ps at SS (361 ends) and -7.8 ps at FF (807 ends)
 S53,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,0,,28404,whole run with --record on T18a: SIGNOFF OPEN; 26 checks pass; open slack levels (the partition's S36 is OPEN) goals; drc passes in 459 windows; IR 1.22%; power 431.5 mW
+K02,2026-12-26,cla_part+cla_top_a+cla_top_b,ci,,,,,,,,clean-checkout .ci/run of 722ca9c with an empty HOME: exit 0 in 65 minutes; stage gates pass (part_route 103 router violations at the route stage; top_place -51.4 ps; top_route -86.8 ps and hold +8.6 ps); the final DEF files of the partition and of top A after its ECO round and the routed DEF of top B equal those of the layouts of record byte for byte
+S54,2026-12-26,cla_top_b,signoff,-73.8,-9566,1.9,,0,,25111,whole run with --record on T18b: SIGNOFF OPEN; 26 checks pass; open slack levels (the partition's S36 is OPEN) goals; drc passes in its windows; IR 1.08%; power 431.1 mW

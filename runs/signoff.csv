@@ -51,16 +51,16 @@ cla_top_b,bench_layers_p3_row_pass_cycles,128
 cla_top_b,bench_row_pass_cycles,128
 cla_top_b,bench_workload_end_ns,2126.47
 cla_top_b,bench_workload_start_ns,56.616
-cla_top_b,cell_area_um2,3213.87
+cla_top_b,cell_area_um2,3125.35
 cla_top_b,core_area_um2,221986
 cla_top_b,die_area_um2,222409
 cla_top_b,excepted_endpoints,82
 cla_top_b,exceptions,9
-cla_top_b,hold_slack_ns,0.003068
+cla_top_b,hold_slack_ns,0.001909
 cla_top_b,max_delays_ns,2.0202
 cla_top_b,period_ns,0.6734
-cla_top_b,power_mw,430.63
-cla_top_b,setup_slack_ns,-0.057584
-cla_top_b,synth_cells,10783
+cla_top_b,power_mw,431.083
+cla_top_b,setup_slack_ns,-0.073771
+cla_top_b,synth_cells,10722
 cla_top_b,timed_endpoints,27293
-cla_top_b,wire_length_um,531651
+cla_top_b,wire_length_um,530321

@@ -27,9 +27,9 @@ goal. The tops were built again on the new partition, with their root
 delay chains spread beside the clock ports, where the clk chain had drawn
 an IR drop of 1.411% against 1.4% (S49; T18). Revision A ends SIGNOFF OPEN
 with 26 checks passing (S53): setup misses by 67.4 ps over 1,117 ends,
-the partition level is open and its die area misses its goal; drc now
-passes at the top as well. Revision B misses setup by 73.8 ps over 1,541
-ends (S52, S54). Hold is met in both modes at both revisions. Each miss
+the partition level is open and the top's die area misses its goal; drc now
+passes at the top as well. Revision B ends the same way (S54), with setup
+73.8 ps short over 1,541 ends. Hold is met in both modes at both revisions. Each miss
 stands in `signoff/pending` with its figure and cause. The tools and their
 versions are listed in `tools/README.rst`.
 
@@ -52,8 +52,8 @@ to E07), M01 for its route mend, Vt pass and length repair and the tops
 built on them (T13 to T18), T04, T06, T07, T08, T10 and T11 for the top
 (T11 covers T11 and T12), H01 for the hand-off views, S02 for the earlier
 sign-off runs), with short excerpts of the sign-off reports
-(`runs/S36_cla_part.txt`, `runs/S49_cla_top_a.txt`,
-`runs/S50_cla_top_b.txt`, and the earlier S06 to S28) and of the release runs of release 1.0 (`runs/R02_cla_part.txt` to
+(`runs/S36_cla_part.txt`, `runs/S53_cla_top_a.txt`,
+`runs/S54_cla_top_b.txt`, and the earlier S06 to S28) and of the release runs of release 1.0 (`runs/R02_cla_part.txt` to
 `runs/R04_cla_top_b.txt`, and the earlier R01). `runs/signoff.csv` is
 written by the sign-off command (`--record`).
 
@@ -69,7 +69,7 @@ limits, the measured figure and the run that gave it.
 | Core clock, top B | same | setup -73.8 ps (1,541 ends, 9.6 ns in all: `drn_ready` into the FIFO macros' enables first, then the same classes as at A) and minimum period 12.2 ps short, as at A; hold met in both modes (+1.9 ps) | S52, S54 | open |
 | Flat timing over both levels | setup and hold met at SS and FF | SS setup -89.2 ps (4,890 ends, `drn_ready` into the FIFO macros); hold -15.2 ps at SS (568 ends) and -10.5 ps at FF (898 ends), on the top's AXI registers and inputs; in shift -17.3 ps at SS (361 ends) and -7.8 ps at FF (807 ends) | F07 | open |
 | Routing, partition | clean, to M6 | clean: no router violation and no open net after the route mend (the route stage leaves 103, the sizing rounds 67); the deck's 88 windows pass and LVS passes | S36, M01 | met |
-| Routing, top | clean, to M7 | 0 router violations and LVS passes at both revisions; the deck's 459 windows pass at A | S53, S54 | met at A |
+| Routing, top | clean, to M7 | 0 router violations, LVS and the deck's windows pass at both revisions | S53, S54 | met |
 | Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 373.7 to 382.6 ps at SS against the partition's mean of 390.1 ps, so its registers lie 7.5 to 16.4 ps after the top's; at FF 255.8 to 262.8 ps against 248.7 ps, 7.1 to 14.1 ps before (stage report of T18a, the layout tool's extraction) | T18a | met |
 | Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's mean (worst -24.5 ps and -24.6 ps, the ingress lead; the view's mean 390.10 ps against 390.01 ps) | P07 | met |
 | SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | 5 to 43 ps, median 26 ps, at route | C20 | met |
@@ -94,7 +94,7 @@ limits, the measured figure and the run that gave it.
 | Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S36, S53 | met (partition 83.3% by the top's bench alone, which binds at a release) |
 | Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its length repair, against the netlist of synthesis with its clock gate copies allowed, and revision A's after its ECO round | S36, S53, S54, equiv-part on M01l, equiv-top on T18a | met |
 | Gate-level runs | pass from random and all-ones starts | pass at both levels | S36, S53 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (23 checks pass, S20) and revision B (25 checks pass, S28); revision A ends SIGNOFF FAIL in S27 only on its record check, since the run had no --record (25 pass; its figures were renewed by S29 and S30, `--only` with `--record`) | S20, S27 to S30 | open |
+| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (26 checks pass; open slack and goals, S36) and both revisions of the top (26 checks pass each; open slack, levels and goals, S53 and S54) | S36, S53, S54 | open |
 
 ## Open
 
@@ -178,9 +178,12 @@ four-state control-output check, the flow at full size to GDS at both
 levels (both revisions of the top) with its stage gates against the open
 list, the floorplan, scan and pin checks, early sign-off of both levels and
 the equivalence proofs of the final netlists (the top's after its ECO
-round). It passed in 61 minutes from a clean checkout on this machine
-(commit `ab4d8cb`), and wrote the same final DEF files as the layouts of
-record.
+round). It passed in 65 minutes from a clean checkout on this machine with
+an empty HOME (run K02, commit `722ca9c`, the flow of the layouts of
+record), and wrote the same final DEF files, byte for byte, as the layouts
+of record: the partition after its length repair, revision A after its ECO
+round and revision B's routed top (CI runs no ECO round at B). The commits
+after `722ca9c` change documents, records and the open list only.
 
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
 sizing rounds, route mend, Vt pass and length repair and the top's ECO
