@@ -605,9 +605,11 @@ In each cycle a sub-FIFO is read, written or idle, never read and written:
   which hold between reads. When O takes that word, or when a word is written
   into an empty sub-FIFO, the sub-FIFO reads its next word in the following
   cycle. These prefetch reads depend only on registered state.
-* An arriving word that does not bypass, and the word in S, are written into
-  their slots unless their sub-FIFO is being read. A word that cannot be
-  written waits in S. S and the arriving word always belong to different
+* An arriving word and the word in S are written into their slots unless
+  their sub-FIFO is being read. A word that cannot be written waits in S. A
+  word that bypasses is written too, into the slot that it takes and that
+  is never read, so that the macros' enables and write data never depend
+  on ``drn_ready``. S and the arriving word always belong to different
   sub-FIFOs, and at most one sub-FIFO is read in a cycle, so one skid
   register is enough.
 
@@ -631,7 +633,8 @@ The outcome of each case in which requests meet in the FIFO is given below.
    ============================================  ==================================================
    Case                                          Outcome
    ============================================  ==================================================
-   Arrival, O empty or taken, ring empty         the arriving word enters O (bypass)
+   Arrival, O empty or taken, ring empty         the arriving word enters O (bypass), and is
+                                                 written into its slot, which is never read
    Arrival, O full and not taken, ring empty     the word is written into its slot
    Arrival, O taken, ring holding words          O loads the oldest ring word once it stands on the
                                                  read outputs, and the arriving word is written

@@ -74,7 +74,10 @@ module cla_drain_fifo #(
 
   logic out_valid;
   logic take_now;
-  logic out_free;
+
+  // Kept as a net of its own, so that synthesis leaves drn_ready one gate
+  // from the selects below and does not merge it into the logic behind them
+  (* keep *) logic out_free;
 
   // A take in the first reset cycle only moves state that the same edge
   // resets, so the reset stays off the take logic
@@ -128,12 +131,14 @@ module cla_drain_fifo #(
   assign skid_capture = arrive && read_sub[arrive_parity];
 
   // Prefetch reads depend on registered state alone, and a read wins over
-  // the write of its sub-FIFO, which then waits in the skid register
+  // the write of its sub-FIFO, which then waits in the skid register. A
+  // bypassed word is written too, into the slot that it takes and that is
+  // never read, so that the macros' enables do not wait for drn_ready.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       read_sub[x]      = !head_valid[x] && pending[x];
       slot_arrival[x]  = arrive && arrive_parity == 1'(x) && !read_sub[x];
-      write_arrival[x] = slot_arrival[x] && !bypass;
+      write_arrival[x] = slot_arrival[x];
       write_skid[x]    = skid_valid && skid_parity == 1'(x) && !read_sub[x];
       write_sub[x]     = write_arrival[x] || write_skid[x];
       bypass_sub[x]    = bypass && arrive_parity == 1'(x);
