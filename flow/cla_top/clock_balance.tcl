@@ -109,13 +109,16 @@ proc root_loads {net skip} {
 # TOP_DELAY_PITCH um apart, towards the die's middle, so that consecutive
 # buffers stand one pitch apart. Stacked at the port, the 22 BUFx16f_SL of
 # the clk root chain drew the top's worst static drop, 1.411% on VDD against
-# 1.4% (sign-off run S49).
-proc spread_location {x y k} {
+# 1.4% (sign-off run S49). A vertical direction of -1 or 1 overrides the
+# one towards the middle.
+proc spread_location {x y k {sy 0}} {
     set pitch $::env(TOP_DELAY_PITCH)
     set columns $::env(TOP_DELAY_COLUMNS)
     set die [[ord::get_db_block] getDieArea]
     set sx [expr {$x < [microns [expr {([$die xMin] + [$die xMax]) / 2}]] ? 1 : -1}]
-    set sy [expr {$y < [microns [expr {([$die yMin] + [$die yMax]) / 2}]] ? 1 : -1}]
+    if {$sy == 0} {
+        set sy [expr {$y < [microns [expr {([$die yMin] + [$die yMax]) / 2}]] ? 1 : -1}]
+    }
     set row [expr {$k / $columns}]
     set column [expr {$k % $columns}]
     if {$row % 2} { set column [expr {$columns - 1 - $column}] }

@@ -98,6 +98,11 @@ export TOP_SCAN_ACLK_CHAIN = 35
 # (1 to take them off).
 export TOP_FIFO_CLOCKS_OFF    = 0
 
+# The output and skid gates are copied down to clusters of registers
+# before the tree, the FIFO branch gate stays single
+export TOP_COPIED_GATES       = u_drain_fifo.u_out_gate.u_icg u_drain_fifo.u_skid_gate.u_icg
+export TOP_GATE_CLUSTER       = 160
+
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
@@ -153,8 +158,12 @@ export SETUP_SLACK_MARGIN     = 0
 # earlier than sign-off's (T07), and the padding they left on drn_ready
 # into the FIFO macros (eight buffers, 225 ps at SS) was the worst setup
 # path of sign-off runs S10 and S13. At 40 and 25 ps the flow's setup after
-# the ECO round went from -121.2 to -72.0 ps (trial T08t).
-export TOP_PORT_HOLD_MARGIN_PS   = slow 40 fast 25
+# the ECO round went from -121.2 to -72.0 ps (trial T08t). With the trunk
+# shared and the ring enables free of drn_ready (T20a), sign-off read hold
+# from drn_ready 25 to 45 ps over at FF and 54 to 95 ps at SS on every end,
+# while its setup missed by up to 77 ps through the port hold buffers, so
+# the margins are now 10 and 25 ps.
+export TOP_PORT_HOLD_MARGIN_PS   = slow 25 fast 10
 export TOP_OUTPUT_HOLD_MARGIN_PS = fast 35
 # Hold delay at FF costs setup at SS on the same path by the cell's ratio
 # between the corners: about 1.9 to 2.0 for BUFx2_R, 1.53 for BUFx16f_SL

@@ -43,9 +43,10 @@ foreach entry $::top_macro_clocks {
 # Partition clock branch
 # ---------------------------------------------------------------------------
 
-# The four partition pins hang on a balanced branch from the clk port: one
-# buffer beside each pin, one between each pair, one in the central
-# channel, and repeaters at most TOP_BRANCH_SPACING apart on the way there.
+# The four partition pins hang on a balanced branch: one buffer beside each
+# pin, one between each pair and its root in the central channel. The
+# branch root and the register tree's root share a trunk from the clk port,
+# with repeaters at most TOP_BRANCH_SPACING apart.
 set ::top_branch_cell [get_lib_cells $::env(TOP_MACRO_CLOCK_BUFFER)]
 set ::top_branch_spacing $::env(TOP_BRANCH_SPACING)
 set clock_port  [$block findBTerm clk]
@@ -63,21 +64,51 @@ proc branch_buffer {loads x y {name part_clock}} {
     return "[get_full_name $buffer]/A"
 }
 
-proc branch_chain {load x_load x_source y} {
+proc branch_chain {load x_load x_source y {name part_clock}} {
     set x $x_load
     while {abs($x - $x_source) > $::top_branch_spacing} {
         set x [expr {$x_source > $x ? $x + $::top_branch_spacing : $x - $::top_branch_spacing}]
-        set load [branch_buffer [list $load] $x $y]
+        set load [branch_buffer [list $load] $x $y $name]
     }
     return $load
 }
+
+# The tree builder buffers the port's net to the register tree's root as a
+# tree of its own, from the port towards the root and back again. Those
+# buffers come out, and the root hangs on the port's net until the trunk is
+# built.
+set register_root [get_full_name [get_cells clk_root*]]
+set root_pin [[$block findInst $register_root] findITerm A]
+set trunk_net [$root_pin getNet]
+set stripped 0
+while {[llength [$trunk_net getBTerms]] == 0} {
+    if {[llength [$trunk_net getITerms]] > 2} {
+        error "post_cts: [$trunk_net getName] between the clk port and the register root has other loads:\
+            [lmap iterm [$trunk_net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]"
+    }
+    set driver ""
+    foreach iterm [$trunk_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "post_cts: [$trunk_net getName] has no driver" }
+    set input [[$driver findITerm A] getNet]
+    foreach iterm [$trunk_net getITerms] {
+        $iterm disconnect
+    }
+    odb::dbNet_destroy $trunk_net
+    odb::dbInst_destroy $driver
+    set trunk_net $input
+    incr stripped
+}
+$root_pin connect $trunk_net
+puts "post_cts: $stripped buffers taken off between the clk port and the register root"
 
 set branch_pins {}
 set branch_x {}
 set branch_y {}
 foreach entry [lsort -integer -index 1 $::top_partition_clocks] {
     lassign $entry part_name pin_x pin_y
-    [[$block findInst $part_name] findITerm clk] connect $clock_net
+    [[$block findInst $part_name] findITerm clk] connect $trunk_net
     lappend branch_pins $part_name/clk
     lappend branch_x [microns $pin_x]
     lappend branch_y [microns $pin_y]
@@ -98,15 +129,18 @@ set west [branch_buffer [list [branch_chain [lindex $leaves 0] $x0 $west_x $trun
                               [branch_chain [lindex $leaves 1] $x1 $west_x $trunk_y]] $west_x $trunk_y]
 set east [branch_buffer [list [branch_chain [lindex $leaves 2] $x2 $east_x $trunk_y] \
                               [branch_chain [lindex $leaves 3] $x3 $east_x $trunk_y]] $east_x $trunk_y]
-set center [branch_buffer [list [branch_chain $west $west_x $center_x $trunk_y] \
-                                [branch_chain $east $east_x $center_x $trunk_y]] $center_x $trunk_y]
+set branch_root [branch_buffer [list [branch_chain $west $west_x $center_x $trunk_y] \
+                                     [branch_chain $east $east_x $center_x $trunk_y]] $center_x $trunk_y \
+    part_clock_root]
+puts "post_cts: partition branch of [llength [get_cells part_clock*]] buffers, root [file dirname $branch_root]"
 
 set port_box [$clock_port getBBox]
 set port_x [expr {[microns [$port_box xMax]] + 2.0}]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set branch_root [branch_buffer [list [branch_chain $center $center_x $port_x $trunk_y]] $port_x $port_y \
-    part_clock_root]
-puts "post_cts: partition branch of [llength [get_cells part_clock*]] buffers, root [file dirname $branch_root]"
+set node [branch_buffer [list $branch_root $register_root/A] $center_x $trunk_y clock_trunk]
+set trunk_root [branch_buffer [list [branch_chain $node $center_x $port_x $trunk_y clock_trunk]] $port_x $port_y \
+    clock_trunk_root]
+puts "post_cts: clock trunk of [llength [get_cells clock_trunk*]] buffers from [file dirname $trunk_root]"
 
 # Placement estimates are taken from the extraction rules from here on. The
 # clock wires' own estimate put the register tree 55 ps later than the
@@ -139,14 +173,16 @@ for {set round 0} {$round < 64} {incr round} {
     set lead [expr {[mean_clock_arrival clk slow] - [partition_arrival]}]
     puts [format "post_cts: registers trail the partition pins by %.1f ps at slow, views %.1f ps" $lead $insertion]
     if {abs($lead - $insertion) <= $::env(TOP_PART_BALANCE_PS)} break
+    # The chains wind down from the trunk's end, into the band
     if {$lead < $insertion} {
-        set loads [root_loads $clock_net $branch_root]
+        set loads [list $register_root/A]
         set name clk_tree_delay
     } else {
         set loads [list $branch_root]
         set name part_clock_delay
     }
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [spread_location $port_x $port_y $delays] \
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+        -location [spread_location [expr {$center_x - 8.0}] [expr {$trunk_y - 4.0}] $delays -1] \
         -buffer_name $name -net_name $name]
     lappend ::top_clock_buffers $buffer
     incr delays

@@ -73,7 +73,7 @@ proc remove_chain_cell {pattern} {
 
 set insertion [view_insertion $::env(TOP_PART_LIB_SLOW)]
 set delay_cell [get_lib_cells $::env(TOP_DELAY_BUFFER)]
-set register_root [get_cells -quiet clkbuf_0_clk]
+set register_root [get_cells -quiet clk_root*]
 set branch_root [lindex [chain_cells part_clock_root*] 0]
 if {$register_root eq "" || $branch_root eq ""} {
     error "post_detail_route: the clk tree has no root buffer of its own or no partition branch"

@@ -6,6 +6,8 @@
 # to M6, and M5 has 19.
 set_wire_rc -clock -layer M5
 
+source $::env(DESIGN_DIR)/clock_gates.tcl
+
 # ---------------------------------------------------------------------------
 # FIFO macro clock pins
 # ---------------------------------------------------------------------------
@@ -73,3 +75,21 @@ if {[llength $::top_partition_clocks] != 4} {
     error "pre_cts: [llength $::top_partition_clocks] partition clock pins found, 4 expected"
 }
 puts "pre_cts: [llength $::top_partition_clocks] partition clock pins taken off the tree"
+
+# ---------------------------------------------------------------------------
+# Register tree root
+# ---------------------------------------------------------------------------
+
+# The register tree starts in the middle of the band, just below the
+# partitions, where the partition branch splits. The trunk from the clk
+# port to that point is then shared by both, and timing credits the derates
+# on it between a partition's register and the top's. With the tree rooted
+# at the port, the two shared no buffer, and the derates on about 1.6 ns of
+# insertion cost the partitions' drn_data about 80 ps (S53).
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set root_y [expr {[tcl::mathfunc::min {*}[lmap entry $::top_partition_clocks { lindex $entry 2 }]] / double($dbu) - 4.0}]
+insert_buffer -buffer_cell [get_lib_cells $::env(TOP_MACRO_CLOCK_BUFFER)] -net [[$block findBTerm clk] getNet] \
+    -location [list $root_x $root_y] -buffer_name clk_root -net_name clk_root
+puts [format "pre_cts: register tree root at %.1f, %.1f um" $root_x $root_y]

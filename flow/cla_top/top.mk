@@ -70,7 +70,7 @@ TOP_FLOW   := flow/cla_top
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl \
                        pdn.tcl scan_swap.tcl)
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,geometry.tcl scan_stitch.tcl place_repair.tcl)
-TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_balance.tcl port_hold.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_gates.tcl post_cts.tcl clock_balance.tcl port_hold.tcl)
 TOP_GROUTE_HOOKS    := $(addprefix $(TOP_FLOW)/,pre_global_route.tcl port_hold.tcl)
 TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW)/,post_detail_route.tcl clock_balance.tcl)
 TOP_FINAL_HOOKS     := $(TOP_FLOW)/pre_final_report.tcl
