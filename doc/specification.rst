@@ -661,4 +661,7 @@ last word of that job is taken.
 The ring control, S and the macro clocks sit behind the FIFO branch gate,
 which is open while the queue holds or expects a word, during reset, and
 while the core is awake. O and its tag logic are on the band's own clock with
-a leaf gate.
+a leaf gate, which is open while a word is on offer to O (an arrival into an
+empty ring, or a ring word on the read outputs) and during reset. O's
+registers load only in a cycle in which O is empty or taken, so
+``drn_ready`` selects their load and never reaches the gate's enable.

@@ -42,6 +42,7 @@ module cla_drain_fifo #(
   logic skid_clk;
   logic out_clk;
   logic skid_capture;
+  logic out_offer;
   logic out_load;
 
   cla_clock_gate u_branch_gate (
@@ -61,9 +62,13 @@ module cla_drain_fifo #(
     .gated_clk   (skid_clk)
   );
 
+  // O's gate opens whenever a word is on offer, and out_free selects the
+  // load at the registers. The gate is clocked ahead of its registers by
+  // its own delay and the tree below it, which leaves drn_ready too little
+  // time to reach its enable.
   cla_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load | !reset_n),
+    .enable      (out_offer | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -125,7 +130,8 @@ module cla_drain_fifo #(
   assign ring_ready   = !queue_empty && head_valid[out_parity];
   assign bypass       = bypass_ready && out_free;
   assign load_ring    = ring_ready && out_free;
-  assign out_load     = (bypass_ready || ring_ready) && out_free;
+  assign out_offer    = bypass_ready || ring_ready;
+  assign out_load     = out_offer && out_free;
 
   // A sub-FIFO that reads holds a word, so its arrival never bypasses
   assign skid_capture = arrive && read_sub[arrive_parity];
@@ -386,7 +392,7 @@ module cla_drain_fifo #(
       out_col        <= '0;
       out_half       <= 1'b0;
       out_layer_last <= 1'b0;
-    end else begin
+    end else if (out_free) begin
       out_data       <= queue_empty ? arrive_data : ring_data[out_parity];
       out_row        <= tag_phase[0] ? tag_head.row_second : tag_head.row;
       out_col        <= tag_column;
