@@ -7,6 +7,7 @@ include tools/flow.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/eco/mend.mk
+include flow/eco/trim.mk
 
 .DEFAULT_GOAL := all
 
@@ -298,7 +299,7 @@ ci-flow: final-part views-part final-top report-top reports-top
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Rebuilds both levels to GDS, the top's ECO round included, runs the
+# Rebuilds both levels to GDS, the top's ECO round and hold trim included, runs the
 # sign-off command on the partition and then on both revisions of the top,
 # and the project's own checks on the final netlists. Every step runs, and
 # the target fails at the end if any of them failed.
@@ -308,8 +309,10 @@ SIGNOFF_OUT := build/signoff
 
 signoff-layout: final-part views-part final-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory trim-top
 	$(MAKE) --no-print-directory final-top TOP_REVISION=B
 	$(MAKE) --no-print-directory eco-top TOP_REVISION=B
+	$(MAKE) --no-print-directory trim-top TOP_REVISION=B
 
 signoff-part: signoff-layout
 	$(SIGNOFF) run signoff/cla_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_part
