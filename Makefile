@@ -8,6 +8,7 @@ include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/eco/mend.mk
 include flow/eco/trim.mk
+include flow/eco/skew.mk
 
 .DEFAULT_GOAL := all
 
