@@ -104,7 +104,7 @@ equiv-part: $(EQUIV_PART_NETLIST) $(PART_NETLIST) $(PART_RTL) $(EQUIV_PART_LIBRA
 
 # The partitions are boxes of their slow Liberty view, as in synthesis
 EQUIV_TOP_DIR      := $(EQUIV_BUILD)/top
-EQUIV_TOP_NETLIST  ?= $(ECO_TOP_DIR)/6_final.v
+EQUIV_TOP_NETLIST  ?= $(TOP_LAST)/6_final.v
 EQUIV_TOP_STAGES   ?= $(TOP_SYNTH_DIR)/stages
 EQUIV_TOP_LIBRARY   = $(call equiv_libraries,$(TOP_VT_ORDER),$(TOP_MACROS)) $(PART_LIB_SLOW)
 
