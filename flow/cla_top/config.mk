@@ -77,6 +77,7 @@ export POST_DETAIL_PLACE_TCL              = $(TOP_FLOW_DIR)/place_repair.tcl
 # Ports that port buffering passes by get this buffer after placement, the
 # one that it gives the other ports
 export TOP_PORT_BUFFER                    = BUFx3_ASAP7_75t_SL
+export TOP_LINK_INPUT_BUFFER              = BUFx6f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -123,5 +123,33 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place_repair: $held buffers on input ports held from here on"
+
+# Link input buffers
+# The held buffers of the link data are never sized again, and at BUFx2 they
+# left 456 link ends 0.1 to 11.6 ps short at SS in sign-off (S62). Those
+# that feed a partition's lnk_data pin take TOP_LINK_INPUT_BUFFER, which
+# gains 6.4 ps on the worst of them.
+set link_buffer [[ord::get_db] findMaster $::env(TOP_LINK_INPUT_BUFFER)]
+if {$link_buffer eq "NULL"} { error "place_repair: no cell $::env(TOP_LINK_INPUT_BUFFER)" }
+set sized 0
+foreach bterm [$block getBTerms] {
+    if {![string match lnk_data* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set feeds_link 0
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock] && [string match lnk_data* [[$load getMTerm] getName]]} {
+                set feeds_link 1
+            }
+        }
+        if {!$feeds_link} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster $link_buffer
+        $inst setDoNotTouch 1
+        incr sized
+    }
+}
+puts "place_repair: $sized link input buffers sized to $::env(TOP_LINK_INPUT_BUFFER)"
 detailed_placement
 check_placement
