@@ -9,8 +9,14 @@
 # SS. A hold buffer on a path that misses setup at slow comes out where the
 # worst hold slack through its output, less its own delay at slow, still
 # leaves TRIM_HOLD_MARGIN_PS. Its delay at slow is more than it gives hold
-# at either corner, so the bound holds at both. The nets that it joined are
-# routed again.
+# at either corner, so the bound holds at both. A setup repair, and a hold
+# repair where hold then misses, follow. The stage times on the open
+# extractor's parasitics of its input (TRIM_SPEF), which sign-off's
+# extraction matches: the layout tool's own read drn_ready into a far output
+# register of T25a 7.9 ps better than sign-off (-13.1 against -21.0 ps), so
+# the ECO rounds before it, which repair on that extraction, left it. The
+# changed nets are routed again, and the stage is judged on the layout
+# tool's extraction before and after.
 
 set platform $::env(TRIM_PLATFORM_DIR)
 set reports  $::env(TRIM_REPORTS_DIR)
@@ -32,6 +38,7 @@ set ::clock_tree_built 1
 source $::env(TRIM_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(TRIM_MIN_LAYER)-$::env(TRIM_MAX_LAYER)
+set_dont_use [get_lib_cells $::env(TRIM_DONT_USE)]
 
 proc extracted {name} {
     extract_parasitics -ext_model_file $::env(TRIM_RCX_RULES)
@@ -57,6 +64,30 @@ proc figures {phase} {
 extracted trim_before
 set before [figures before]
 
+read_spef -corner slow $::env(TRIM_SPEF)
+read_spef -corner fast $::env(TRIM_SPEF)
+source $::env(TRIM_SDC)
+figures open_before
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    lsort $pins
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set old_pins [$net getName] [net_pins $net]
+}
+
 # ---------------------------------------------------------------------------
 # Hold buffers on setup misses
 # ---------------------------------------------------------------------------
@@ -65,7 +96,6 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 
 set margin $::env(TRIM_HOLD_MARGIN_PS)
-set joined {}
 set removed 0
 for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
     # One buffer a round, on the worst path that has one to spare, since
@@ -100,8 +130,6 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
     if {$found eq ""} break
 
     lassign $found name delay hold
-    set inst [$block findInst $name]
-    lappend joined [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
     unset_dont_touch [get_cells $name]
     remove_buffers $name
     puts [format "trim: %s out, %.1f ps at slow, hold slack through it %.1f ps" $name $delay $hold]
@@ -109,10 +137,47 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
 }
 record buffers_removed $removed
 
+# ---------------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------------
+
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -hold_margin $margin -repair_tns 100 -skip_last_gasp -verbose
+}
+if {[worst_slack -min] < 0} {
+    set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+    set_dont_use $delay_cells
+}
+figures open_after
+
+# Only new and resized cells move in legalisation
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name]} { incr added; continue }
+    if {[dict get $old_cells $name] ne [[$inst getMaster] getName]} { incr resized; continue }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+record cells_added $added
+record cells_resized $resized
+
 set rerouted 0
-foreach name [lsort -unique $joined] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
