@@ -93,8 +93,9 @@ flat-timing-inputs:
 # ---------------------------------------------------------------------------
 
 # One session for each corner and mode, with that corner's libraries alone.
-# A session passes only if it exits cleanly and its last line is COMPLETE,
-# so that a crash or a cut-short run fails too.
+# A session passes only if it exits cleanly, its last line is COMPLETE, so
+# that a crash or a cut-short run fails too, and its report's worst setup
+# and hold slack are both at least zero.
 define flat_session
 FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(FLAT_SDC_$(2)) \
 FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
@@ -107,7 +108,11 @@ FLAT_OPEN_NET_MESSAGE=$(FLAT_OPEN_NET_MESSAGE) \
     $(FLAT_BATCH) flow/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
 status=$$?; \
 grep -E "^(FLAT|FAIL)|ERROR" $(3)/$(1)_$(2).log; \
-[ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$(1)_$(2).log)" = COMPLETE ]
+[ $$status -eq 0 ] && [ "$$(tail -n 1 $(3)/$(1)_$(2).log)" = COMPLETE ] && \
+awk '/^setup worst slack/ { setup = $$4; found++ } /^hold worst slack/ { hold = $$4; found++ } \
+     END { if (found != 2) { print "FAIL slack: no worst slack lines in the report"; exit 1 } \
+           if (setup < 0 || hold < 0) { print "FAIL slack: setup " setup " ps, hold " hold " ps"; exit 1 } }' \
+    $(3)/$(1)_$(2).rpt
 endef
 
 FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_RUN)
@@ -125,7 +130,7 @@ flat-timing: $(if $(filter dev,$(FLAT_RUN)),flat-timing-inputs)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 	    ( $(call flat_session,$(corner),$(mode),$(FLAT_RUN_DIR)) ) || failed=$$((failed + 1));)) \
-	echo "flat timing: $$failed of $(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) sessions failed, reports in $(FLAT_RUN_DIR)"; \
+	echo "flat timing: $$failed of $(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) sessions failed or missed, reports in $(FLAT_RUN_DIR)"; \
 	[ $$failed -eq 0 ]
 
 flat-timing-signoff:
