@@ -275,7 +275,11 @@ port register still lay within 30 ps of both (worst -24.5 ps from the
 layout's mean and -29.5 ps from the view's, an ingress register). The views
 keep the open extractor's parasitics for that reason: their mean is 390.10 ps,
 0.09 ps after the layout's, and the worst port register lies -24.6 ps from
-it (check run P07), so the check passes.
+it (check run P07), so the check passes. The clock skew stage (record P08)
+moves some clock buffers' and gates' Vt, and on its layout (check run P09,
+with the SS extraction of sign-off run S64) the layout's mean is 390.17 ps
+and the view's 390.20 ps. The worst port register, one behind ``seq_*``,
+lies -27.5 ps from both, so the check still passes.
 
 .. table:: Port register offsets at SS, final layout of run C20 (P03)
 

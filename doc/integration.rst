@@ -101,8 +101,9 @@ Paths between the clocks are timed as synchronous, with no clock groups, so
 the chip must deliver ``aclk`` in that phase to the port. In the shift mode
 both ports carry the 100 MHz scan clock.
 
-Inside the block ``clk`` feeds each partition's clock pin through a branch
-of equal paths, and the top's registers are clocked one partition mean
+Inside the block ``clk`` runs on a trunk to the middle of the south band,
+where it feeds each partition's clock pin through a branch of equal paths
+and the top's register tree, whose registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
@@ -120,22 +121,24 @@ rising edge over the range of input slews of the view (run H06).
 
 Each range runs from the least early insertion to the greatest late one.
 
-The register tree is delayed at its root until its mean arrival trails the
-partition pins by the partition views' mean register arrival at SS
-(390.1 ps), at most one delay cell short of it and never beyond it. The
-balance is set at SS alone, so it holds at FF only where both clock paths
-scale alike between the corners, as the partition's own tree does (by
-1.57, against 248.7 ps at FF). The root delay chains are therefore built
-of ``BUFx16f_ASAP7_75t_SL``, whose delay scales by 1.53, and the partition
-branch has a repeater every 50 um, so that less of its delay is wire,
-which does not scale. The chains wind through a grid of four columns,
-4 um apart, beside their port: stacked in one place, the 22 buffers of
-the ``clk`` chain drew the top's worst static drop, 1.411% against 1.4%
-(run S49), and spread it is 1.22% (S51). In the layout of record the
-registers trail the partition pins by 374 to 383 ps at SS and by 256 to
-263 ps at FF on the flow's extraction (run T18a). With repeaters 100 um apart and a chain of
-``BUFx4f_ASAP7_75t_L`` they trailed by about 40 ps less than the fast view
-at FF, and the link missed hold there (runs T10a and T11).
+The register tree is delayed after the trunk's split until its mean
+arrival trails the partition pins by the partition views' mean register
+arrival at SS (390.2 ps), at most one delay cell short of it and never
+beyond it. The balance is set at SS alone, so it holds at FF only where
+both clock paths scale alike between the corners, as the partition's own
+tree does (by 1.57, against 248.8 ps at FF). The delay chains are therefore
+built of ``BUFx16f_ASAP7_75t_SL``, whose delay scales by 1.53, and the trunk
+and the partition branch have a repeater every 50 um, so that less of their
+delay is wire, which does not scale. The chains wind through a grid of four
+columns, 4 um apart, the ``clk`` chain down into the band from the trunk's
+end and the ``aclk`` chain beside its port: stacked in one place, the 22
+buffers of the ``clk`` chain drew the top's worst static drop, 1.411%
+against 1.4% (run S49), and spread it was 1.22% (S51). In the layouts of
+record the registers trail the partition pins by 381.7 ps (A) and 376.9 ps
+(B) at SS on the routed extraction, and by 259.6 and 252.8 ps at FF on
+placement estimates (runs T25a and T25b). With repeaters 100 um apart and a
+chain of ``BUFx4f_ASAP7_75t_L`` they trailed by about 40 ps less than the
+fast view at FF, and the link missed hold there (runs T10a and T11).
 
 4 Resets
 ========
@@ -275,16 +278,18 @@ corner's name. The views stay in the build folder and are never committed.
 ---------------------------
 
 The top's timing models come from the final layouts of the top after their
-ECO rounds, with extracted wires. Each contains the partitions through the
+ECO rounds and hold trim, with extracted wires. Each contains the partitions through the
 partition's own timing views. Those views were written from the final
 partition (the route of run C20 after the Vt stage V03, the sizing rounds
-E04 and E06, and the route mend, Vt pass and length repair of record M01),
-whose detailed route is clean (sign-off run S36: routing, drc and LVS
-pass). The views are timed on the open extractor's parasitics of the
+E04 and E06, the route mend, Vt pass and length repair of record M01, and
+the clock skew stage of record P08), whose detailed route is clean and
+whose timing is met (sign-off run S64: 27 checks pass, open only the die
+area goal). The views are timed on the open extractor's parasitics of the
 layout's DEF, as the hand-off is. The partition's mean register clock
-arrival in them is 390.1 ps at SS and 248.7 ps at FF (specification,
-section 7.1), within 0.1 ps of the mean that the port-latency check reads
-on sign-off's extraction at SS (check run P07); views on the layout tool's
+arrival in them is 390.2 ps at SS and 248.8 ps at FF (specification,
+section 7.1). Before the clock skew stage it was 390.1 ps, within 0.1 ps of
+the mean that the port-latency check read on sign-off's extraction at SS
+(check run P07); views on the layout tool's
 extraction had put it 5.0 ps later (P06), and earlier views on global
 route estimates 10.6 ps later.
 

@@ -439,14 +439,17 @@ insertion delay that the top's tree allows for, so that port registers at
 both levels sit within 30 ps of the mean arrival. The ``aclk`` tree serves the
 west end of the band and is balanced to ``clk`` at the crossing registers.
 
-At the top, the four partition clock pins are taken off the tree and fed
-by a branch of their own from the ``clk`` port, with equal paths to every
-pin. Delay cells at the root of the top's register tree then set the mean
-arrival at the top's registers one partition mean arrival after the
-partition pins, the FIFO SRAM clocks are set within 10 ps of that mean, and
-the ``aclk`` root is delayed to meet ``clk`` at the registers that cross
-between the two clocks. After routing, both roots are trimmed on extracted
-wires to within 10 ps.
+At the top, a trunk of repeaters runs from the ``clk`` port along the band
+to its middle, just below the partitions. There it splits into the
+partition branch, with equal paths to the four partition clock pins, and
+the root of the top's register tree, so that a partition's register and the
+top's share the trunk. Delay cells after the split set the mean arrival at
+the top's registers one partition mean arrival after the partition pins,
+the FIFO SRAM clocks are set within 10 ps of that mean, and the ``aclk``
+root is delayed to meet ``clk`` at the registers that cross between the two
+clocks. After routing, both roots are trimmed on extracted wires to within
+10 ps. The output and skid registers' gates are copied down to clusters of
+at most 160 registers, each copy at its cluster's centre.
 
 The partition's clock arrival, from its ``clk`` pin to its registers, is
 given below as its timing views state it, at zero input slew. The mean is
@@ -457,9 +460,10 @@ view. The top's tree is balanced to that mean. The views' own
 the mean. The tree is built of ``BUFx12f`` cells with wires priced on M5.
 These figures come from the views of the final partition (the route of run
 C20 after its Vt stage V03, its sizing rounds E04 and E06, and the route
-mend, Vt pass and length repair of record M01), timed on the open
-extractor's parasitics of its DEF, which put the mean at 390.1 ps at SS
-against 390.01 ps by sign-off's extraction (S36). The layout tool's own
+mend, Vt pass and length repair of record M01, and the clock skew stage of
+record P08), timed on the open extractor's parasitics of its DEF, which put
+the mean at 390.2 ps at SS (390.1 ps before the clock skew stage, against
+390.01 ps by sign-off's extraction in S36). The layout tool's own
 extraction, which takes the route now that it is clean, put it 5.0 ps
 later (check run P06), so the views keep the open extractor.
 
@@ -468,9 +472,9 @@ later (check run P06), so the views keep the open extractor.
    ==========  ==========  ===================  ===================
    Corner      Mean (ps)   Earliest (ps)        Latest (ps)
    ==========  ==========  ===================  ===================
-   SS          390.1       342.5                433.4
-   TT          299.1       262.2                334.1
-   FF          248.7       217.4                280.3
+   SS          390.2       342.5                433.4
+   TT          299.2       262.2                334.1
+   FF          248.8       217.4                280.3
    ==========  ==========  ===================  ===================
 
 7.2 Resets

@@ -215,3 +215,38 @@ F07,2026-12-26,cla_part+cla_top_a,check,-89.2,-46976.4,-15.2,,,,,flat timing ove
 S53,2026-12-26,cla_top_a,signoff,-67.4,-11600,4.0,,0,,28404,whole run with --record on T18a: SIGNOFF OPEN; 26 checks pass; open slack levels (the partition's S36 is OPEN) goals; drc passes in 459 windows; IR 1.22%; power 431.5 mW
 K02,2026-12-26,cla_part+cla_top_a+cla_top_b,ci,,,,,,,,clean-checkout .ci/run of 722ca9c with an empty HOME: exit 0 in 65 minutes; stage gates pass (part_route 103 router violations at the route stage; top_place -51.4 ps; top_route -86.8 ps and hold +8.6 ps); the final DEF files of the partition and of top A after its ECO round and the routed DEF of top B equal those of the layouts of record byte for byte
 S54,2026-12-26,cla_top_b,signoff,-73.8,-9566,1.9,,0,,25111,whole run with --record on T18b: SIGNOFF OPEN; 26 checks pass; open slack levels (the partition's S36 is OPEN) goals; drc passes in its windows; IR 1.08%; power 431.1 mW
+T19a,2026-12-27,cla_top_a,route,,,,,0,,,top built at commit f5a364d with the register tree rooted in the middle of the band on a trunk shared with the partition branch and the output and skid gates copied to clusters of at most 160 registers (record T19); RTL of 671cb56
+T19b,2026-12-27,cla_top_b,route,,,,,0,,,as T19a at revision B
+S55,2026-12-27,cla_top_a,signoff,-58.2,-2126,-1.6,,,,,slack and electrical only on T19a after its ECO round: setup -58.2 ps over 157 ends (drn_ready into a FIFO macro's write enable); min_period -12.2 ps; hold -0.5 ps at FF (3 link ends) and -1.6 ps at FF in shift (17 AXI input ends)
+S56,2026-12-27,cla_top_b,signoff,-126.0,-4090,-1.0,,,,,slack and electrical only on T19b: setup -126.0 ps over 216 ends (drn_ready into the FIFO macros' chip enables and the output gate copies); TT setup -32.3 ps (2 ends); min_period -12.2 ps; hold -1.0 ps at FF (13 link ends)
+T20a,2026-12-27,cla_top_a,route,,,,,0,,,top built at commit 35dc3b0 (RTL: a bypassed word written into its slot and out_free kept as a net) with gate clusters of at most 64 registers
+T20b,2026-12-27,cla_top_b,route,,,,,0,,,as T20a at revision B
+S57,2026-12-27,cla_top_a,signoff,-77.0,-3220,-1.1,,,,,slack and electrical only on T20a: setup -77.0 ps over 271 ends (drn_ready into the output gate copies' enables at the band's east end; ring state -72.8 ps through nine hold buffers); hold from drn_ready 25 to 45 ps over at FF on every end
+S58,2026-12-27,cla_top_b,signoff,-15.7,-310,-4.7,,,,,slack and electrical only on T20b: setup -15.7 ps over 72 ends (drn_data into the FIFO macros); hold -4.7 ps at FF in shift (31 AXI input ends)
+T21a,2026-12-27,cla_top_a,route,,,,,0,,,as T20a with the port hold margins at 10 ps at FF and 25 ps at SS (from 25 and 40)
+T21b,2026-12-27,cla_top_b,route,,,,,0,,,as T21a at revision B
+S59,2026-12-27,cla_top_a,signoff,-75.8,-3078,1.0,,,,,slack and electrical only on T21a: setup -75.8 ps over 447 ends (drn_ready into the output gate copies' enables); hold met
+S60,2026-12-27,cla_top_b,signoff,-62.7,-2932,-0.2,,,,,slack and electrical only on T21b: setup -62.7 ps over 143 ends (drn_ready into the output gate copies' enables); hold -0.2 ps at FF (1 link end)
+T22a,2026-12-27,cla_top_a,route,,,,,0,,,as T21a with gate clusters of at most 160 registers (commit 154076c)
+S61,2026-12-27,cla_top_a,signoff,-31.8,-9427,3.5,,,,,slack and electrical only on T22a: setup -31.8 ps over 1775 ends (drn_ready into the output gate copies; the link data into the partitions on 1754 ends at up to -19.6 ps); hold met
+P08,2026-12-27,cla_part,signoff,0.07,0,1.8,,,,51823,slack electrical and clocks only on the clock skew stage after the length repair (commit c33e0ed; record P08): 21 of 80 Vt swaps of clock cells kept; every timing item passes (+0.07 ps at SS); the open list's partition slack row then had no miss under it and was removed
+T23a,2026-12-27,cla_top_a,route,,,,,0,,,top built at commit bb34e4d (RTL: the output gate opens on a word on offer and out_free selects the load at the registers) on the views of the clock skew stage (390.2 ps at SS) with the hold trim stage
+T23b,2026-12-27,cla_top_b,route,,,,,0,,,as T23a at revision B
+S62,2026-12-27,cla_top_a,signoff,-11.6,-1482,-0.5,,,,,slack and electrical only on T23a: setup -11.6 ps over 512 ends (the link data into the partitions on 456 ends); min_period passes; hold -0.5 ps at FF in shift (1 AXI input end)
+S63,2026-12-27,cla_top_b,signoff,-23.1,-5898,1.7,,,,,slack and electrical only on T23b: setup -23.1 ps over 1286 ends (drn_ready into the output registers' select on 527 ends; the link data on 716 ends at up to -14.7 ps); hold met
+T24a,2026-12-27,cla_top_a,route,,,,,0,,,T23a with a second ECO round before the hold trim; the round changed no cell
+T24b,2026-12-27,cla_top_b,route,,,,,0,,,T23b with a second ECO round before the hold trim (22 cells added and 117 resized)
+S67,2026-12-27,cla_top_a,signoff,-11.6,-1484,-0.5,,,,,slack and electrical only on T24a: as S62
+S68,2026-12-27,cla_top_b,signoff,-19.1,-3962,1.7,,,,,slack and electrical only on T24b: setup -19.1 ps over 1166 ends (drn_data into a FIFO macro first); hold met
+T25a,2026-12-27,cla_top_a,route,,,,,0,,,top built at commit ef43e08 with the link data's 4608 held input buffers sized to BUFx6f_ASAP7_75t_L
+T25b,2026-12-27,cla_top_b,route,,,,,0,,,as T25a at revision B; its hold trim of T26 was taken back, so this is the layout of S66
+S69,2026-12-27,cla_top_a,signoff,-21.0,-4468,-6.6,,,,,slack and electrical only on T25a: setup -21.0 ps over 651 ends (drn_ready into the output registers' select on 484 ends; the link data on 146 ends at up to -8.4 ps); hold -6.6 ps at FF in shift (11 AXI input ends)
+S70,2026-12-27,cla_top_b,signoff,-27.5,-378,-0.1,,,,,slack and electrical only on T25b: setup -27.5 ps over 172 ends (drn_ready into queue_count on 2 ends; the output registers' select on 138 ends at up to -4.9 ps; the link data on 9 ends at up to -5.0 ps); hold -0.06 ps at FF in shift (1 link end)
+T26a,2026-12-27,cla_top_a,route,,,,,0,,,T25a with the hold trim on the open extractor's parasitics and its setup and hold repair (commit 874ddb8): 14 cells resized; the layout of S65
+T26b,2026-12-27,cla_top_b,route,,,,,0,,,T25b with the same trim; its changes were taken back since its own extraction read setup worse (-17.4 to -23.3 ps)
+S71,2026-12-27,cla_top_a,signoff,-21.0,-4449,-6.6,,,,,slack only on T26a: setup -21.0 ps over 659 ends (drn_ready into the output registers' select); hold -6.6 ps at FF in shift (11 AXI input ends)
+P09,2026-12-27,cla_part,port_latency,,,,,,,,port register latency on the clock skew stage's layout with the SS extraction of S64: the view's mean 390.20 ps against the layout's 390.17 ps; worst -27.52 ps from the layout's mean (a seq register) and -27.55 ps from the view's; pass
+S64,2026-12-27,cla_part,signoff,0.07,0,1.8,,0,,51823,whole run with --record on the clock skew stage's layout (P08): SIGNOFF OPEN; 27 checks pass; open goals (die area 41249 um2 against 38300); slack passes (+0.07 ps); IR 1.09%; power 96.3 mW
+S65,2026-12-27,cla_top_a,signoff,-21.0,-4449,-6.6,,0,,26194,whole run with --record on T26a: SIGNOFF OPEN; 26 checks pass; open slack (setup -21.0 ps over 659 ends; hold -6.6 ps at FF in shift on 11 AXI input ends) levels (S64 is OPEN on its die area) goals; min_period passes; IR 0.64%; power 432.5 mW
+S66,2026-12-27,cla_top_b,signoff,-27.5,-388,-0.1,,0,,25520,whole run with --record on T26b (the layout of T25b): SIGNOFF OPEN; 26 checks pass; open slack (setup -27.5 ps over 173 ends; hold -0.06 ps at FF in shift on one link end) levels goals; IR 0.65%; power 432.5 mW
+F08,2026-12-27,cla_part+cla_top_a,check,-36.7,-44798.9,-1.9,,,,,flat timing over both levels on the outputs of S64 and S65 (T26a): SS setup -36.7 ps (4535 ends); hold met at SS (+3.4 ps) and -1.9 ps at FF (9 ends); in shift hold -22.2 ps at SS (4 ends) and -12.8 ps at FF (35 ends); the check now fails on these misses
