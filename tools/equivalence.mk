@@ -108,7 +108,7 @@ EQUIV_TOP_NETLIST  ?= $(TOP_LAST)/6_final.v
 EQUIV_TOP_STAGES   ?= $(TOP_SYNTH_DIR)/stages
 EQUIV_TOP_LIBRARY   = $(call equiv_libraries,$(TOP_VT_ORDER),$(TOP_MACROS)) $(PART_LIB_SLOW)
 
-equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_RTL) $(EQUIV_TOP_LIBRARY) $(addsuffix /hints.lec,$(EQUIV_TOP_STAGES))
+equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_NETLIST) $(TOP_RTL) $(EQUIV_TOP_LIBRARY) $(addsuffix /hints.lec,$(EQUIV_TOP_STAGES))
 	rm -rf $(EQUIV_TOP_DIR)
 	mkdir -p $(EQUIV_TOP_DIR)/in
 
@@ -121,7 +121,14 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_RTL) $(EQUIV_TOP_LIBRARY) $(addsuffix /hin
 	    $(TOP_RTL) > $(EQUIV_TOP_DIR)/ref.log 2>&1 || (tail -5 $(EQUIV_TOP_DIR)/ref.log; exit 1)
 	python3 tools/remove_ports.py --top cla_top --port scan_out \
 	    $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/in/netlist.v
+	python3 tools/remove_ports.py --top cla_top --port scan_out \
+	    $(TOP_NETLIST) $(EQUIV_TOP_DIR)/in/synthesis.v
 	$(call equiv_job,top.yaml,$(EQUIV_TOP_LIBRARY),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_DIR)/top.yaml)
+	$(call equiv_job,top_layout.yaml,$(EQUIV_TOP_LIBRARY),,$(EQUIV_TOP_DIR)/layout.yaml)
 
-# Proof
+# Proofs
+# RTL against the netlist of synthesis, and the layout's netlist against
+# that, since the layout's copies of the clock gates have no partner in the
+# RTL's own gates
 	@$(call equiv_prove,$(EQUIV_TOP_DIR),top)
+	@$(call equiv_prove,$(EQUIV_TOP_DIR),layout)
