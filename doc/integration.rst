@@ -22,10 +22,12 @@ partition. Revision B gives up a strip along the south edge to the
 neighbour south of it (section 9). Both are ASAP7 blocks with signals routed
 up to M7 and the supply grid up to M9.
 
-The block is not signed off. The last sign-off runs (S06 for the partition,
-S07 for revision A and S08 for revision B) fail, among other checks, on
-setup at SS, and the partition's route is not clean. ``signoff/pending``
-lists each miss with its figure.
+The block is not signed off. The last sign-off runs (S64 for the
+partition, S65 for revision A and S66 for revision B) end SIGNOFF OPEN: the
+partition on its die area goal alone, both revisions of the top on setup at
+SS (21.0 ps short at A and 27.5 ps at B), on hold in the shift mode (6.6 ps
+short at A, 0.06 ps at B), on the partition's level and on their own die
+areas. ``signoff/pending`` lists each miss with its figure.
 
 2 Outline and pins
 ==================
@@ -107,16 +109,16 @@ and the top's register tree, whose registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H06).
+rising edge over the range of input slews of the view (run H07).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      716 to 860      727 to 877      765 to 821      782 to 843
-   TT      549 to 659      558 to 673      598 to 642      612 to 661
-   FF      454 to 545      463 to 563      512 to 550      525 to 567
+   SS      741 to 932      743 to 929      791 to 950      766 to 924
+   TT      568 to 731      569 to 729      620 to 717      600 to 696
+   FF      470 to 615      471 to 613      530 to 597      513 to 579
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
@@ -305,7 +307,7 @@ tighter than sign-off's. At SS the models of both revisions of the T12
 layouts gave a minimum ``clk`` period above 673.4 ps (711.9 ps for A and
 708.9 ps for B, run H05), in line with the setup miss of section 1; that
 figure was not read again from the models of the layouts of record (run
-H06).
+H07).
 
 9 Revision B
 ============
@@ -316,7 +318,7 @@ strip belongs to the neighbour. Every other coordinate is that of revision
 A: the partitions, the FIFO macros, the north and west pins, and the x
 positions and order of the south pins. The pin comparison of the final
 layouts found the 4,627 north and 191 west pins unchanged and the 1,045
-south pins at the same x in the same order (check-pins on the final layouts of run T12).
+south pins at the same x in the same order (check-pins on the final layouts of runs T12 and T26).
 
 The abstract of revision B has its origin at its own lower left corner and
 places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um

@@ -250,3 +250,5 @@ S64,2026-12-27,cla_part,signoff,0.07,0,1.8,,0,,51823,whole run with --record on 
 S65,2026-12-27,cla_top_a,signoff,-21.0,-4449,-6.6,,0,,26194,whole run with --record on T26a: SIGNOFF OPEN; 26 checks pass; open slack (setup -21.0 ps over 659 ends; hold -6.6 ps at FF in shift on 11 AXI input ends) levels (S64 is OPEN on its die area) goals; min_period passes; IR 0.64%; power 432.5 mW
 S66,2026-12-27,cla_top_b,signoff,-27.5,-388,-0.1,,0,,25520,whole run with --record on T26b (the layout of T25b): SIGNOFF OPEN; 26 checks pass; open slack (setup -27.5 ps over 173 ends; hold -0.06 ps at FF in shift on one link end) levels goals; IR 0.65%; power 432.5 mW
 F08,2026-12-27,cla_part+cla_top_a,check,-36.7,-44798.9,-1.9,,,,,flat timing over both levels on the outputs of S64 and S65 (T26a): SS setup -36.7 ps (4535 ends); hold met at SS (+3.4 ps) and -1.9 ps at FF (9 ends); in shift hold -22.2 ps at SS (4 ends) and -12.8 ps at FF (35 ends); the check now fails on these misses
+H07,2026-12-27,cla_part+cla_top_a+cla_top_b,handoff,,,,,,,,hand-off views from the final layouts of S64 and T26a and T26b: clk insertion at SS 741 to 932 ps (A) and 743 to 929 ps (B); the minimum clk period of the models was not read
+I07,2026-12-27,cla_part+cla_top_a+cla_top_b,power,,,,,,,,idle power on the final netlists of S64 and T26a and T26b with extracted wires: A 3.95% (SS) and 1.60% (TT) with no layer and with a paused layer; B 3.97% and 1.62%; limit 15% at SS; pass
