@@ -147,5 +147,15 @@ extractor's read them better (-28.1 to -25.4 ps). That guard judges on the
 layout tool's extraction, which this record shows to read these paths
 optimistically; it was not changed.
 
-Not run on these builds: flat timing, idle power and the hand-off, which
-run on the whole sign-off runs' outputs.
+The whole sign-off runs on the last layouts read the same slack as their
+checks: S65 on T26a ends SIGNOFF OPEN with 26 checks passing (setup
+-21.0 ps over 659 ends, hold -6.6 ps at FF in the shift mode over 11 ends),
+and S66 on T26b likewise (setup -27.5 ps over 173 ends, hold -0.06 ps on
+one end in the shift mode). Both also fail the partition's level and their
+die area goals. Static IR fell to 0.64% (A) and 0.65% (B), since no delay
+chain stands beside the ``clk`` port any more. Flat timing (F08), idle
+power (I07) and the hand-off (H07) ran on their outputs. The clean-checkout
+CI run K03 rebuilt the same final DEF files.
+
+Not run on the intermediate builds: flat timing, idle power and the
+hand-off.
