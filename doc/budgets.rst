@@ -70,8 +70,10 @@ The minimum budgets let the inputs change before the mean clock arrival, so
 the ingress registers and the first registers behind the other inputs carry
 hold buffers inside the partition.
 
-Drivers are ``BUFx2_ASAP7_75t_L`` on every input. Loads are 3 fF on
-``drn_data`` and 5 fF on ``scan_out``.
+Drivers are ``BUFx2_ASAP7_75t_L`` on every input. Loads are 40 fF on
+``drn_data`` and ``scan_out``, in both modes: the top's wires from these
+pins to the drain FIFO and to the next scan segment load them with up to
+about 38 fF, and the partition drives each from a strong buffer at its pin.
 
 4 Shift mode
 ============
@@ -79,7 +81,7 @@ Drivers are ``BUFx2_ASAP7_75t_L`` on every input. Loads are 3 fF on
 In shift mode the clock is the 100 MHz scan clock (10,000 ps), ``scan_en``
 and ``test_mode`` are held at 1, and every port has a maximum budget of
 2,500 ps, the top's 2,000 ps plus 500 ps for its wiring, and a minimum of
--20 ps as in the functional mode. Every output carries 5 fF.
+-20 ps as in the functional mode. Every output carries 40 fF.
 
 5 Clock leads
 =============

@@ -43,8 +43,10 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
 # ---------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 3 [get_ports drn_data*]
-set_load 5 [get_ports scan_out*]
+# The top's wires to the drain FIFO and to the next scan segment load these
+# pins with up to about 38 fF (budgets, section 3)
+set_load 40 [get_ports drn_data*]
+set_load 40 [get_ports scan_out*]
 
 # ---------------------------------------------------------------------------
 # Link port

@@ -36,7 +36,7 @@ set_case_analysis 1 [get_ports test_mode]
 # ---------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 40 [get_ports {drn_data* scan_out*}]
 
 # ---------------------------------------------------------------------------
 # Ports

@@ -47,14 +47,14 @@ name      = ["drn_data"]
 modes     = ["func"]
 output_ns = [-0.020, 0.190]
 driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 3.0
+load_ff   = 40.0
 
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [-0.020, 0.190]
 driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5.0
+load_ff   = 40.0
 
 [[timing.port]]
 name      = ["clk"]
@@ -69,6 +69,13 @@ input_ns  = [-0.020, 2.5]
 output_ns = [-0.020, 2.5]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
+
+[[timing.port]]
+name      = ["drn_data", "scan_out"]
+modes     = ["shift"]
+output_ns = [-0.020, 2.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 40.0
 
 # Partition bench, driving plans, beats and drain reads at the ports
 [[extra_bench]]
