@@ -1,21 +1,51 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# stage_gate.py  Flow stage slack and overflow against the open list
+# stage_gate.py  Flow stage figures against the open list
 # ===========================================================================
-"""Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [GROUTE_LOG | ROUTE_DRC_REPORT]"""
+"""Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [EXTRA ...]
+
+EXTRA is a global route log (*.log, overflow), a router violation report
+(*.rpt) or an open net report (*_open.txt). A negative slack, an overflow
+or a router violation passes only when the open list has a row for its key
+whose figure it does not exceed. A net without wire always fails."""
 
 import re
 import sys
 from pathlib import Path
 
+NUMBER = re.compile(r"(?<![\w.])(-?\d[\d,]*(?:\.\d+)?)")
 
-def open_keys(pending):
-    keys = set()
+
+def open_rows(pending):
+    rows = {}
     for line in Path(pending).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
+            fields = line.split(None, 1)
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
+def row_figure(text):
+    """The row's figure is the first number of its text."""
+    match = NUMBER.search(text)
+    if not match:
+        return None
+    return float(match.group(1).replace(",", ""))
+
+
+def judge(rows, key, value, worse, unit):
+    """Returns a miss, or None. worse(value, figure) is true when value is
+    beyond the row's figure."""
+    if key not in rows:
+        return f"{key}: {value}{unit} and no open row"
+    figure = row_figure(rows[key])
+    if figure is None:
+        return f"{key}: {value}{unit}, and its open row gives no figure"
+    if worse(value, figure):
+        return f"{key}: {value}{unit}, beyond its open row's {figure}{unit}"
+    print(f"open {key}: {value}{unit} within its open row's {figure}{unit}")
+    return None
 
 
 def summary(report):
@@ -69,36 +99,55 @@ def router_violations(report):
     return count
 
 
+def open_nets(report):
+    text = Path(report).read_text()
+    match = re.search(r"^nets_without_wire\s+(\d+)\s*$", text, re.M)
+    if not match:
+        raise SystemExit(f"FAIL {report}: no nets_without_wire line")
+    return int(match.group(1))
+
+
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__)
     pending, prefix, report = sys.argv[1:4]
-    keys = open_keys(pending)
+    rows = open_rows(pending)
     misses = []
 
-    # Setup and hold
+    # Setup and hold, in ps; a listed miss may not grow beyond its row by
+    # more than the rounding of the row's figure
     figures = summary(report)
     for name, kind in (("worst slack max", "setup"), ("worst slack min", "hold")):
         key = f"{prefix}_{kind}"
         value = figures[name]
         print(f"FIGURE {key}_ps {value}")
-        if value < 0 and key not in keys:
-            misses.append(f"{key}: {value} ps and no open row")
+        if value < 0:
+            misses.append(judge(rows, key, value, lambda value, figure: value < figure - 0.05, " ps"))
 
-    # Global route overflow, or the router's violations after detailed route
-    if len(sys.argv) == 5 and sys.argv[4].endswith(".rpt"):
-        key = f"{prefix}_drc"
-        value = router_violations(sys.argv[4])
-        print(f"FIGURE {key} {value}")
-        if value > 0 and key not in keys:
-            misses.append(f"{key}: {value} violations and no open row")
-    elif len(sys.argv) == 5:
-        key = f"{prefix}_overflow"
-        value = overflow(sys.argv[4])
-        print(f"FIGURE {key} {value}")
-        if value > 0 and key not in keys:
-            misses.append(f"{key}: {value} and no open row")
+    # Overflow, router violations and open nets
+    for extra in sys.argv[4:]:
+        if extra.endswith("_open.txt"):
+            key = f"{prefix}_open_nets"
+            value = open_nets(extra)
+            print(f"FIGURE {key} {value}")
+            if value > 0:
+                misses.append(f"{key}: {value} nets without wire")
+        elif extra.endswith(".rpt"):
+            key = f"{prefix}_drc"
+            value = router_violations(extra)
+            print(f"FIGURE {key} {value}")
+            if value > 0:
+                misses.append(judge(rows, key, value, lambda value, figure: value > figure, ""))
+        elif extra.endswith(".log"):
+            key = f"{prefix}_overflow"
+            value = overflow(extra)
+            print(f"FIGURE {key} {value}")
+            if value > 0:
+                misses.append(judge(rows, key, value, lambda value, figure: value > figure, ""))
+        else:
+            raise SystemExit(f"FAIL {extra}: neither a global route log, a router report nor an open net report")
 
+    misses = [miss for miss in misses if miss]
     for miss in misses:
         print(f"FAIL {miss}")
     print("FAIL" if misses else "PASS")

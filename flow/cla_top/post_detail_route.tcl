@@ -7,6 +7,19 @@ source $::env(DESIGN_DIR)/clock_balance.tcl
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_2_balance.spef
 
+# Nets without wire, for the stage gate
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+set report [open $::env(REPORTS_DIR)/5_route_open.txt w]
+puts $report "routed [design_is_routed]"
+puts $report "nets_without_wire [llength $open_nets]"
+foreach name [lrange $open_nets 0 49] { puts $report "  $name" }
+close $report
+
 # The tree step balanced its roots on placement estimates. Here the routed
 # wires are extracted and each root is trimmed by whole delay cells, first
 # the register tree against the partition branch, then aclk against clk at
