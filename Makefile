@@ -279,22 +279,30 @@ ci-xcheck: xcheck xcheck-fault
 PYTHON_TEST ?= /usr/bin/python3
 
 ci-model:
-	$(PYTHON_TEST) -m pytest -q tests/test_model.py
+	$(PYTHON_TEST) -m pytest -q tests/test_model.py tests/test_stage_gate.py
 
 # Coverage runs in CI from the RTL freeze on
 ci-bench:
 	$(SIGNOFF) run signoff/cla_top_a.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a
 	$(SIGNOFF) run signoff/cla_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part
 
-# The flow at full size through detailed routing and GDS at both levels,
-# each stage held to the open list
+# The flow at full size through detailed routing and GDS at both levels and
+# both revisions of the top, each stage held to the open list. Keys of
+# revision B start with top_b.
+
 ci-flow: final-part views-part final-top report-top reports-top
-	$(MAKE) --no-print-directory final-top TOP_REVISION=B
+	$(MAKE) --no-print-directory final-top report-top reports-top TOP_REVISION=B
 	python3 flow/stage_gate.py $(PENDING) part_place $(PART_STAGE_DIR)/reports/timing_place.txt
 	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
-	python3 flow/stage_gate.py $(PENDING) part_route $(PART_STAGE_DIR)/reports/timing_route.txt $(PART_STAGE_DIR)/reports/5_route_drc.rpt
-	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_STAGE_DIR)/reports/place_figures.txt
-	python3 flow/stage_gate.py $(PENDING) top_route $(TOP_STAGE_DIR)/reports/figures_6_final.txt $(TOP_STAGE_DIR)/reports/5_route_drc.rpt
+	python3 flow/stage_gate.py $(PENDING) part_route $(PART_STAGE_DIR)/reports/timing_route.txt \
+	    $(PART_STAGE_DIR)/reports/5_route_drc.rpt $(PART_STAGE_DIR)/reports/5_route_open.txt
+	python3 flow/stage_gate.py $(PENDING) part_final $(PART_LAST)/reports/timing_final.txt $(PART_LAST)/reports/5_route_open.txt
+	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_BUILD)/revA/reports/place_figures.txt
+	python3 flow/stage_gate.py $(PENDING) top_route $(TOP_BUILD)/revA/reports/figures_6_final.txt \
+	    $(TOP_BUILD)/revA/reports/5_route_drc.rpt $(TOP_BUILD)/revA/reports/5_route_open.txt
+	python3 flow/stage_gate.py $(PENDING) top_b_place $(TOP_BUILD)/revB/reports/place_figures.txt
+	python3 flow/stage_gate.py $(PENDING) top_b_route $(TOP_BUILD)/revB/reports/figures_6_final.txt \
+	    $(TOP_BUILD)/revB/reports/5_route_drc.rpt $(TOP_BUILD)/revB/reports/5_route_open.txt
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
@@ -341,10 +349,12 @@ signoff:
 	exit $$status
 
 ci-checks: check-floorplan-part check-floorplan-top check-pins check-pins-faults
+	$(MAKE) --no-print-directory check-floorplan-top TOP_REVISION=B
 
 ci-early:
 	$(SIGNOFF) run signoff/cla_part.toml --early $(PART_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_part.early
-	$(SIGNOFF) run signoff/cla_top_a.toml --early $(TOP_STAGE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a.early
+	$(SIGNOFF) run signoff/cla_top_a.toml --early $(TOP_BUILD)/revA/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_a.early
+	$(SIGNOFF) run signoff/cla_top_b.toml --early $(TOP_BUILD)/revB/3_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/cla_top_b.early
 
 ci-equiv: equiv-part equiv-top
 

@@ -52,7 +52,7 @@ check-floorplan-part: $(PART_CHECK_DEF) $(PART_CHECK_CONFIG) $(PART_CHECK_REGION
 	$(call floorplan_check,$(PART_CHECK_DEF),$(PART_CHECK_CONFIG),$(PART_CHECK_REGIONS),$(PLATFORM_LEFS),floorplan_part,part_floorplan)
 
 check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_CHECK_CONFIG) $(PART_LEF)
-	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top,top_floorplan)
+	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top_$(TOP_REVISION),top_floorplan)
 
 # ---------------------------------------------------------------------------
 # Faults
