@@ -133,8 +133,11 @@ flat-timing: $(if $(filter dev,$(FLAT_RUN)),flat-timing-inputs)
 	echo "flat timing: $$failed of $(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) sessions failed or missed, reports in $(FLAT_RUN_DIR)"; \
 	[ $$failed -eq 0 ]
 
+# Revision B runs in a folder of its own (FLAT_SIGNOFF_RUN=signoff_b)
+FLAT_SIGNOFF_RUN ?= signoff
+
 flat-timing-signoff:
-	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff FLAT_CLOCKS=propagated FLAT_PARASITICS=spef \
+	$(MAKE) --no-print-directory flat-timing FLAT_RUN=$(FLAT_SIGNOFF_RUN) FLAT_CLOCKS=propagated FLAT_PARASITICS=spef \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v FLAT_PART_NETLIST=$(FLAT_PART_OUT)/layout/final.v \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/@CORNER@.spef FLAT_PART_SPEF=$(FLAT_PART_OUT)/parasitics/@CORNER@.spef
 
