@@ -332,7 +332,21 @@ signoff-top: signoff-part
 signoff-top-b: signoff-top
 	$(SIGNOFF) run signoff/cla_top_b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_b
 
-SIGNOFF_CHECKS := scan-sim flat-timing-signoff port-latency-signoff idle-power-signoff vt-share-signoff check-pins xcheck
+SIGNOFF_CHECKS := scan-sim scan-sim-top-b flat-timing-signoff flat-timing-signoff-b port-latency-signoff \
+                  idle-power-signoff vt-share-signoff vt-share-signoff-b check-pins xcheck
+
+.PHONY: scan-sim-top-b flat-timing-signoff-b vt-share-signoff-b
+
+# Revision B's final netlist through the same checks as A's
+scan-sim-top-b:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_TOP_NETLIST=$(SIGNOFF_OUT)/cla_top_b/layout/final.v \
+	    SCAN_TOP_DIR=build/scan_sim/cla_top_b
+
+flat-timing-signoff-b:
+	$(MAKE) --no-print-directory flat-timing-signoff FLAT_TOP_OUT=$(SIGNOFF_OUT)/cla_top_b FLAT_SIGNOFF_RUN=signoff_b
+
+vt-share-signoff-b:
+	$(MAKE) --no-print-directory vt-share-signoff FLAT_TOP_OUT=$(SIGNOFF_OUT)/cla_top_b
 
 signoff-scripts: signoff-top-b
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
