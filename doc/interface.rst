@@ -12,7 +12,8 @@ CLA Interface
 The ports of ``cla_top`` are listed below by edge. Times are port budgets on
 the clock named, with the outside delay counted from the mean clock arrival
 at the registers. Reset values hold while the reset of the port's domain is
-asserted.
+asserted. ``drn_data`` and the drain tags reach their reset values one cycle
+after ``drn_valid`` falls.
 
 .. table:: Ports of cla_top
 
@@ -72,7 +73,9 @@ A beat is transferred in a cycle in which ``lnk_valid`` and ``lnk_ready`` are
 both high at the rising edge of ``clk``. Once ``lnk_valid`` is high it stays
 high, with ``lnk_data``, ``lnk_row`` and ``lnk_pass`` stable, until the beat is
 transferred. ``lnk_ready`` comes from a register and does not depend on
-``lnk_valid`` in the same cycle.
+``lnk_valid`` in the same cycle. The MAC array raises ``lnk_valid`` without
+waiting for ``lnk_ready``, which stays low while the core sleeps until
+``lnk_valid`` wakes it (specification, section 7.4).
 
 The MAC array sends the beats of a layer in order: input row r from 0 to H-1,
 pass q from 0 to P-1 within each row, column c from 0 to 127 within each
@@ -159,8 +162,12 @@ A write takes effect at the ``aclk`` edge that ends the cycle in which
 ``s_axi_awready`` and ``s_axi_wready`` are high, and a read samples its
 register at the edge that ends the cycle in which ``s_axi_arready`` is high.
 One ``aclk`` cycle spans two ``clk`` cycles, and the core registers apply a
-write in the second of them. The outcome of every case in which two requests
-or a request and an event meet on one register is given in the table below.
+write in the second of them. ``LAYER_DONE`` and ``LAYERS_DONE`` change at
+the end of the cycle after the take of a layer's last word, and ``TAG_ERROR``
+and ``TAG_ERRORS`` at the end of cycle a+4 for a mismatched beat accepted in
+cycle a. In the table an event occurs in the cycle of that change. The
+outcome of every case in which two requests or a request and an event meet on
+one register is given in the table below.
 
 .. table:: Requests that meet on one register or resource
 
@@ -210,9 +217,12 @@ core registers. Reserved bits read 0 and ignore writes.
    0x000   ``CTRL``         RW      AXI     0x0000_0000  [0] EN: layers may open
    0x004   ``LAYER``        RW      AXI     0x0000_0000  [10:0] H_M1: H - 1;
                                                          [21:16] P_M1: P - 1
-   0x008   ``STATUS``       RO      core    0x0000_0000  [0] LAYER_OPEN; [1] ASLEEP;
-                                                         [2] DRAIN_BUSY; [26:16] ROW, input row
-                                                         of the next expected beat
+   0x008   ``STATUS``       RO      core    0x0000_0000  [0] LAYER_OPEN: a layer is open
+                                                         (specification, section 2.4), one
+                                                         cycle late; [1] ASLEEP;
+                                                         [2] DRAIN_BUSY; [26:16] ROW: input row
+                                                         of the next expected beat, 0 while
+                                                         no layer is open
    0x00C   ``IRQ_STATUS``   W1C     core    0x0000_0000  [0] LAYER_DONE; [1] TAG_ERROR
    0x010   ``IRQ_ENABLE``   RW      AXI     0x0000_0000  [0] LAYER_DONE; [1] TAG_ERROR
    0x014   ``TAG_ERRORS``   RO, WC  core    0x0000_0000  [15:0] mismatches, saturating at

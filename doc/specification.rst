@@ -96,15 +96,16 @@ at the expected position: the tags never steer the datapath.
 2.4 Layer sequence
 ------------------
 
-Layers follow each other without a gap. A layer opens when its first plan is
-prepared: immediately when no layer is open and ``CTRL.EN`` is 1, or, while
-a layer runs, when its last row-pass starts and ``CTRL.EN`` is 1. H and P are
-sampled from ``LAYER`` when the layer opens and held until it ends. Clearing
-``CTRL.EN`` lets an open layer run to its end and opens no further layer. A
-layer opens behind a running one once the first beat of the running layer's
-last row-pass has been seen. From then on it is open, and clearing
-``CTRL.EN``, writing ``LAYER`` or an AXI reset leaves it to run with the size
-that it sampled.
+Layers follow each other without a gap. A layer opens in the first cycle in
+which ``CTRL.EN`` is 1 and either no layer is open, or the running layer has
+no layer behind it and the first beat of its last row-pass has been seen
+(cycle a+4 at the earliest, for that beat accepted in cycle a). It samples H
+and P from ``LAYER`` as they stand in that cycle and holds them until it
+ends. A layer is open until its last beat is seen, in cycle a+3 for that
+beat accepted in cycle a, while its rows may still drain. Clearing
+``CTRL.EN`` lets an open layer run to its end and opens no further layer.
+Once a layer has opened, clearing ``CTRL.EN``, writing ``LAYER`` or an AXI
+reset leaves it to run with the size that it sampled.
 
 A layer ends when its last drain word leaves the south port. That sets
 ``IRQ_STATUS.LAYER_DONE`` and increments ``LAYERS_DONE``.
@@ -488,7 +489,7 @@ through. Every control flop resets synchronously, and every port closes
 from the synchronizer's registered output, in the same cycle as or before
 the logic behind it. The datapath registers have no reset: the partition's
 ingress, alignment, sum and read data registers, its ``drn_data`` register
-and the drain FIFO's data registers. Their values are used only after a
+and the drain FIFO's skid register. Their values are used only after a
 transfer has loaded them, and the partition's ``drn_data`` has no defined
 value outside the cycle in which a requested word is due, a reset among
 them. Each partition receives a registered copy of the synchronized core
