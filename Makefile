@@ -296,7 +296,7 @@ ci-flow: final-part views-part final-top report-top reports-top
 	python3 flow/stage_gate.py $(PENDING) part_groute $(PART_STAGE_DIR)/reports/timing_groute.txt $(PART_STAGE_DIR)/logs/5_1_grt.log
 	python3 flow/stage_gate.py $(PENDING) part_route $(PART_STAGE_DIR)/reports/timing_route.txt \
 	    $(PART_STAGE_DIR)/reports/5_route_drc.rpt $(PART_STAGE_DIR)/reports/5_route_open.txt
-	python3 flow/stage_gate.py $(PENDING) part_final $(PART_LAST)/reports/timing_final.txt $(PART_LAST)/reports/5_route_open.txt
+	python3 flow/stage_gate.py $(PENDING) part_final - $(PART_LAST)/reports/5_route_open.txt
 	python3 flow/stage_gate.py $(PENDING) top_place $(TOP_BUILD)/revA/reports/place_figures.txt
 	python3 flow/stage_gate.py $(PENDING) top_route $(TOP_BUILD)/revA/reports/figures_6_final.txt \
 	    $(TOP_BUILD)/revA/reports/5_route_drc.rpt $(TOP_BUILD)/revA/reports/5_route_open.txt

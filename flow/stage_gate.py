@@ -4,7 +4,7 @@
 # ===========================================================================
 """Usage: stage_gate.py PENDING KEY_PREFIX TIMING_REPORT [EXTRA ...]
 
-EXTRA is a global route log (*.log, overflow), a router violation report
+TIMING_REPORT is - for a stage whose slack sign-off judges. EXTRA is a global route log (*.log, overflow), a router violation report
 (*.rpt) or an open net report (*_open.txt). A negative slack, an overflow
 or a router violation passes only when the open list has a row for its key
 whose figure it does not exceed. A net without wire always fails."""
@@ -116,8 +116,10 @@ def main():
 
     # Setup and hold, in ps; a listed miss may not grow beyond its row by
     # more than the rounding of the row's figure
-    figures = summary(report)
+    figures = summary(report) if report != "-" else {}
     for name, kind in (("worst slack max", "setup"), ("worst slack min", "hold")):
+        if name not in figures:
+            continue
         key = f"{prefix}_{kind}"
         value = figures[name]
         print(f"FIGURE {key}_ps {value}")

@@ -98,3 +98,12 @@ def test_open_report_without_count_fails(tmp_path):
     broken.write_text("routed 1\n")
     status, output = run_gate(tmp_path, 1.0, 2.0, str(broken))
     assert status != 0
+
+
+def test_final_stage_without_timing_report(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text(PENDING)
+    for count, expected in ((0, 0), (2, 1)):
+        result = subprocess.run([sys.executable, str(GATE), str(pending), "part_final", "-",
+                                 open_report(tmp_path, count)], capture_output=True, text=True)
+        assert result.returncode == expected, result.stdout
