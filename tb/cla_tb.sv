@@ -180,6 +180,9 @@ module cla_tb;
   bit         link_hold;
   int         tag_error_percent;
   bit         no_refusal_check;
+  int         refusal_check_layer;
+  longint     refusals_checked;
+  bit         refused_last;
   bit         forbid_accept;
   bit         expect_link_closed;
   bit         no_layer_ahead;
@@ -215,6 +218,10 @@ module cla_tb;
   longint     last_drain_cycle;
   longint     last_ready_low_cycle;
   int         latency_max;
+  int         latency_expect;
+  int         latency_expect_layer;
+  int         latency_expect_row;
+  bit         latency_expect_seen;
   longint     latency_rows;
   longint     latency_checked;
 
@@ -546,9 +553,15 @@ module cla_tb;
     transfer = lnk_valid === 1'b1 && ready;
     if (lnk_valid === 1'b1 && !ready)
       link_refusals++;
-    if (no_refusal_check && stream_active && lnk_valid === 1'b1 && !ready && sequence_beats_accepted > 0)
-      fail($sformatf("beat %0d of the sequence (layer %0d, row %0d, pass %0d, column %0d) refused with %0d words waiting, in a run where the link is never refused",
+    if (no_refusal_check && stream_active && lnk_valid === 1'b1 && !ready && sequence_beats_accepted > 0
+        && send_layer >= refusal_check_layer) begin
+      refusals_checked++;
+      // One failure for each hold, and its length at the end of the sequence
+      if (!refused_last)
+        fail($sformatf("beat %0d of the sequence (layer %0d, row %0d, pass %0d, column %0d) refused with %0d words waiting, in a run where the link is never refused",
                      sequence_beats_accepted, send_layer, send_row, send_pass, send_column, words_to_take()));
+    end
+    refused_last = lnk_valid === 1'b1 && !ready;
 
     accept_history = {accept_history[1:0], transfer};
     link_taken_last = transfer;
@@ -905,6 +918,12 @@ module cla_tb;
       latency_rows++;
       if (latency > latency_max)
         latency_max = latency;
+      if (latency_expect >= 0 && job.layer == latency_expect_layer && row == latency_expect_row) begin
+        latency_expect_seen = 1'b1;
+        if (latency != latency_expect)
+          fail($sformatf("row %0d of layer %0d: first word %0d cycles after its completing beat, expected %0d",
+                         row, job.layer, latency, latency_expect));
+      end
       if (last_ready_low_cycle < job.complete_cycle - 3) begin
         latency_checked++;
         if (latency > LATENCY_BOUND)
@@ -1646,6 +1665,15 @@ module cla_tb;
   // Run: layers
   // ==========================================================================
 
+  task automatic refusal_sequence(string label, int passes);
+    longint refused_before;
+    refused_before = refusals_checked;
+    run_sequence();
+    no_refusal_check = 1'b0;
+    $display("layers %s at P = %0d: %0d checked cycles with a beat refused, latency max %0d",
+             label, passes, refusals_checked - refused_before, latency_max);
+  endtask
+
   task automatic test_layers();
     real row_pass_cycles;
     for (int passes = 1; passes <= 3; passes++) begin
@@ -1666,14 +1694,54 @@ module cla_tb;
         fail($sformatf("row_pass_cycles %0.3f above 128 at P = %0d", row_pass_cycles, passes));
       layers_done_check($sformatf("after the layers at P = %0d", passes));
 
-      // A single-row layer after a pair, which latency pacing holds
+      // Single-row layers after a pair
+      no_refusal_check = passes >= 2;
       sequence_clear();
       sequence_add(6, passes);
       sequence_add(1, passes);
       sequence_add(1, passes);
-      run_sequence();
+      refusal_sequence("(6,P),(1,P),(1,P)", passes);
       layers_done_check($sformatf("after the single-row layers at P = %0d", passes));
+
+      // A single-row layer between a pair and the next layer
+      if (passes >= 2) begin
+        no_refusal_check = 1'b1;
+        sequence_clear();
+        sequence_add(3, passes);
+        sequence_add(1, passes);
+        sequence_add(2, passes);
+        refusal_sequence("(3,P),(1,P),(2,P)", passes);
+        layers_done_check($sformatf("after the single row between pairs at P = %0d", passes));
+      end
     end
+
+    // Two-pass layers after one-pass layers: refusals are checked from the
+    // second layer on, and its row 0 must leave at the design's latency
+    no_refusal_check = 1'b1;
+    refusal_check_layer = 1;
+    latency_expect = 9;
+    latency_expect_layer = 1;
+    latency_expect_row = 0;
+    sequence_clear();
+    sequence_add(5, 1);
+    sequence_add(3, 2);
+    refusal_sequence("(5,1),(3,2)", 2);
+    if (!latency_expect_seen)
+      fail("row 0 of the (3,2) layer never had its latency measured");
+    latency_expect = -1;
+    layers_done_check("after the (5,1),(3,2) layers");
+
+    latency_expect = 9;
+    latency_expect_seen = 1'b0;
+    sequence_clear();
+    sequence_add(4, 1);
+    sequence_add(5, 2);
+    refusal_sequence("(4,1),(5,2)", 2);
+    if (!latency_expect_seen)
+      fail("row 0 of the (5,2) layer never had its latency measured");
+    latency_expect = -1;
+    refusal_check_layer = 0;
+    layers_done_check("after the (4,1),(5,2) layers");
 
     // A tall layer
     sequence_clear();
@@ -2505,6 +2573,13 @@ module cla_tb;
     link_hold = 1'b0;
     tag_error_percent = 0;
     no_refusal_check = 1'b0;
+    refusal_check_layer = 0;
+    refusals_checked = 0;
+    refused_last = 1'b0;
+    latency_expect = -1;
+    latency_expect_layer = 0;
+    latency_expect_row = 0;
+    latency_expect_seen = 1'b0;
     forbid_accept = 1'b0;
     expect_link_closed = 1'b0;
     no_layer_ahead = 1'b0;
