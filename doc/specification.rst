@@ -330,13 +330,14 @@ The bounds of rule 3 are listed below.
    ===================================  ===============  ================
    One row                              B <= 15, U <= 9  B <= 15, U <= 7
    One row, head job exposed            B <= 15, U <= 7  B <= 15, U <= 7
-   Row pair                             B <= 13, U <= 7  B <= 12, U <= 4
+   Row pair                             B <= 13, U <= 6  B <= 12, U <= 4
    ===================================  ===============  ================
 
 Behind an empty ring every word enters O in the cycle in which it arrives, so
-the bounds on U have the row's first word decided by cycle a+6, or by a+4 for
-a pair because row H-1 starts two words later, and B is then never more than
-U + 6. A word that arrives while the ring holds words is written and read back
+the bounds on U have the row's first word decided by cycle a+6, and B is then
+never more than U + 6. A pair's first word is decided in cycle a+3, when its
+job is seen, because the turnover of section 6.3 needs its drain to start
+then. A word that arrives while the ring holds words is written and read back
 before it enters O, up to two cycles later, so one row needs its first word
 decided by a+4, and a pair needs an empty ring when its first word arrives in
 cycle a+8, which B <= 12 and U <= 4 ensure.
@@ -418,7 +419,10 @@ completing beat, and the next first-write of its buffer is accepted in cycle
 a+257 at the earliest. In cycle a+254, when the permit for a+257 is decided,
 four words are undecided, so rule 2 passes. At the end of a layer the pair
 order of section 2.2 leaves row H-2 with two undecided words at that point,
-so the next layer is not held either.
+so the next layer is not held either. This holds only if the pair's drain
+starts when its job is seen, in cycle a+3. After a layer of one pass, whose
+completing beats latency pacing holds, the pair bound U <= 6 of section 5.3
+ensures it.
 
 7 Clocks, resets, gating, scan and Vt
 =====================================

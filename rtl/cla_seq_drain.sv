@@ -253,7 +253,7 @@ module cla_seq_drain #(
       pace_pair_ok   = backlog <= 12'd12 && undecided <= 12'd4;
     end else begin
       pace_single_ok = backlog <= 12'd15 && undecided <= 12'd9;
-      pace_pair_ok   = backlog <= 12'd13 && undecided <= 12'd7;
+      pace_pair_ok   = backlog <= 12'd13 && undecided <= 12'd6;
     end
   end
 
