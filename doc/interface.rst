@@ -122,7 +122,9 @@ reset.
 
 Half h of column c of output row y carries channel 16p+8h+j on
 ``drn_data[256p+32j+31 : 256p+32j]``. Order, latency and throughput are given
-in the specification, sections 2.2 and 6.
+in the specification, sections 2.2 and 6. Column 0 of a row can arrive
+between two columns of an earlier row, so a receiver places every word by
+its ``drn_row`` tag. Rows end in the order in which they complete.
 
 4 AXI4-Lite port
 ================

@@ -71,18 +71,28 @@ and half 1 for h = 1, with channel 16p+8h+j on
 ``drn_row``, ``drn_col`` and ``drn_half`` name the output row, the column and
 the half of the word.
 
-Rows leave in the order in which they complete. Within a row, columns leave
-in order and half 0 of a column leaves before half 1. The two rows completed
-by the last beat of a layer (a row pair) leave in this order:
+Each completing beat gives one drain job: its row, or the two rows completed
+by the last beat of a layer (a row pair). A job has a head, column 0 of each
+of its rows, and a body, columns 1 to 127 of each of its rows. Within a row,
+columns leave in order and half 0 of a column leaves before half 1. A row
+pair leaves in this order:
 
 1. row H-2, column 0, halves 0 and 1;
 2. row H-1, column 0, halves 0 and 1;
 3. row H-2, columns 1 to 127;
 4. row H-1, columns 1 to 127.
 
-This order gives both rows their first word within the latency bound and
-frees the buffer of row H-2 after 258 words, in time for the next layer
-(section 6.3).
+Bodies leave in the order in which their rows complete. A head does not wait
+for earlier bodies: it leaves between two columns of the body in progress,
+at that body's next column boundary. The one exception is a body that has
+reached the start of its row's column 127 when the head's job is seen
+(section 5.2), in which case that column leaves first. Rows therefore end in
+the order in which they complete, and a job that finds no earlier body left
+leaves exactly in the order above.
+
+This order gives every row its first word within the latency bound, even
+behind the words of a row pair, and frees the buffer of row H-2 after 258
+words of its job, in time for the next layer (section 6.3).
 
 2.3 Tags
 --------
@@ -275,25 +285,28 @@ it three cycles late.
 --------------
 
 When the sequencer sees a completing beat it queues a drain job: one row, or
-the row pair at the end of a layer. Jobs are issued one after another, one
-drain word per cycle at most, in the order of section 2.2. A word is decided
-in cycle d only when:
+the row pair at the end of a layer. Words are issued in the order of section
+2.2, one drain word per cycle at most. A word is decided in cycle d only
+when:
 
 * the number of words decided and not yet taken by the south port, counting
   the port's takes up to cycle d-1, is below the queue capacity C_Q; and
 * the read does not hit a macro that the accumulation writes at the end of
   cycle d+2. Those writes belong to the beat accepted in cycle d-3, which the
   sequencer sees in cycle d, so the check is exact. A word that would hit is
-  decided in a later cycle.
+  decided in a later cycle. Only body words can hit, because no row-pass
+  writes a completed row's buffer before its turnover.
 
 The tags of each word follow it in a pipeline of the same depth, so the word
 and its tags reach the drain FIFO together in cycle d+5.
 
-The queue holds up to four jobs. A job seen while none is queued is the head
-at once, and its first word can be decided in the same cycle. A job seen in
-the cycle in which the head's last word is decided is queued behind it, and
-both apply. A decision and a take by the south port in one cycle both
-count, the take from the next cycle on.
+The queue holds up to four jobs, and the oldest job's body is the body in
+progress. A job's head is decided at the first column boundary of that body
+from the cycle in which the job is seen, so in that cycle itself when the
+body is at a boundary. In the cycle in which the job is seen, a body at the
+start of its column 127 goes first. Completing beats are at least 128
+cycles apart, so one head at most waits at a time. A decision and a take by
+the south port in one cycle both count, the take from the next cycle on.
 
 5.3 Permit
 ----------
@@ -308,18 +321,20 @@ the rules below.
 1. Position. The position lies in an open layer whose row-pass plan has been
    loaded, and the core is awake (section 7.4).
 2. First-write interlock. If the position's row-pass first-writes buffer X,
-   the drain sequence holds at most 8 undecided words up to and including
-   the last word of X, and the free capacity (C_Q minus the outstanding
-   words) covers them. The remaining reads of X are then decided
+   the drain sequence holds at most 8 undecided body words up to and
+   including the last word of X, and the free capacity (C_Q minus the
+   outstanding words) covers them and the four words of a pair's head, which
+   can go ahead of them. The remaining reads of X are then decided
    in the next cycles whatever ``drn_ready`` does, and they concern columns
    124 to 127, which the first-write reaches more than 100 cycles later.
 3. Latency pacing. If the position is a completing beat, let B be the words
-   that must leave the south port before the first word of its row (words
-   decided and not yet taken, plus undecided words of earlier jobs) and U
+   decided and not yet taken plus the undecided words of earlier jobs, and U
    the undecided part of B. B and U must meet the bounds of the table below,
    which depend on whether the ring of the drain FIFO holds words in cycle m
-   (section 9.2). With ``drn_ready`` high from cycle m on, the first word of
-   each completed row then leaves by cycle a+12.
+   (section 9.2). The completing beat of one row in a layer of two or more
+   passes needs no bound while the ring is empty. With ``drn_ready`` high
+   from cycle m on, the first word of each completed row then leaves by
+   cycle a+12.
 
 The bounds of rule 3 are listed below.
 
@@ -329,7 +344,7 @@ The bounds of rule 3 are listed below.
    Completing beat                      Ring empty       Ring holds words
    ===================================  ===============  ================
    One row                              B <= 15, U <= 9  B <= 15, U <= 7
-   One row, head job exposed            B <= 15, U <= 7  B <= 15, U <= 7
+   One row, oldest job exposed          B <= 15, U <= 7  B <= 15, U <= 7
    Row pair                             B <= 13, U <= 6  B <= 12, U <= 4
    ===================================  ===============  ================
 
@@ -342,11 +357,22 @@ before it enters O, up to two cycles later, so one row needs its first word
 decided by a+4, and a pair needs an empty ring when its first word arrives in
 cycle a+8, which B <= 12 and U <= 4 ensure.
 
-The head job is exposed when the plan of the next row-pass is not yet loaded
-or first-writes a buffer that the head job still reads. The first beats of
-that row-pass can then defer the head job's last reads by a cycle each, and
-U <= 7 has those reads decided by cycle a+3, before the first such beat is
-seen.
+The oldest job is exposed when the plan of the next row-pass is not yet
+loaded or first-writes a buffer that the oldest job still reads. The first
+beats of that row-pass can then defer the oldest job's last reads by a cycle
+each, and U <= 7 has those reads decided by cycle a+3, before the first such
+beat is seen.
+
+The bounds count every undecided word of earlier jobs, although a head goes
+ahead of earlier bodies, because at P = 1 they keep the drain no more than a
+few words behind the link. With P of 2 or more the south port drains a row
+in the time of a row's passes, so a single row's completing beat is let
+through on its head alone. That beat ends the last pass of its row-pass,
+which first-writes no buffer, so no read is deferred in cycle a+3, and a
+beat seen in a+4 is of column 0, which defers no read of column 127. The
+head is therefore decided in cycle a+3, in a+4 after a half column, or in
+a+5 after a column 127 that it found at its start. Behind an empty ring the
+words ahead stream to the port, so the first word leaves by a+11.
 
 The parity rule of section 3.4 is applied in the link control on top of the
 permit.
@@ -381,9 +407,10 @@ FIFO.
    Completing beat to first word, row H-1 of a pair  12     11
    ================================================  =====  =======
 
-The first word of a row is decided in cycle a+3, read in the partition at the
-end of a+5, registered at the end of a+6 and a+7, and enters the south output
-register at the end of a+8. A word that arrives while the ring of the drain
+The first word of a row is decided in cycle a+3 (by a+5 behind the body of
+an earlier row, section 5.3), read in the partition at the end of a+5,
+registered at the end of a+6 and a+7, and enters the south output register
+at the end of a+8. A word that arrives while the ring of the drain
 FIFO holds words enters the output register up to two cycles later than by
 the bypass (section 9.2), and the pacing bounds of section 5.3 allow for this.
 
@@ -399,11 +426,13 @@ would refuse one beat at the end of every layer at P = 2.
 --------------
 
 With P of 2 or more, beats back to back and ``drn_ready`` high, the link is
-never refused and an output row leaves every 128 x P cycles. At P = 2 the
-south port is busy in every cycle. With P = 1 the south port limits a layer
-to one row every 256 cycles, and latency pacing holds the completing beats.
-A south stall at P = 2 is never recovered within the layer, so latency pacing
-turns it into a link stall of the same length.
+never refused and an output row leaves every 128 x P cycles. This includes
+a layer of one row that follows a row pair, whose row completes while the
+pair's words still occupy the south port. At P = 2 the south port is busy in
+every cycle. With P = 1 the south port limits a layer to one row every 256
+cycles, and latency pacing holds the completing beats. A south stall at
+P = 2 is never recovered within the layer, so latency pacing turns it into a
+link stall of the same length.
 
 The sustained-workload run of the testbench prints
 ``FIGURE row_pass_cycles``, the cycles from the first to the last accepted
@@ -422,7 +451,10 @@ order of section 2.2 leaves row H-2 with two undecided words at that point,
 so the next layer is not held either. This holds only if the pair's drain
 starts when its job is seen, in cycle a+3. After a layer of one pass, whose
 completing beats latency pacing holds, the pair bound U <= 6 of section 5.3
-ensures it.
+ensures it. A head that goes ahead of the body in progress delays it by two
+or four words. A single row seen at the start of column 127 of a pair's row
+H-2 lets that column go first, so that the column leaves before the next
+layer's first-writes of the buffer and none of its reads is deferred.
 
 7 Clocks, resets, gating, scan and Vt
 =====================================
@@ -589,11 +621,11 @@ taken as 3 mW for IR drop.
 
 The drain FIFO holds half a row (64 columns of 2,048 bits) in eight macros.
 For partition p, macro F[p][A] holds lanes 0 to 7 and F[p][B] lanes 8 to 15.
-Words alternate between halves, because every job starts with half 0 and has
-an even number of words. Word k of the stream since reset (counted modulo
-128) therefore lives in the four A macros for even k and in the four B macros
-for odd k, at address (k mod 128) div 2. The four A macros act as one 1,024-bit
-sub-FIFO and the four B macros as the other.
+Words alternate between halves, because every head and body starts with half
+0 and a head goes in only between two columns. Word k of the stream since
+reset (counted modulo 128) therefore lives in the four A macros for even k
+and in the four B macros for odd k, at address (k mod 128) div 2. The four A
+macros act as one 1,024-bit sub-FIFO and the four B macros as the other.
 
 The queue from the partitions' outputs to the south port has the output
 register O at the south pins, the ring of 128 slots in the macros and one
@@ -659,9 +691,11 @@ The outcome of each case in which requests meet in the FIFO is given below.
 
 The ring holds only data. The output register's tags are generated by a
 second copy of the drain order (``cla_drain_order``), which advances on every
-word that enters O, from a queue of the jobs that the sequencer has started.
-The last job of a layer carries a flag, and ``LAYER_DONE`` is set when the
-last word of that job is taken.
+word that enters O, from a queue of up to eight jobs that the sequencer has
+started. Each started job carries the place of its first head word in the
+stream since reset, modulo 256, and the copy takes that job's head when the
+count of words that entered O reaches it. The last job of a layer carries a
+flag, and ``LAYER_DONE`` is set when the last word of that job is taken.
 
 9.4 Clock gating
 ----------------

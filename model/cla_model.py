@@ -98,6 +98,36 @@ def drain_job(job: Sequence[int], rows: dict, layer: int):
     return words, checksums
 
 
+def merge_jobs(jobs: Sequence[Sequence[DrainWord]], seen: Sequence[int]) -> list[DrainWord]:
+    # Job i is seen once seen[i] words of the stream are decided. Its head
+    # (column 0 of each of its rows) goes ahead of the body in progress at
+    # the body's next column, unless that column is the last of its row.
+    heads = [list(job[:HALVES * len({word.row for word in job})]) for job in jobs]
+    bodies = [list(job[len(head):]) for job, head in zip(jobs, heads)]
+    stream = []
+    next_head = 0
+    body = 0
+    place = 0
+    while body < len(jobs):
+        if next_head < len(jobs) and seen[next_head] > len(stream) and next_head == body and place == 0:
+            stream += heads[next_head]
+            next_head += 1
+            continue
+        head_due = next_head < len(jobs) and seen[next_head] <= len(stream)
+        boundary = place % HALVES == 0
+        last_column = place < len(bodies[body]) and bodies[body][place].column == COLUMNS - 1
+        if head_due and (next_head == body or (boundary and not last_column)):
+            stream += heads[next_head]
+            next_head += 1
+        else:
+            stream.append(bodies[body][place])
+            place += 1
+            if place == len(bodies[body]):
+                body += 1
+                place = 0
+    return stream
+
+
 # ===========================================================================
 # Accumulation
 # ===========================================================================

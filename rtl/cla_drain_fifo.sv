@@ -14,6 +14,7 @@ module cla_drain_fifo #(
   input  logic [PARTS*256-1:0] arrive_data,
 
   input  logic                 start_valid,
+  input  logic [7:0]           start_mark,
   input  logic                 start_pair,
   input  logic                 start_last,
   input  logic [10:0]          start_row,
@@ -32,7 +33,7 @@ module cla_drain_fifo #(
 );
 
   localparam int WIDTH     = PARTS * 256;
-  localparam int TAG_DEPTH = 4;
+  localparam int TAG_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -318,44 +319,80 @@ module cla_drain_fifo #(
     logic        last;
     logic [10:0] row;
     logic [10:0] row_second;
+    logic [7:0]  mark;
   } job_t;
 
-  // A ring of started jobs, so that a pop only moves the read pointer
+  // A ring of started jobs, so that a pop only moves the read pointer. The
+  // body job is the oldest entry, and the head job the oldest entry whose
+  // head has not entered O. A head enters O when the stream count of O
+  // reaches its mark.
   job_t       tag_queue [TAG_DEPTH];
-  logic [1:0] tag_read;
-  logic [1:0] tag_write;
+  logic [2:0] tag_read;
+  logic [2:0] tag_fresh;
+  logic [2:0] tag_write;
+  logic [7:0] loaded_words;
+  job_t       tag_body;
   job_t       tag_head;
+  job_t       tag_job;
+  logic       tag_head_select;
   logic       tag_pop;
-  logic [1:0] tag_phase;
+  logic       tag_second;
   logic [6:0] tag_column;
   logic       tag_half;
-  logic       tag_last;
+  logic       tag_head_first;
+  logic       tag_head_last;
+  logic       tag_body_second;
+  logic [6:0] tag_body_column;
+  logic       tag_body_half;
+  logic       tag_body_last;
+
+  assign tag_body        = tag_queue[tag_read];
+  assign tag_head        = tag_queue[tag_fresh];
+  assign tag_head_select = !tag_head_first || (tag_fresh != tag_write && tag_head.mark == loaded_words);
+  assign tag_job         = tag_head_select ? tag_head : tag_body;
 
   cla_drain_order u_tag_order (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .pair    (tag_head.pair),
-    .advance (out_load),
-    .phase   (tag_phase),
-    .column  (tag_column),
-    .half    (tag_half),
-    .last    (tag_last)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .head_pair   (tag_head.pair),
+    .body_pair   (tag_body.pair),
+    .head_select (tag_head_select),
+    .advance     (out_load),
+    .second      (tag_second),
+    .column      (tag_column),
+    .half        (tag_half),
+    .head_first  (tag_head_first),
+    .head_last   (tag_head_last),
+    .body_second (tag_body_second),
+    .body_column (tag_body_column),
+    .body_half   (tag_body_half),
+    .body_end    (),
+    .body_last   (tag_body_last)
   );
 
-  assign tag_head = tag_queue[tag_read];
-  assign tag_pop  = out_load && tag_last;
+  assign tag_pop = out_load && !tag_head_select && tag_body_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tag_read  <= '0;
-      tag_write <= '0;
+      tag_read     <= '0;
+      tag_fresh    <= '0;
+      tag_write    <= '0;
+      loaded_words <= '0;
     end else begin
       if (tag_pop) begin
-        tag_read <= tag_read + 2'd1;
+        tag_read <= tag_read + 3'd1;
+      end
+
+      if (out_load && tag_head_select && tag_head_last) begin
+        tag_fresh <= tag_fresh + 3'd1;
       end
 
       if (start_valid) begin
-        tag_write <= tag_write + 2'd1;
+        tag_write <= tag_write + 3'd1;
+      end
+
+      if (out_load) begin
+        loaded_words <= loaded_words + 8'd1;
       end
     end
   end
@@ -363,7 +400,7 @@ module cla_drain_fifo #(
   always_ff @(posedge clk) begin
     if (start_valid) begin
       tag_queue[tag_write] <= '{pair: start_pair, last: start_last, row: start_row,
-                                row_second: start_row_second};
+                                row_second: start_row_second, mark: start_mark};
     end
   end
 
@@ -394,10 +431,10 @@ module cla_drain_fifo #(
       out_layer_last <= 1'b0;
     end else if (out_free) begin
       out_data       <= queue_empty ? arrive_data : ring_data[out_parity];
-      out_row        <= tag_phase[0] ? tag_head.row_second : tag_head.row;
+      out_row        <= tag_second ? tag_job.row_second : tag_job.row;
       out_col        <= tag_column;
       out_half       <= tag_half;
-      out_layer_last <= tag_head.last && tag_last;
+      out_layer_last <= tag_body.last && !tag_head_select && tag_body_last;
     end
   end
 
@@ -471,12 +508,22 @@ module cla_drain_fifo #(
 
   a_tag_room : assert property (
     @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
-    start_valid |-> tag_write + 2'd1 != tag_read || tag_pop
+    start_valid |-> tag_write + 3'd1 != tag_read || tag_pop
+  );
+
+  a_head_started : assert property (
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    out_load && tag_head_select |-> tag_fresh != tag_write
+  );
+
+  a_body_after_head : assert property (
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    out_load && !tag_head_select |-> tag_fresh != tag_read
   );
 
   a_single_phase : assert property (
     @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
-    out_load && !tag_head.pair |-> tag_phase == 2'd0
+    out_load && !tag_head_select && !tag_body.pair |-> !tag_body_second
   );
 
   a_half_order : assert property (

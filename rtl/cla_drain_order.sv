@@ -1,81 +1,69 @@
 // ===========================================================================
-// cla_drain_order.sv  Word order of one drain job
+// cla_drain_order.sv  Word order of the drain jobs
 // ===========================================================================
 
 module cla_drain_order (
   input  logic       clk,
   input  logic       reset_n,
-  input  logic       pair,
+  input  logic       head_pair,
+  input  logic       body_pair,
+  input  logic       head_select,
   input  logic       advance,
-  output logic [1:0] phase,
+  output logic       second,
   output logic [6:0] column,
   output logic       half,
-  output logic       last
+  output logic       head_first,
+  output logic       head_last,
+  output logic       body_second,
+  output logic [6:0] body_column,
+  output logic       body_half,
+  output logic       body_end,
+  output logic       body_last
 );
 
-  // Phases: 0 row one (column 0 only for a pair), 1 row two column 0,
-  // 2 row one columns 1 to 127, 3 row two columns 1 to 127
-  localparam logic [1:0] PHASE_HEAD  = 2'd0;
-  localparam logic [1:0] PHASE_SPLIT = 2'd1;
-  localparam logic [1:0] PHASE_BODY  = 2'd2;
-  localparam logic [1:0] PHASE_TAIL  = 2'd3;
-
+  // A job's head is column 0 of its row, or of both rows of a pair. Its
+  // body is columns 1 to 127 of the row, or of both rows in turn.
+  logic [1:0] head_word;
   logic       end_of_row;
-  logic [1:0] phase_next;
-  logic [6:0] column_next;
+  logic [6:0] body_column_next;
 
-  assign last = half && end_of_row && (pair ? phase == PHASE_TAIL : phase == PHASE_HEAD);
+  assign head_first = head_word == 2'd0;
+  assign head_last  = head_word[0] && (head_word[1] || !head_pair);
+  assign body_last  = body_half && end_of_row && (body_second || !body_pair);
+  assign body_end   = end_of_row;
 
-  always_comb begin
-    phase_next  = phase;
-    column_next = column;
+  assign second = head_select ? head_word[1] : body_second;
+  assign column = head_select ? 7'd0 : body_column;
+  assign half   = head_select ? head_word[0] : body_half;
 
-    if (half) begin
-      unique case (phase)
-        PHASE_HEAD: begin
-          if (pair) begin
-            phase_next = PHASE_SPLIT;
-          end else begin
-            column_next = column + 7'd1;
-          end
-        end
+  assign body_column_next = end_of_row ? 7'd1 : body_column + 7'd1;
 
-        PHASE_SPLIT: begin
-          phase_next  = PHASE_BODY;
-          column_next = 7'd1;
-        end
-
-        PHASE_BODY: begin
-          if (end_of_row) begin
-            phase_next  = PHASE_TAIL;
-            column_next = 7'd1;
-          end else begin
-            column_next = column + 7'd1;
-          end
-        end
-
-        PHASE_TAIL: begin
-          if (end_of_row) begin
-            phase_next = PHASE_HEAD;
-          end
-          column_next = column + 7'd1;
-        end
-      endcase
+  // Head cursor
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_word <= '0;
+    end else if (advance && head_select) begin
+      head_word <= head_last ? 2'd0 : head_word + 2'd1;
     end
   end
 
-  // The end of a row is kept as a flag, off the compare of the column
+  // Body cursor. The end of a row is kept as a flag, off the compare of
+  // the column.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      phase      <= PHASE_HEAD;
-      column     <= '0;
-      half       <= 1'b0;
-      end_of_row <= 1'b0;
-    end else if (advance) begin
-      phase      <= phase_next;
-      column     <= column_next;
-      half       <= !half;
-      end_of_row <= column_next == 7'd127;
+      body_second <= 1'b0;
+      body_column <= 7'd1;
+      body_half   <= 1'b0;
+      end_of_row  <= 1'b0;
+    end else if (advance && !head_select) begin
+      body_half <= !body_half;
+      if (body_half) begin
+        body_column <= body_column_next;
+        end_of_row  <= body_column_next == 7'd127;
+        if (end_of_row) begin
+          body_second <= body_pair && !body_second;
+        end
+      end
     end
   end
 

@@ -31,6 +31,7 @@ module cla_seq_drain #(
 
   output logic                  arrive,
   output logic                  start_valid,
+  output logic [7:0]            start_mark,
   output logic                  start_pair,
   output logic                  start_last,
   output logic [10:0]           start_row,
@@ -40,7 +41,7 @@ module cla_seq_drain #(
   output logic                  pace_single_ok,
   output logic                  pace_single_tight_ok,
   output logic                  pace_pair_ok,
-  output logic [3:0]            head_buffers,
+  output logic [3:0]            oldest_buffers,
   output logic                  drain_idle,
   output logic                  drain_busy
 );
@@ -63,19 +64,41 @@ module cla_seq_drain #(
   job_t             queue [DEPTH];
   logic [2:0]       count;
   job_t             arriving;
+  job_t             fresh;
+  logic             fresh_valid;
   job_t             head;
   logic             head_valid;
+  logic             head_select;
   logic             decide;
   logic             pop;
   logic [2:0]       kept;
+  logic             second;
+  logic [6:0]       column;
+  logic             half;
+  logic             head_first;
+  logic             head_last;
+  logic             body_second;
+  logic [6:0]       body_column;
+  logic             body_half;
+  logic             body_end;
+  logic             body_last;
 
-  assign arriving   = '{pair: job_pair, last: job_last, row: job_row, row_second: job_row_second,
-                        buffer: job_buffer, buffer_second: job_buffer_second};
+  assign arriving = '{pair: job_pair, last: job_last, row: job_row, row_second: job_row_second,
+                      buffer: job_buffer, buffer_second: job_buffer_second};
 
-  // A job seen in this cycle can issue its first word at once
-  assign head_valid = count != 3'd0 || job_valid;
-  assign head       = (count != 3'd0) ? queue[0] : arriving;
-  assign kept       = count - {2'b00, pop};
+  // Bodies leave in job order from queue[0]. The newest job's head is kept
+  // in fresh and goes ahead of the body at its next column, and a job seen
+  // in this cycle can issue its first word at once.
+  //
+  // A head seen at the start of a body's column 127 lets that column go
+  // first. At P = 2 a single row after a pair is seen exactly there, and
+  // the column then leaves before the next layer's first-writes of its
+  // buffer can defer it. A head that already waits does not wait again,
+  // so that it is decided by a+5.
+  assign head_valid  = fresh_valid || job_valid;
+  assign head        = fresh_valid ? fresh : arriving;
+  assign head_select = head_valid && !body_half && (fresh_valid || !body_end);
+  assign kept        = count - {2'b00, pop};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,32 +119,54 @@ module cla_seq_drain #(
     end
   end
 
+  // Newest head
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fresh_valid <= 1'b0;
+    end else if (job_valid) begin
+      fresh_valid <= 1'b1;
+    end else if (decide && head_select && head_last) begin
+      fresh_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
+      fresh <= arriving;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Word order
   // ---------------------------------------------------------------------------
 
-  logic [1:0] phase;
-  logic [6:0] column;
-  logic       half;
-  logic       first;
-  logic       last;
+  logic [1:0] head_buffer;
+  logic [1:0] body_buffer;
   logic [1:0] buffer;
 
   cla_drain_order u_order (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .pair    (head.pair),
-    .advance (decide),
-    .phase   (phase),
-    .column  (column),
-    .half    (half),
-    .last    (last)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .head_pair   (head.pair),
+    .body_pair   (queue[0].pair),
+    .head_select (head_select),
+    .advance     (decide),
+    .second      (second),
+    .column      (column),
+    .half        (half),
+    .head_first  (head_first),
+    .head_last   (head_last),
+    .body_second (body_second),
+    .body_column (body_column),
+    .body_half   (body_half),
+    .body_end    (body_end),
+    .body_last   (body_last)
   );
 
-  // Phases 1 and 3 read the second row of a pair
-  assign buffer = phase[0] ? head.buffer_second : head.buffer;
-  assign first  = phase == 2'd0 && column == 7'd0 && !half;
-  assign pop    = decide && last;
+  assign head_buffer = second ? head.buffer_second : head.buffer;
+  assign body_buffer = body_second ? queue[0].buffer_second : queue[0].buffer;
+  assign buffer      = head_select ? head_buffer : body_buffer;
+  assign pop         = decide && !head_select && body_last;
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -136,23 +181,19 @@ module cla_seq_drain #(
   assign outstanding_now = outstanding - {7'd0, take};
 
   // The beat seen now writes its slots' macros in the cycle of this read.
-  // A job that starts from the beat seen now reads column 0 while that beat
-  // writes column 127, so only a queued job can hit.
-  logic [1:0] queued_buffer;
-
-  assign queued_buffer = phase[0] ? queue[0].buffer_second : queue[0].buffer;
-
+  // Only a body read can hit: a head reads rows that no row-pass writes
+  // until their buffers turn over.
   always_comb begin
     hit = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      if (seen_plan[4*k+3] && seen_plan[4*k +: 2] == queued_buffer) begin
+      if (seen_plan[4*k+3] && seen_plan[4*k +: 2] == body_buffer) begin
         hit = 1'b1;
       end
     end
-    hit = hit && seen_accept && seen_parity == column[0] && count != 3'd0;
+    hit = hit && seen_accept && seen_parity == body_column[0] && count != 3'd0;
   end
 
-  assign decide = head_valid && outstanding_now < 8'(CAPACITY) && !hit;
+  assign decide = (head_select || (count != 3'd0 && !hit)) && outstanding_now < 8'(CAPACITY);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -206,21 +247,30 @@ module cla_seq_drain #(
 
   assign arrive = flight[5];
 
-  // Started jobs, for the tags at the output register
+  // Started jobs, for the tags at the output register. The mark is the
+  // word's place in the stream since reset, modulo 256.
+  logic [7:0] decided_words;
+  logic       start;
+
+  assign start = decide && head_select && head_first;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      start_valid <= 1'b0;
+      decided_words <= '0;
+      start_valid   <= 1'b0;
     end else begin
-      start_valid <= decide && first;
+      decided_words <= decided_words + {7'd0, decide};
+      start_valid   <= start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide && first) begin
+    if (start) begin
       start_pair       <= head.pair;
       start_last       <= head.last;
       start_row        <= head.row;
       start_row_second <= head.row_second;
+      start_mark       <= decided_words;
     end
   end
 
@@ -259,16 +309,17 @@ module cla_seq_drain #(
 
   assign pace_single_tight_ok = undecided <= 12'd7;
 
-  // Undecided words up to the last read of each buffer. Only the head job
-  // can end a buffer within 8 words, because every job is 256 words or more
-  // up to the last read of either of its buffers.
-  logic [3:0] tail_words;
+  // Undecided words up to the last read of each buffer. Only the body of
+  // queue[0] can end a buffer within 8 words, because every other job has
+  // 254 body words or more ahead of that read. The room for them also
+  // covers a pair's head, which can go ahead of them.
+  logic [3:0] tail_room;
   logic       tail_near;
   logic [3:0] later_jobs;
   logic [7:0] free_words;
 
-  assign tail_near  = column[6:2] == 5'b11111;
-  assign tail_words = 4'd8 - {1'b0, column[1:0], half};
+  assign tail_near  = body_column[6:2] == 5'b11111;
+  assign tail_room  = 4'd12 - {1'b0, body_column[1:0], body_half};
   assign free_words = 8'(CAPACITY) - outstanding_now;
 
   always_comb begin
@@ -283,32 +334,32 @@ module cla_seq_drain #(
     end
   end
 
-  logic [3:0] in_head;
+  logic [3:0] in_oldest;
   logic [3:0] near_end;
 
   always_comb begin
-    in_head  = '0;
+    in_oldest  = '0;
     near_end = '0;
 
     if (count != 3'd0) begin
       if (queue[0].pair) begin
-        if (phase != 2'd3) begin
-          in_head[queue[0].buffer]  = 1'b1;
-          near_end[queue[0].buffer] = phase == 2'd2 && tail_near;
+        if (!body_second) begin
+          in_oldest[queue[0].buffer]  = 1'b1;
+          near_end[queue[0].buffer] = tail_near;
         end
-        in_head[queue[0].buffer_second]  = 1'b1;
-        near_end[queue[0].buffer_second] = phase == 2'd3 && tail_near;
+        in_oldest[queue[0].buffer_second]  = 1'b1;
+        near_end[queue[0].buffer_second] = body_second && tail_near;
       end else begin
-        in_head[queue[0].buffer]  = 1'b1;
+        in_oldest[queue[0].buffer]  = 1'b1;
         near_end[queue[0].buffer] = tail_near;
       end
     end
 
-    head_buffers = in_head;
+    oldest_buffers = in_oldest;
 
     for (int x = 0; x < 4; x++) begin
       first_write_ok[x] = !later_jobs[x]
-                          && (!in_head[x] || (near_end[x] && free_words >= {4'd0, tail_words}));
+                          && (!in_oldest[x] || (near_end[x] && free_words >= {4'd0, tail_room}));
     end
   end
 
@@ -345,7 +396,30 @@ module cla_seq_drain #(
 
   a_new_job_clear : assert property (
     @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
-    count == 3'd0 && job_valid |-> seen_parity && column == 7'd0 && !half
+    count == 3'd0 && job_valid |-> seen_parity && !body_second && body_column == 7'd1 && !body_half
+  );
+
+  a_single_fresh : assert property (
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    job_valid |-> !fresh_valid || (decide && head_select && head_last)
+  );
+
+  // A head never reads a macro that the accumulation writes
+  logic head_hit;
+
+  always_comb begin
+    head_hit = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (seen_plan[4*k+3] && seen_plan[4*k +: 2] == head_buffer) begin
+        head_hit = 1'b1;
+      end
+    end
+    head_hit = head_hit && seen_accept && !seen_parity;
+  end
+
+  a_head_clear : assert property (
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    head_select |-> !head_hit
   );
 
   a_take_known : assert property (

@@ -29,6 +29,7 @@ module cla_seq_layer #(
   output logic [3:0]             first_write_next,
   output logic                   completes,
   output logic                   completes_pair,
+  output logic                   multi_pass,
 
   output logic [11:0]            seen_plan,
 
@@ -328,6 +329,7 @@ module cla_seq_layer #(
                                                     plan_next.centre));
   assign completes           = last_pass && (!first_row || last_row);
   assign completes_pair      = last_pass && last_row && current_h_m1 != 11'd0;
+  assign multi_pass          = current_p_m1 != 6'd0;
 
   assign job_valid         = seen_accept && last_column && completes;
   assign job_pair          = completes_pair;

@@ -8,6 +8,8 @@ module cla_seq_permit (
 
   input  logic       awake,
   input  logic       layer_open,
+  input  logic       multi_pass,
+  input  logic       ring_busy,
   input  logic       seen_accept,
   input  logic [6:0] column,
   input  logic       first_column,
@@ -20,7 +22,7 @@ module cla_seq_permit (
   input  logic       pace_single_ok,
   input  logic       pace_single_tight_ok,
   input  logic       pace_pair_ok,
-  input  logic [3:0] head_buffers,
+  input  logic [3:0] oldest_buffers,
 
   output logic       permit
 );
@@ -48,19 +50,25 @@ module cla_seq_permit (
   logic       next_ok;
   logic       pace_ok;
   logic       tail_exposed;
+  logic       head_ahead;
   logic [6:0] candidate_ok;
   logic [6:0] window;
   logic       permit_next;
 
   assign current_ok = (!first_column || plan_ready) && (first_write_current & ~first_write_ok) == 4'd0;
   assign next_ok    = !first_column && plan_ready && (first_write_next & ~first_write_ok) == 4'd0;
-  // When the next row-pass first-writes a buffer that the head job still
+  // When the next row-pass first-writes a buffer that the oldest job still
   // reads, its first beats can defer the last reads of that job by a cycle
   // each. A single row then waits until those reads are all decided before
   // the first of them is seen, which takes U <= 7 (a pair already has it).
-  assign tail_exposed = !plan_ready || (first_write_next & head_buffers) != 4'd0;
-  assign pace_ok      = !completes || (completes_pair ? pace_pair_ok
-                                                      : pace_single_ok && (!tail_exposed || pace_single_tight_ok));
+  assign tail_exposed = !plan_ready || (first_write_next & oldest_buffers) != 4'd0;
+  // At P of 2 or more with an empty ring, a single row's head goes ahead
+  // of the bodies still undecided and is decided by a+5, so only the words
+  // already in flight are ahead of it.
+  assign head_ahead   = !completes_pair && multi_pass && !ring_busy;
+  assign pace_ok      = !completes || head_ahead
+                        || (completes_pair ? pace_pair_ok
+                                           : pace_single_ok && (!tail_exposed || pace_single_tight_ok));
 
   always_comb begin
     for (int j = 0; j <= FLIGHT + 1; j++) begin

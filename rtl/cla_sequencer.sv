@@ -35,6 +35,7 @@ module cla_sequencer #(
 
   output logic                   arrive,
   output logic                   start_valid,
+  output logic [7:0]             start_mark,
   output logic                   start_pair,
   output logic                   start_last,
   output logic [10:0]            start_row,
@@ -58,10 +59,11 @@ module cla_sequencer #(
   logic [3:0]  first_write_ok;
   logic        completes;
   logic        completes_pair;
+  logic        multi_pass;
   logic        pace_single_ok;
   logic        pace_single_tight_ok;
   logic        pace_pair_ok;
-  logic [3:0]  head_buffers;
+  logic [3:0]  oldest_buffers;
   logic [11:0] seen_plan;
   logic        job_valid;
   logic        job_pair;
@@ -98,6 +100,7 @@ module cla_sequencer #(
     .first_write_next    (first_write_next),
     .completes           (completes),
     .completes_pair      (completes_pair),
+    .multi_pass          (multi_pass),
     .seen_plan           (seen_plan),
     .job_valid           (job_valid),
     .job_pair            (job_pair),
@@ -137,6 +140,7 @@ module cla_sequencer #(
     .drn_rd_half          (drn_rd_half),
     .arrive               (arrive),
     .start_valid          (start_valid),
+    .start_mark           (start_mark),
     .start_pair           (start_pair),
     .start_last           (start_last),
     .start_row            (start_row),
@@ -145,7 +149,7 @@ module cla_sequencer #(
     .pace_single_ok       (pace_single_ok),
     .pace_single_tight_ok (pace_single_tight_ok),
     .pace_pair_ok         (pace_pair_ok),
-    .head_buffers         (head_buffers),
+    .oldest_buffers       (oldest_buffers),
     .drain_idle           (drain_idle),
     .drain_busy           (drain_busy)
   );
@@ -159,6 +163,8 @@ module cla_sequencer #(
     .reset_n              (reset_n),
     .awake                (awake),
     .layer_open           (layer_open),
+    .multi_pass           (multi_pass),
+    .ring_busy            (ring_busy),
     .seen_accept          (seen_accept),
     .column               (column),
     .first_column         (first_column),
@@ -171,7 +177,7 @@ module cla_sequencer #(
     .pace_single_ok       (pace_single_ok),
     .pace_single_tight_ok (pace_single_tight_ok),
     .pace_pair_ok         (pace_pair_ok),
-    .head_buffers         (head_buffers),
+    .oldest_buffers       (oldest_buffers),
     .permit               (permit)
   );
 

@@ -221,6 +221,7 @@ module cla_top (
   logic                   take;
   logic                   arrive;
   logic                   start_valid;
+  logic [7:0]             start_mark;
   logic                   start_pair;
   logic                   start_last;
   logic [10:0]            start_row;
@@ -253,6 +254,7 @@ module cla_top (
     .drn_rd_half      (drn_rd_half),
     .arrive           (arrive),
     .start_valid      (start_valid),
+    .start_mark       (start_mark),
     .start_pair       (start_pair),
     .start_last       (start_last),
     .start_row        (start_row),
@@ -360,6 +362,7 @@ module cla_top (
     .arrive           (arrive),
     .arrive_data      (part_data),
     .start_valid      (start_valid),
+    .start_mark       (start_mark),
     .start_pair       (start_pair),
     .start_last       (start_last),
     .start_row        (start_row),

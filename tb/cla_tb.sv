@@ -206,6 +206,7 @@ module cla_tb;
     longint  serial;
     int      backlog;
     int      held;
+    int      head_taken;
   } job_t;
 
   bit [31:0]  row_store [SLOTS][8192];
@@ -244,8 +245,7 @@ module cla_tb;
   int         case_row_index [$];
   bit [31:0]  case_row_checksum [$];
   int         case_row_next;
-  bit [31:0]  checksum_a;
-  bit [31:0]  checksum_b;
+  bit [31:0]  checksum_slot [SLOTS];
 
   // ==========================================================================
   // Register state
@@ -574,8 +574,11 @@ module cla_tb;
   function automatic int words_to_take();
     int words;
     words = -job_word;
-    foreach (jobs[i])
+    foreach (jobs[i]) begin
       words += job_words(jobs[i]);
+      if (i > 0)
+        words -= jobs[i].head_taken;
+    end
     return words;
   endfunction
 
@@ -601,6 +604,7 @@ module cla_tb;
     job.serial = jobs_pushed;
     job.backlog = words_to_take();
     job.held = beat_wait_last;
+    job.head_taken = 0;
     jobs_pushed++;
     slot_pending[job.slot_a] = 1'b1;
     if (pair)
@@ -764,6 +768,24 @@ module cla_tb;
     return job.pair ? 512 : 256;
   endfunction
 
+  function automatic int head_words(job_t job);
+    return job.pair ? 4 : 2;
+  endfunction
+
+  // Place of word w of a job's head or body: the row (second row of a pair
+  // or not), the column and the half
+  function automatic void word_place(job_t job, bit head, int w, output bit second, output int column,
+                                     output int half);
+    half = w % 2;
+    if (head) begin
+      second = w >= 2;
+      column = 0;
+    end else begin
+      second = w >= 254;
+      column = (w % 254) / 2 + 1;
+    end
+  endfunction
+
   function automatic void drain_step();
     bit transfer;
 
@@ -835,9 +857,19 @@ module cla_tb;
     return aclk == 1'b0 && write_state == WRITE_REQUEST && s_axi_awready === 1'b1 && !axi_reset_now;
   endfunction
 
+  // Heads leave in job order and bodies in job order, and a head goes
+  // between two columns of the body in progress. Where either may come
+  // next, the tags choose.
   function automatic void check_word();
     job_t job;
+    int h;
+    int j;
     int w;
+    int body_w;
+    bit head;
+    bit head_second;
+    int head_column;
+    int head_half;
     int row;
     int slot;
     int column;
@@ -856,29 +888,30 @@ module cla_tb;
                      drn_row, drn_col, drn_half));
       return;
     end
-    job = jobs[0];
-    w = job_word;
 
-    // Word order of a job
-    second = 1'b0;
-    if (!job.pair) begin
-      column = w / 2;
-      half = w % 2;
-    end else if (w < 2) begin
-      column = 0;
-      half = w;
-    end else if (w < 4) begin
-      second = 1'b1;
-      column = 0;
-      half = w - 2;
-    end else if (w < 258) begin
-      column = (w - 4) / 2 + 1;
-      half = (w - 4) % 2;
-    end else begin
-      second = 1'b1;
-      column = (w - 258) / 2 + 1;
-      half = (w - 258) % 2;
+    // Stream of the word
+    h = -1;
+    foreach (jobs[i]) begin
+      if (h < 0 && jobs[i].head_taken < head_words(jobs[i]))
+        h = i;
     end
+    body_w = job_word - head_words(jobs[0]);
+    if (h >= 0 && jobs[h].head_taken > 0)
+      head = 1'b1;
+    else if (h == 0)
+      head = 1'b1;
+    else if (h < 0 || body_w % 2 == 1)
+      head = 1'b0;
+    else begin
+      word_place(jobs[h], 1'b1, 0, head_second, head_column, head_half);
+      head = drn_row === 11'(jobs[h].row_a) && drn_col === 7'd0 && drn_half === 1'b0;
+    end
+    j = head ? h : 0;
+    job = jobs[j];
+    w = head ? job.head_taken : body_w;
+    word_place(job, head, w, second, column, half);
+    if (!job.pair)
+      second = 1'b0;
     row = second ? job.row_b : job.row_a;
     slot = second ? job.slot_b : job.slot_a;
 
@@ -890,21 +923,17 @@ module cla_tb;
     bad_lanes = 0;
     detail = "";
     for (int p = 0; p < 4; p++) begin
-      for (int j = 0; j < 8; j++) begin
-        channel = 16 * p + 8 * half + j;
+      for (int k = 0; k < 8; k++) begin
+        channel = 16 * p + 8 * half + k;
         expected = row_store[slot][column * 64 + channel];
-        got = drn_data[256 * p + 32 * j +: 32];
-        if (drn_data[256 * p + 32 * j +: 32] !== expected) begin
+        got = drn_data[256 * p + 32 * k +: 32];
+        if (got !== expected) begin
           if (bad_lanes == 0)
             detail = $sformatf("channel %0d is %08h, expected %08h", channel, got, expected);
           bad_lanes++;
         end
-        if (case_mode) begin
-          if (second)
-            checksum_b = checksum_b + got * checksum_weight(column, channel);
-          else
-            checksum_a = checksum_a + got * checksum_weight(column, channel);
-        end
+        if (case_mode)
+          checksum_slot[slot] = checksum_slot[slot] + got * checksum_weight(column, channel);
       end
     end
     if (bad_lanes != 0) begin
@@ -933,22 +962,22 @@ module cla_tb;
     end
 
     // End of a row
-    if ((!job.pair && w == 255) || (job.pair && (w == 257 || w == 511))) begin
+    if (!head && w % 254 == 253) begin
       rows_drained++;
       slot_pending[slot] = 1'b0;
       if (case_mode)
-        case_compare(job.layer, row, second ? checksum_b : checksum_a);
-      if (second)
-        checksum_b = 32'd0;
-      else
-        checksum_a = 32'd0;
+        case_compare(job.layer, row, checksum_slot[slot]);
+      checksum_slot[slot] = 32'd0;
     end
 
     words_drained++;
-    job_word++;
-    if (job_word == job_words(job)) begin
+    if (head)
+      jobs[h].head_taken++;
+    if (j == 0)
+      job_word++;
+    if (j == 0 && job_word == job_words(job)) begin
       void'(jobs.pop_front());
-      job_word = 0;
+      job_word = jobs.size() != 0 ? jobs[0].head_taken : 0;
       if (job.last) begin
         model_layers_done++;
         model_irq_status = model_irq_status | IRQ_LAYER_DONE;
@@ -2432,8 +2461,8 @@ module cla_tb;
     stimulus_seed = seed;
     beat_index = 0;
     case_mode = 1'b1;
-    checksum_a = 32'd0;
-    checksum_b = 32'd0;
+    for (int s = 0; s < SLOTS; s++)
+      checksum_slot[s] = 32'd0;
     run_sequence();
     case_mode = 1'b0;
     if (case_row_next != case_row_layer.size())
@@ -2606,8 +2635,8 @@ module cla_tb;
     drain_stall_left = 0;
     case_mode = 1'b0;
     case_row_next = 0;
-    checksum_a = 32'd0;
-    checksum_b = 32'd0;
+    for (int s = 0; s < SLOTS; s++)
+      checksum_slot[s] = 32'd0;
 
     for (int i = 0; i < REQUESTS; i++) begin
       request_done[i] = 1'b0;

@@ -151,6 +151,28 @@ def test_drain_order_and_word_count():
         (0, 0), (1, 0), (1, 1), (2, 0), (2, 1), (2, 2), (2, 3)]
 
 
+def test_head_ahead_of_earlier_body():
+    words, _ = cla_model.run_case(3, [(2, 1), (1, 1), (1, 1)])
+    pair, first, second = words[:512], words[512:768], words[768:]
+
+    # Seen after all earlier words: the stream is the jobs one after another
+    assert cla_model.merge_jobs([pair, first, second], [0, 512, 768]) == words
+
+    # A single row seen in the middle of a column of the pair's second row
+    stream = cla_model.merge_jobs([pair, first, second], [0, 301, 768])
+    assert [(w.layer, w.row, w.column, w.half) for w in stream[300:306]] == [
+        (0, 1, 22, 0), (0, 1, 22, 1), (1, 0, 0, 0), (1, 0, 0, 1), (0, 1, 23, 0), (0, 1, 23, 1)]
+    assert stream[:302] + stream[304:514] == pair
+    assert stream[514:768] == first[2:]
+    assert sorted(stream) == sorted(words)
+
+    # Seen in the last column of the pair's first row: that column goes first
+    stream = cla_model.merge_jobs([pair, first, second], [0, 256, 768])
+    assert [(w.layer, w.row, w.column, w.half) for w in stream[254:260]] == [
+        (0, 0, 126, 0), (0, 0, 126, 1), (0, 0, 127, 0), (0, 0, 127, 1), (1, 0, 0, 0), (1, 0, 0, 1)]
+    assert stream[258:260] == first[:2]
+
+
 # ===========================================================================
 # Wrap-around
 # ===========================================================================
