@@ -329,11 +329,17 @@ module cla_drain_fifo #(
   job_t       tag_queue [TAG_DEPTH];
   logic [2:0] tag_read;
   logic [2:0] tag_fresh;
+  logic [2:0] tag_fresh_after;
   logic [2:0] tag_write;
   logic [7:0] loaded_words;
   job_t       tag_body;
   job_t       tag_head;
+  job_t       tag_head_after;
   job_t       tag_job;
+  logic       tag_due;
+  logic       tag_due_held;
+  logic       tag_due_loaded;
+  logic       tag_head_ends;
   logic       tag_head_select;
   logic       tag_pop;
   logic       tag_second;
@@ -348,8 +354,18 @@ module cla_drain_fifo #(
 
   assign tag_body        = tag_queue[tag_read];
   assign tag_head        = tag_queue[tag_fresh];
-  assign tag_head_select = !tag_head_first || (tag_fresh != tag_write && tag_head.mark == loaded_words);
+  assign tag_head_select = !tag_head_first || tag_due;
   assign tag_job         = tag_head_select ? tag_head : tag_body;
+  assign tag_head_ends   = tag_head_select && tag_head_last;
+
+  // The compare with the mark is made a cycle ahead, for the word that
+  // enters O next, both for a load in this cycle and for none, so that
+  // out_free only selects the result
+  assign tag_fresh_after = tag_fresh + 3'd1;
+  assign tag_head_after  = tag_queue[tag_fresh_after];
+  assign tag_due_held    = tag_fresh != tag_write && tag_head.mark == loaded_words;
+  assign tag_due_loaded  = tag_head_ends ? tag_fresh_after != tag_write && tag_head_after.mark == loaded_words + 8'd1
+                                         : tag_fresh != tag_write && tag_head.mark == loaded_words + 8'd1;
 
   cla_drain_order u_tag_order (
     .clk         (clk),
@@ -378,13 +394,16 @@ module cla_drain_fifo #(
       tag_fresh    <= '0;
       tag_write    <= '0;
       loaded_words <= '0;
+      tag_due      <= 1'b0;
     end else begin
+      tag_due <= out_load ? tag_due_loaded : tag_due_held;
+
       if (tag_pop) begin
         tag_read <= tag_read + 3'd1;
       end
 
-      if (out_load && tag_head_select && tag_head_last) begin
-        tag_fresh <= tag_fresh + 3'd1;
+      if (out_load && tag_head_ends) begin
+        tag_fresh <= tag_fresh_after;
       end
 
       if (start_valid) begin
@@ -509,6 +528,11 @@ module cla_drain_fifo #(
   a_tag_room : assert property (
     @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     start_valid |-> tag_write + 3'd1 != tag_read || tag_pop
+  );
+
+  a_due_exact : assert property (
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    out_load |-> tag_due == (tag_fresh != tag_write && tag_head.mark == loaded_words)
   );
 
   a_head_started : assert property (
