@@ -1721,6 +1721,12 @@ module cla_tb;
         $display("FIGURE layers_p3_row_pass_cycles %0.3f", row_pass_cycles);
       if (passes >= 2 && row_pass_cycles > 128.0)
         fail($sformatf("row_pass_cycles %0.3f above 128 at P = %0d", row_pass_cycles, passes));
+
+      // At P = 1 the south port sets the pace, so a drain read deferred
+      // without cause or a completing beat held too long shows as a slower
+      // sequence than the design's 233.529 cycles
+      if (passes == 1 && row_pass_cycles > 234.0)
+        fail($sformatf("row_pass_cycles %0.3f above 234 at P = 1", row_pass_cycles));
       layers_done_check($sformatf("after the layers at P = %0d", passes));
 
       // Single-row layers after a pair
