@@ -867,9 +867,6 @@ module cla_tb;
     int w;
     int body_w;
     bit head;
-    bit head_second;
-    int head_column;
-    int head_half;
     int row;
     int slot;
     int column;
@@ -902,16 +899,12 @@ module cla_tb;
       head = 1'b1;
     else if (h < 0 || body_w % 2 == 1)
       head = 1'b0;
-    else begin
-      word_place(jobs[h], 1'b1, 0, head_second, head_column, head_half);
+    else
       head = drn_row === 11'(jobs[h].row_a) && drn_col === 7'd0 && drn_half === 1'b0;
-    end
     j = head ? h : 0;
     job = jobs[j];
     w = head ? job.head_taken : body_w;
     word_place(job, head, w, second, column, half);
-    if (!job.pair)
-      second = 1'b0;
     row = second ? job.row_b : job.row_a;
     slot = second ? job.slot_b : job.slot_a;
 
