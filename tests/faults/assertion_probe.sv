@@ -34,8 +34,19 @@ module assertion_probe;
         "a_new_job_clear": begin
           force bench.dut.u_sequencer.u_drain.count     = 3'd0;
           force bench.dut.u_sequencer.u_drain.kept      = 3'd0;
-          force bench.dut.u_sequencer.u_drain.half      = 1'b1;
+          force bench.dut.u_sequencer.u_drain.body_half = 1'b1;
           force bench.dut.u_sequencer.u_drain.job_valid = 1'b1;
+        end
+        "a_single_fresh": begin
+          force bench.dut.u_sequencer.u_drain.count       = 3'd1;
+          force bench.dut.u_sequencer.u_drain.kept        = 3'd1;
+          force bench.dut.u_sequencer.u_drain.fresh_valid = 1'b1;
+          force bench.dut.u_sequencer.u_drain.head_select = 1'b0;
+          force bench.dut.u_sequencer.u_drain.job_valid   = 1'b1;
+        end
+        "a_head_clear": begin
+          force bench.dut.u_sequencer.u_drain.head_select = 1'b1;
+          force bench.dut.u_sequencer.u_drain.head_hit    = 1'b1;
         end
         "a_take_known": begin
           force bench.dut.u_sequencer.u_drain.outstanding     = 8'd0;
@@ -78,35 +89,80 @@ module assertion_probe;
           force bench.dut.u_drain_fifo.skid_capture = 1'b1;
         end
         "a_tag_known": begin
-          force bench.dut.u_drain_fifo.tag_read   = 2'd1;
-          force bench.dut.u_drain_fifo.tag_write  = 2'd1;
-          force bench.dut.u_drain_fifo.tag_phase  = 2'd0;
-          force bench.dut.u_drain_fifo.tag_half   = 1'b0;
-          force bench.dut.u_drain_fifo.out_parity = 1'b0;
-          force bench.dut.u_drain_fifo.out_load   = 1'b1;
+          force bench.dut.u_drain_fifo.tag_read        = 3'd1;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd2;
+          force bench.dut.u_drain_fifo.tag_head        = '0;
+          force bench.dut.u_drain_fifo.loaded_words    = 8'd0;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b1;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b0;
+          force bench.dut.u_drain_fifo.tag_body_second = 1'b0;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b0;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
         end
         "a_tag_room": begin
-          force bench.dut.u_drain_fifo.tag_read    = 2'd1;
-          force bench.dut.u_drain_fifo.tag_write   = 2'd0;
+          force bench.dut.u_drain_fifo.tag_read    = 3'd1;
+          force bench.dut.u_drain_fifo.tag_write   = 3'd0;
           force bench.dut.u_drain_fifo.tag_pop     = 1'b0;
           force bench.dut.u_drain_fifo.start_valid = 1'b1;
         end
+        "a_due_exact": begin
+          force bench.dut.u_drain_fifo.tag_read        = 3'd0;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b1;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b0;
+          force bench.dut.u_drain_fifo.tag_body_second = 1'b0;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b0;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
+        end
+        "a_head_started": begin
+          force bench.dut.u_drain_fifo.tag_read        = 3'd0;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b0;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b1;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b0;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
+        end
+        "a_body_after_head": begin
+          force bench.dut.u_drain_fifo.tag_read        = 3'd0;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd0;
+          force bench.dut.u_drain_fifo.tag_head        = '0;
+          force bench.dut.u_drain_fifo.loaded_words    = 8'd0;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b1;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b0;
+          force bench.dut.u_drain_fifo.tag_body_second = 1'b0;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b0;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
+        end
         "a_single_phase": begin
-          force bench.dut.u_drain_fifo.tag_read   = 2'd0;
-          force bench.dut.u_drain_fifo.tag_write  = 2'd1;
-          force bench.dut.u_drain_fifo.tag_head   = '0;
-          force bench.dut.u_drain_fifo.tag_phase  = 2'd1;
-          force bench.dut.u_drain_fifo.tag_half   = 1'b0;
-          force bench.dut.u_drain_fifo.out_parity = 1'b0;
-          force bench.dut.u_drain_fifo.out_load   = 1'b1;
+          force bench.dut.u_drain_fifo.tag_read        = 3'd0;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b0;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b0;
+          force bench.dut.u_drain_fifo.tag_body        = '0;
+          force bench.dut.u_drain_fifo.tag_body_second = 1'b1;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b0;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
         end
         "a_half_order": begin
-          force bench.dut.u_drain_fifo.tag_read   = 2'd0;
-          force bench.dut.u_drain_fifo.tag_write  = 2'd1;
-          force bench.dut.u_drain_fifo.tag_phase  = 2'd0;
-          force bench.dut.u_drain_fifo.tag_half   = 1'b1;
-          force bench.dut.u_drain_fifo.out_parity = 1'b0;
-          force bench.dut.u_drain_fifo.out_load   = 1'b1;
+          force bench.dut.u_drain_fifo.tag_read        = 3'd0;
+          force bench.dut.u_drain_fifo.tag_write       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_fresh       = 3'd1;
+          force bench.dut.u_drain_fifo.tag_due         = 1'b0;
+          force bench.dut.u_drain_fifo.tag_head_select = 1'b0;
+          force bench.dut.u_drain_fifo.tag_body_second = 1'b0;
+          force bench.dut.u_drain_fifo.tag_half        = 1'b1;
+          force bench.dut.u_drain_fifo.out_parity      = 1'b0;
+          force bench.dut.u_drain_fifo.out_load        = 1'b1;
         end
 
         // Partition 0, buffer 0, bank 0
