@@ -180,6 +180,9 @@ module cla_tb;
   bit         link_hold;
   int         tag_error_percent;
   bit         no_refusal_check;
+  int         refusal_check_layer;
+  longint     refusals_checked;
+  bit         refused_last;
   bit         forbid_accept;
   bit         expect_link_closed;
   bit         no_layer_ahead;
@@ -203,6 +206,7 @@ module cla_tb;
     longint  serial;
     int      backlog;
     int      held;
+    int      head_taken;
   } job_t;
 
   bit [31:0]  row_store [SLOTS][8192];
@@ -215,6 +219,10 @@ module cla_tb;
   longint     last_drain_cycle;
   longint     last_ready_low_cycle;
   int         latency_max;
+  int         latency_expect;
+  int         latency_expect_layer;
+  int         latency_expect_row;
+  bit         latency_expect_seen;
   longint     latency_rows;
   longint     latency_checked;
 
@@ -237,8 +245,7 @@ module cla_tb;
   int         case_row_index [$];
   bit [31:0]  case_row_checksum [$];
   int         case_row_next;
-  bit [31:0]  checksum_a;
-  bit [31:0]  checksum_b;
+  bit [31:0]  checksum_slot [SLOTS];
 
   // ==========================================================================
   // Register state
@@ -546,9 +553,15 @@ module cla_tb;
     transfer = lnk_valid === 1'b1 && ready;
     if (lnk_valid === 1'b1 && !ready)
       link_refusals++;
-    if (no_refusal_check && stream_active && lnk_valid === 1'b1 && !ready && sequence_beats_accepted > 0)
-      fail($sformatf("beat %0d of the sequence (layer %0d, row %0d, pass %0d, column %0d) refused with %0d words waiting, in a run where the link is never refused",
+    if (no_refusal_check && stream_active && lnk_valid === 1'b1 && !ready && sequence_beats_accepted > 0
+        && send_layer >= refusal_check_layer) begin
+      refusals_checked++;
+      // One failure for each hold, and its length at the end of the sequence
+      if (!refused_last)
+        fail($sformatf("beat %0d of the sequence (layer %0d, row %0d, pass %0d, column %0d) refused with %0d words waiting, in a run where the link is never refused",
                      sequence_beats_accepted, send_layer, send_row, send_pass, send_column, words_to_take()));
+    end
+    refused_last = lnk_valid === 1'b1 && !ready;
 
     accept_history = {accept_history[1:0], transfer};
     link_taken_last = transfer;
@@ -561,8 +574,11 @@ module cla_tb;
   function automatic int words_to_take();
     int words;
     words = -job_word;
-    foreach (jobs[i])
+    foreach (jobs[i]) begin
       words += job_words(jobs[i]);
+      if (i > 0)
+        words -= jobs[i].head_taken;
+    end
     return words;
   endfunction
 
@@ -588,6 +604,7 @@ module cla_tb;
     job.serial = jobs_pushed;
     job.backlog = words_to_take();
     job.held = beat_wait_last;
+    job.head_taken = 0;
     jobs_pushed++;
     slot_pending[job.slot_a] = 1'b1;
     if (pair)
@@ -751,6 +768,24 @@ module cla_tb;
     return job.pair ? 512 : 256;
   endfunction
 
+  function automatic int head_words(job_t job);
+    return job.pair ? 4 : 2;
+  endfunction
+
+  // Place of word w of a job's head or body: the row (second row of a pair
+  // or not), the column and the half
+  function automatic void word_place(job_t job, bit head, int w, output bit second, output int column,
+                                     output int half);
+    half = w % 2;
+    if (head) begin
+      second = w >= 2;
+      column = 0;
+    end else begin
+      second = w >= 254;
+      column = (w % 254) / 2 + 1;
+    end
+  endfunction
+
   function automatic void drain_step();
     bit transfer;
 
@@ -822,9 +857,16 @@ module cla_tb;
     return aclk == 1'b0 && write_state == WRITE_REQUEST && s_axi_awready === 1'b1 && !axi_reset_now;
   endfunction
 
+  // Heads leave in job order and bodies in job order, and a head goes
+  // between two columns of the body in progress. Where either may come
+  // next, the tags choose.
   function automatic void check_word();
     job_t job;
+    int h;
+    int j;
     int w;
+    int body_w;
+    bit head;
     int row;
     int slot;
     int column;
@@ -843,29 +885,26 @@ module cla_tb;
                      drn_row, drn_col, drn_half));
       return;
     end
-    job = jobs[0];
-    w = job_word;
 
-    // Word order of a job
-    second = 1'b0;
-    if (!job.pair) begin
-      column = w / 2;
-      half = w % 2;
-    end else if (w < 2) begin
-      column = 0;
-      half = w;
-    end else if (w < 4) begin
-      second = 1'b1;
-      column = 0;
-      half = w - 2;
-    end else if (w < 258) begin
-      column = (w - 4) / 2 + 1;
-      half = (w - 4) % 2;
-    end else begin
-      second = 1'b1;
-      column = (w - 258) / 2 + 1;
-      half = (w - 258) % 2;
+    // Stream of the word
+    h = -1;
+    foreach (jobs[i]) begin
+      if (h < 0 && jobs[i].head_taken < head_words(jobs[i]))
+        h = i;
     end
+    body_w = job_word - head_words(jobs[0]);
+    if (h >= 0 && jobs[h].head_taken > 0)
+      head = 1'b1;
+    else if (h == 0)
+      head = 1'b1;
+    else if (h < 0 || body_w % 2 == 1)
+      head = 1'b0;
+    else
+      head = drn_row === 11'(jobs[h].row_a) && drn_col === 7'd0 && drn_half === 1'b0;
+    j = head ? h : 0;
+    job = jobs[j];
+    w = head ? job.head_taken : body_w;
+    word_place(job, head, w, second, column, half);
     row = second ? job.row_b : job.row_a;
     slot = second ? job.slot_b : job.slot_a;
 
@@ -877,21 +916,17 @@ module cla_tb;
     bad_lanes = 0;
     detail = "";
     for (int p = 0; p < 4; p++) begin
-      for (int j = 0; j < 8; j++) begin
-        channel = 16 * p + 8 * half + j;
+      for (int k = 0; k < 8; k++) begin
+        channel = 16 * p + 8 * half + k;
         expected = row_store[slot][column * 64 + channel];
-        got = drn_data[256 * p + 32 * j +: 32];
-        if (drn_data[256 * p + 32 * j +: 32] !== expected) begin
+        got = drn_data[256 * p + 32 * k +: 32];
+        if (got !== expected) begin
           if (bad_lanes == 0)
             detail = $sformatf("channel %0d is %08h, expected %08h", channel, got, expected);
           bad_lanes++;
         end
-        if (case_mode) begin
-          if (second)
-            checksum_b = checksum_b + got * checksum_weight(column, channel);
-          else
-            checksum_a = checksum_a + got * checksum_weight(column, channel);
-        end
+        if (case_mode)
+          checksum_slot[slot] = checksum_slot[slot] + got * checksum_weight(column, channel);
       end
     end
     if (bad_lanes != 0) begin
@@ -905,6 +940,12 @@ module cla_tb;
       latency_rows++;
       if (latency > latency_max)
         latency_max = latency;
+      if (latency_expect >= 0 && job.layer == latency_expect_layer && row == latency_expect_row) begin
+        latency_expect_seen = 1'b1;
+        if (latency != latency_expect)
+          fail($sformatf("row %0d of layer %0d: first word %0d cycles after its completing beat, expected %0d",
+                         row, job.layer, latency, latency_expect));
+      end
       if (last_ready_low_cycle < job.complete_cycle - 3) begin
         latency_checked++;
         if (latency > LATENCY_BOUND)
@@ -914,22 +955,22 @@ module cla_tb;
     end
 
     // End of a row
-    if ((!job.pair && w == 255) || (job.pair && (w == 257 || w == 511))) begin
+    if (!head && w % 254 == 253) begin
       rows_drained++;
       slot_pending[slot] = 1'b0;
       if (case_mode)
-        case_compare(job.layer, row, second ? checksum_b : checksum_a);
-      if (second)
-        checksum_b = 32'd0;
-      else
-        checksum_a = 32'd0;
+        case_compare(job.layer, row, checksum_slot[slot]);
+      checksum_slot[slot] = 32'd0;
     end
 
     words_drained++;
-    job_word++;
-    if (job_word == job_words(job)) begin
+    if (head)
+      jobs[h].head_taken++;
+    if (j == 0)
+      job_word++;
+    if (j == 0 && job_word == job_words(job)) begin
       void'(jobs.pop_front());
-      job_word = 0;
+      job_word = jobs.size() != 0 ? jobs[0].head_taken : 0;
       if (job.last) begin
         model_layers_done++;
         model_irq_status = model_irq_status | IRQ_LAYER_DONE;
@@ -1646,6 +1687,15 @@ module cla_tb;
   // Run: layers
   // ==========================================================================
 
+  task automatic refusal_sequence(string label, int passes);
+    longint refused_before;
+    refused_before = refusals_checked;
+    run_sequence();
+    no_refusal_check = 1'b0;
+    $display("layers %s at P = %0d: %0d checked cycles with a beat refused, latency max %0d",
+             label, passes, refusals_checked - refused_before, latency_max);
+  endtask
+
   task automatic test_layers();
     real row_pass_cycles;
     for (int passes = 1; passes <= 3; passes++) begin
@@ -1664,16 +1714,62 @@ module cla_tb;
         $display("FIGURE layers_p3_row_pass_cycles %0.3f", row_pass_cycles);
       if (passes >= 2 && row_pass_cycles > 128.0)
         fail($sformatf("row_pass_cycles %0.3f above 128 at P = %0d", row_pass_cycles, passes));
+
+      // At P = 1 the south port sets the pace, so a drain read deferred
+      // without cause or a completing beat held too long shows as a slower
+      // sequence than the design's 233.529 cycles
+      if (passes == 1 && row_pass_cycles > 234.0)
+        fail($sformatf("row_pass_cycles %0.3f above 234 at P = 1", row_pass_cycles));
       layers_done_check($sformatf("after the layers at P = %0d", passes));
 
-      // A single-row layer after a pair, which latency pacing holds
+      // Single-row layers after a pair
+      no_refusal_check = passes >= 2;
       sequence_clear();
       sequence_add(6, passes);
       sequence_add(1, passes);
       sequence_add(1, passes);
-      run_sequence();
+      refusal_sequence("(6,P),(1,P),(1,P)", passes);
       layers_done_check($sformatf("after the single-row layers at P = %0d", passes));
+
+      // A single-row layer between a pair and the next layer
+      if (passes >= 2) begin
+        no_refusal_check = 1'b1;
+        sequence_clear();
+        sequence_add(3, passes);
+        sequence_add(1, passes);
+        sequence_add(2, passes);
+        refusal_sequence("(3,P),(1,P),(2,P)", passes);
+        layers_done_check($sformatf("after the single row between pairs at P = %0d", passes));
+      end
     end
+
+    // Two-pass layers after one-pass layers: refusals are checked from the
+    // second layer on, and its row 0 must leave at the design's latency
+    no_refusal_check = 1'b1;
+    refusal_check_layer = 1;
+    latency_expect = 9;
+    latency_expect_layer = 1;
+    latency_expect_row = 0;
+    sequence_clear();
+    sequence_add(5, 1);
+    sequence_add(3, 2);
+    refusal_sequence("(5,1),(3,2)", 2);
+    if (!latency_expect_seen)
+      fail("row 0 of the (3,2) layer never had its latency measured");
+    latency_expect = -1;
+    layers_done_check("after the (5,1),(3,2) layers");
+
+    latency_expect = 9;
+    latency_expect_seen = 1'b0;
+    sequence_clear();
+    sequence_add(4, 1);
+    sequence_add(5, 2);
+    refusal_sequence("(4,1),(5,2)", 2);
+    if (!latency_expect_seen)
+      fail("row 0 of the (5,2) layer never had its latency measured");
+    latency_expect = -1;
+    refusal_check_layer = 0;
+    layers_done_check("after the (4,1),(5,2) layers");
 
     // A tall layer
     sequence_clear();
@@ -2364,8 +2460,8 @@ module cla_tb;
     stimulus_seed = seed;
     beat_index = 0;
     case_mode = 1'b1;
-    checksum_a = 32'd0;
-    checksum_b = 32'd0;
+    for (int s = 0; s < SLOTS; s++)
+      checksum_slot[s] = 32'd0;
     run_sequence();
     case_mode = 1'b0;
     if (case_row_next != case_row_layer.size())
@@ -2505,6 +2601,13 @@ module cla_tb;
     link_hold = 1'b0;
     tag_error_percent = 0;
     no_refusal_check = 1'b0;
+    refusal_check_layer = 0;
+    refusals_checked = 0;
+    refused_last = 1'b0;
+    latency_expect = -1;
+    latency_expect_layer = 0;
+    latency_expect_row = 0;
+    latency_expect_seen = 1'b0;
     forbid_accept = 1'b0;
     expect_link_closed = 1'b0;
     no_layer_ahead = 1'b0;
@@ -2531,8 +2634,8 @@ module cla_tb;
     drain_stall_left = 0;
     case_mode = 1'b0;
     case_row_next = 0;
-    checksum_a = 32'd0;
-    checksum_b = 32'd0;
+    for (int s = 0; s < SLOTS; s++)
+      checksum_slot[s] = 32'd0;
 
     for (int i = 0; i < REQUESTS; i++) begin
       request_done[i] = 1'b0;
