@@ -87,6 +87,7 @@ module cla_tb;
   localparam int SLOTS            = 8;
   localparam int REQUESTS         = 1024;
   localparam int LATENCY_BOUND    = 12;
+  localparam int STALL_BOUND      = LATENCY_BOUND + 3;
   localparam int SETTLE_CYCLES    = 24;
   localparam int SLEEP_CYCLES     = 52;
   localparam int WAKE_BOUND       = 16;
@@ -207,6 +208,7 @@ module cla_tb;
     int      backlog;
     int      held;
     int      head_taken;
+    bit      window_stall;
   } job_t;
 
   bit [31:0]  row_store [SLOTS][8192];
@@ -239,6 +241,15 @@ module cla_tb;
   longint     stall_job [$];
   int         stall_word [$];
   int         stall_length [$];
+  int         window_stall_length;
+  int         window_words_bound;
+  longint     window_row_stalled;
+  int         window_words [4];
+  bit [7:0]   ready_history;
+  int         window_rows;
+  int         window_misses;
+  int         window_unpredicted;
+  int         window_latency_max;
 
   bit         case_mode;
   int         case_row_layer [$];
@@ -605,6 +616,15 @@ module cla_tb;
     job.backlog = words_to_take();
     job.held = beat_wait_last;
     job.head_taken = 0;
+    job.window_stall = window_stall_length > 0 && ready_history == ~(8'((1 << window_stall_length) - 1) << 1);
+    if (window_stall_length > 0 && !job.window_stall) begin
+      if (pair || window_words_bound < 0)
+        window_unpredicted++;
+      else
+        window_misses++;
+    end
+    if (window_stall_length > 0 && beat_wait_last > 0)
+      window_words_bound = window_words[3];
     jobs_pushed++;
     slot_pending[job.slot_a] = 1'b1;
     if (pair)
@@ -789,6 +809,10 @@ module cla_tb;
   function automatic void drain_step();
     bit transfer;
 
+    for (int i = 3; i > 0; i--)
+      window_words[i] = window_words[i - 1];
+    window_words[0] = words_to_take();
+
     if (jobs.size() != 0) begin
       for (int i = 0; i < stall_job.size(); i++) begin
         if (stall_job[i] == jobs[0].serial && stall_word[i] == job_word) begin
@@ -799,6 +823,11 @@ module cla_tb;
           break;
         end
       end
+    end
+
+    if (window_stall_length > 0 && drain_stall_left == 0 && completing_beat_due()) begin
+      drain_stall_left = window_stall_length;
+      window_row_stalled = sequence_row_passes;
     end
 
     if (drain_stall_left < 0) begin
@@ -817,6 +846,7 @@ module cla_tb;
     end
     if (!drn_ready)
       last_ready_low_cycle = cycle;
+    ready_history = {ready_history[6:0], drn_ready};
 
     if (core_armed) begin
       if (core_reset_now) begin
@@ -849,6 +879,26 @@ module cla_tb;
       held_col = drn_col;
       held_half = drn_half;
     end
+  endfunction
+
+  // Cycle a of a completing beat is predicted in cycle t = a - L, where L is
+  // the stall length, from what the bench sees: the position it offers now,
+  // lnk_ready of this cycle, and the words still to take in cycle a - 3, when
+  // the permit for a is decided. A beat of column 127 - L taken now is
+  // followed back to back. A refused completing beat is expected to be taken
+  // once the words still to take in a - 3 have fallen to the count seen at
+  // the last refused completing beat of the case. Every prediction is checked
+  // against the drn_ready history when the beat is accepted. The first refused
+  // beat and the row pair have no earlier example and are not measured.
+  function automatic bit completing_beat_due();
+    if (!stream_active || core_reset_now || !link_may_offer() || send_pass != sequence_passes[send_layer] - 1
+        || window_row_stalled == sequence_row_passes)
+      return 1'b0;
+    if (send_column < 127 && !(lnk_ready === 1'b1 && send_column == 127 - window_stall_length))
+      return 1'b0;
+    if (send_column == 127 && lnk_ready === 1'b1)
+      return 1'b0;
+    return window_words_bound < 0 || window_words[3 - window_stall_length] <= window_words_bound;
   endfunction
 
   // A stall of length -1 holds the word until the cycle in which a register
@@ -951,6 +1001,14 @@ module cla_tb;
         if (latency > LATENCY_BOUND)
           fail($sformatf("row %0d of layer %0d: first word %0d cycles after its completing beat (%0d words ahead, beat held %0d cycles, drn_ready last low %0d cycles before it)",
                          row, job.layer, latency, job.backlog, job.held, job.complete_cycle - last_ready_low_cycle));
+      end else if (job.window_stall && last_ready_low_cycle < job.complete_cycle) begin
+        latency_checked++;
+        window_rows++;
+        if (latency > window_latency_max)
+          window_latency_max = latency;
+        if (latency > STALL_BOUND)
+          fail($sformatf("row %0d of layer %0d: first word %0d cycles after its completing beat, with drn_ready low in the %0d cycles before it (%0d words ahead)",
+                         row, job.layer, latency, window_stall_length, job.backlog));
       end
     end
 
@@ -1846,6 +1904,28 @@ module cla_tb;
     stall_length.push_back(length);
   endtask
 
+  // Every row of one layer with drn_ready low in the last cycles before its
+  // completing beat, which the permit can't see
+  task automatic window_stall_case(int height, int passes, int length);
+    window_stall_length = length;
+    window_rows = 0;
+    window_misses = 0;
+    window_unpredicted = 0;
+    window_latency_max = 0;
+    window_words_bound = -1;
+    window_row_stalled = -1;
+    sequence_clear();
+    sequence_add(height, passes);
+    run_sequence();
+    window_stall_length = 0;
+
+    $display("stall of %0d cycles before each completing beat at P = %0d: %0d rows measured, %0d completing beats without an earlier example, %0d missed, latency max %0d",
+             length, passes, window_rows, window_unpredicted, window_misses, window_latency_max);
+    $display("FIGURE stall_row_latency_p%0d_cycles %0d", passes, window_latency_max);
+    if (window_misses != 0 || window_rows < height - 4)
+      fail($sformatf("stall window at P = %0d met %0d of %0d rows", passes, window_rows, height));
+  endtask
+
   task automatic test_stalls();
     // Single-cycle stalls
     drain_mode = DRAIN_PULSE;
@@ -1920,6 +2000,10 @@ module cla_tb;
     sequence_add(3, 1);
     run_sequence();
     drain_mode = DRAIN_HIGH;
+
+    // Stalls the permit can't see
+    window_stall_case(40, 2, 2);
+    window_stall_case(40, 1, 3);
 
     $display("latency bound checked on %0d of %0d rows", latency_checked, latency_rows);
     layers_done_check("after the stalls");
@@ -2632,6 +2716,11 @@ module cla_tb;
     drain_low_percent = 0;
     drain_pulse_period = 1000;
     drain_stall_left = 0;
+    window_stall_length = 0;
+    window_rows = 0;
+    window_misses = 0;
+    window_latency_max = 0;
+    ready_history = 8'hFF;
     case_mode = 1'b0;
     case_row_next = 0;
     for (int s = 0; s < SLOTS; s++)
