@@ -138,15 +138,20 @@ the test or run that covers it.
    * - R22
      - minor
      - A south stall in the three cycles before a completing beat delays that row's first word past 12 cycles (found by the testbench)
-     - None without a refusal at every layer end at P = 2; the bound is stated with ``drn_ready`` high from three cycles before the completing beat (specification 6.1)
-     - ``stalls``, ``random``
+     - None without a refusal at every layer end at P = 2. The bound is met with ``drn_ready`` high from three cycles before the completing beat and is otherwise a miss of the requirement, up to 15 cycles (specification 6.1)
+     - ``stalls`` (13 cycles at P = 2, 15 at P = 1), ``random``
    * - R23
      - serious
-     - A one-row layer after a layer of two or more rows at P = 2 completes its row 256 cycles after the row pair, while the pair's 512 words still leave (found by the testbench)
-     - None within the requirements: its 256 words cannot leave behind the pair's 512 within 12 cycles, so latency pacing holds the link for about 250 cycles
-     - ``layers`` (H = 6, 1, 1 at P = 1 to 3); the workload runs H = 1, 6, 5 and the refusal is listed as a miss
+     - A one-row layer after a layer of two or more rows completes its row while the row pair's words still leave, and latency pacing held the link for about 512 - 128 P cycles at P of 2 and 3 (found by the testbench)
+     - Column 0 of each completed row leaves ahead of the bodies of earlier rows, so that its first word meets the bound without a hold (specification 2.2 and 5.3)
+     - ``layers`` (H = 6, 1, 1 and 3, 1, 2 at P = 2 and 3, with the refusal check)
    * - R24
      - minor
      - After a south stall the drain FIFO ring stays in use, and a word written into it reaches the output one cycle later than the bypass, which put row H-1 of a pair at 13 cycles (found by the testbench)
      - Latency pacing tightens its bounds while the ring holds words (specification 5.3)
      - ``stalls``
+   * - R25
+     - serious
+     - A two-pass layer right after a one-pass layer of 2 to 6 rows had the completing beat of its row pair refused, since the one-pass layer's last beat was admitted with a word of row H-3 undecided and the pair's drain then started late (found by reading the RTL)
+     - A pair's completing beat needs U <= 6 behind an empty ring, so that its drain starts when its job is seen (specification 5.3)
+     - ``layers`` (H = 5, 3 at P = 1, 2 and H = 4, 5 at P = 1, 2, with the refusal check)

@@ -406,6 +406,8 @@ FIFO.
    Completing beat to first word, one row            12     9
    Completing beat to first word, row H-2 of a pair  12     9
    Completing beat to first word, row H-1 of a pair  12     11
+   Completing beat to first word, south stall in     12     15
+   cycles a-3 to a-1 (a miss of the requirement)
    ================================================  =====  =======
 
 The first word of a row is decided in cycle a+3 (by a+5 behind the body of
@@ -415,13 +417,17 @@ at the end of a+8. A word that arrives while the ring of the drain
 FIFO holds words enters the output register up to two cycles later than by
 the bypass (section 9.2), and the pacing bounds of section 5.3 allow for this.
 
-The bound of 12 cycles holds for every row whose completing beat is accepted
-in cycle a while ``drn_ready`` is high from cycle a-3 until the row's first
-word is taken. The permit for cycle a is decided in cycle a-3 from the words
-still ahead of the row, so a south stall in cycles a-3 to a-1 is not seen in
-time and can delay that row's first word by up to the length of the stall,
-at most three cycles. Holding every completing beat against such a stall
-would refuse one beat at the end of every layer at P = 2.
+The requirements bound this latency at 12 cycles for every row, and the
+design misses that bound after a south stall. The bound holds only for a
+completing beat accepted in cycle a while ``drn_ready`` is high from cycle
+a-3 until the row's first word is taken. The permit for cycle a is decided
+in cycle a-3 from the words still ahead of the row, so a stall in cycles a-3
+to a-1 is not seen in time and delays that row's first word by up to the
+length of the stall, to at most 15 cycles. The testbench measures 13 cycles
+at P = 2 with ``drn_ready`` low in a-2 and a-1, and 15 at P = 1 with it low
+in a-3 to a-1. Holding every completing beat against such a stall would
+refuse one beat at the end of every layer at P = 2, which the requirements
+forbid.
 
 6.2 Throughput
 --------------
