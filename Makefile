@@ -9,6 +9,7 @@ include flow/eco/eco.mk
 include flow/eco/mend.mk
 include flow/eco/trim.mk
 include flow/eco/skew.mk
+include flow/eco/touch.mk
 
 .DEFAULT_GOAL := all
 
