@@ -333,7 +333,7 @@ signoff-top: signoff-part
 signoff-top-b: signoff-top
 	$(SIGNOFF) run signoff/cla_top_b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_top_b
 
-SIGNOFF_CHECKS := scan-sim scan-sim-top-b flat-timing-signoff flat-timing-signoff-b port-latency-signoff \
+SIGNOFF_CHECKS := scan-sim scan-sim-top-b flat-timing-signoff flat-timing-signoff-b port-latency-signoff port-loads-signoff \
                   idle-power-signoff vt-share-signoff vt-share-signoff-b check-pins xcheck
 
 .PHONY: scan-sim-top-b flat-timing-signoff-b vt-share-signoff-b

@@ -113,3 +113,37 @@ check-pins-faults: $(PINS_A_DEF) $(PINS_B_DEF)
 	    fi; \
 	done; \
 	[ $$missed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Top loads on the partition's outputs
+# ---------------------------------------------------------------------------
+
+# The load of the partition's constraint on drn_data and scan_out must cover
+# the total capacitance that each revision's final layout puts on them, at
+# SS with sign-off's extraction.
+LOAD_LIMIT_FF ?= $(shell sed -n 's/^set_load \([0-9.]*\) \[get_ports drn_data\*\]$$/\1/p' sdc/cla_part.sdc)
+LOAD_TOP_OUTS ?= $(SIGNOFF_OUT)/cla_top_a $(SIGNOFF_OUT)/cla_top_b
+LOAD_DIR      ?= $(CHECK_DIR)/port_loads
+
+.PHONY: port-loads-signoff port-loads-fault
+
+port-loads-signoff:
+	@mkdir -p $(LOAD_DIR)
+	@[ -n "$(LOAD_LIMIT_FF)" ] || { echo "port-loads: FAIL, no drn_data load in sdc/cla_part.sdc"; exit 1; }
+	@status=0; for out in $(LOAD_TOP_OUTS); do \
+	    log=$(LOAD_DIR)/$$(basename $$out).log; \
+	    LOAD_LIBERTY="$(call flat_liberty,SS) $(PART_LIB_SLOW)" LOAD_NETLIST=$$out/layout/final.v LOAD_TOP=cla_top \
+	    LOAD_SPEF=$$out/parasitics/SS.spef LOAD_LIMIT_FF=$(LOAD_LIMIT_FF) LOAD_PINS="u_part*/drn_data* u_part*/scan_out*" \
+	        $(PNR_BATCH) flow/checks/port_loads.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    echo "port-loads $$(basename $$out): $$(grep -E '^(LOADS|FAIL)' $$log | tr '\n' ' ')"; \
+	    [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = PASS ] || status=1; \
+	done; exit $$status
+
+# A limit of 20 fF, below the top's loads, must fail
+port-loads-fault:
+	@if $(MAKE) --no-print-directory port-loads-signoff LOAD_LIMIT_FF=20 LOAD_DIR=$(LOAD_DIR)/fault; then \
+	    echo "port-loads-fault: the check passed under a 20 fF limit"; exit 1; \
+	else \
+	    echo "port-loads-fault: the check failed under a 20 fF limit, as it must"; \
+	fi
