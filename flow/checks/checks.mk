@@ -39,7 +39,7 @@ CHECK_DIR ?= build/checks
 # so that a crash or a cut-short report fails too.
 define floorplan_check
 @mkdir -p $(CHECK_DIR)
-@CHECK_DEF=$(1) CHECK_CONFIG=$(2) CHECK_GEOMETRY=$(3) CHECK_LEFS="$(4)" \
+@CHECK_DEF=$(1) CHECK_CONFIG=$(2) CHECK_GEOMETRY=$(3) CHECK_LEFS="$(4)" CHECK_REVISION=$(TOP_REVISION) \
     $(VIEW_BATCH) flow/checks/floorplan_check.tcl > $(CHECK_DIR)/$(5).log 2>&1; \
     status=$$?; \
     grep -E "^(FIGURE|VIOLATION|NOTE|PASS|FAIL)|ERROR|Error" $(CHECK_DIR)/$(5).log; \
@@ -72,7 +72,7 @@ check-floorplan-faults: $(PART_CHECK_DEF) $(PART_CHECK_REGIONS) $(TOP_CHECK_DEF)
 	    folder=$$(dirname $$settings); \
 	    lefs="$(PLATFORM_LEFS)"; \
 	    [ $$FAULT_LEVEL = top ] && lefs="$$lefs $(PART_LEF)"; \
-	    CHECK_DEF=$$CHECK_DEF CHECK_CONFIG=$$CHECK_CONFIG CHECK_GEOMETRY=$$CHECK_GEOMETRY CHECK_LEFS="$$lefs" \
+	    CHECK_DEF=$$CHECK_DEF CHECK_CONFIG=$$CHECK_CONFIG CHECK_GEOMETRY=$$CHECK_GEOMETRY CHECK_LEFS="$$lefs" CHECK_REVISION=A \
 	        $(VIEW_BATCH) flow/checks/floorplan_check.tcl > $$folder/check.log 2>&1; \
 	    status=$$?; \
 	    found=$$(grep "^VIOLATION" $$folder/check.log | grep -F -m 1 "$$FAULT_EXPECTED"); \

@@ -553,9 +553,14 @@ if {$level eq "cla_top"} {
     foreach row [$block getRows] {
         set lowest [expr {min($lowest, [um [[$row getBBox] yMin]])}]
     }
+    # Revision B gives the strip to its neighbour
     set strip [expr {$lowest - $die_y1}]
     figure strip_height_um [format %.3f $strip]
-    if {$strip <= 0} {
+    if {$::env(CHECK_REVISION) eq "B"} {
+        if {$strip > 0} {
+            violation "a strip south of the FIFO row at revision B"
+        }
+    } elseif {$strip <= 0} {
         violation "no strip south of the FIFO row"
     }
 
