@@ -51,7 +51,7 @@ round's result, the clock skew stage's is the open extractor's).
 Touch rounds
 ============
 
-The sign-off slack check of the clock skew stage's layout read setup
+The sign-off slack check of the clock skew stage's layout (S75) read setup
 -3.2 ps on two ends, ``lnk_beat`` into the enables of the two copies of
 ``g_slot[*].u_slot.u_align1_gate``, hold -0.42 ps at FF in the shift mode
 on ``seq_plan[2]`` into ``next_read[1]``, and slew over the 320 ps limit
@@ -73,15 +73,16 @@ to a 10 ps margin. It swapped ``hold19462`` to ``HB1xp67_ASAP7_75t_R`` and
 Two other forms were run and dropped. A hold round in the shift mode on the
 layout tool's extraction, which read the shift ends 3.7 ps better than
 sign-off, had to raise the hold uncertainty by 5 ps to see them; it added
-370 hold buffers, and the slack check then read functional setup -43.9 ps
-over 561 ends on the link data. Sizing with buffering in the first round
+370 hold buffers, and the slack check S76 then read functional setup
+-43.9 ps over 561 ends on the link data. Sizing with buffering in the first round
 left the enable at -2.7 ps on the open extractor's parasitics, against
 -1.9 ps with sizing alone.
 
 Remaining miss
 ==============
 
-One end stays 2.4 ps short at SS: ``lnk_beat`` into the enable of
+One end stays 2.4 ps short at SS (S77, and S78 on the same layout rebuilt):
+``lnk_beat`` into the enable of
 ``g_slot[0].u_slot.u_align1_gate.u_icg_copy1``. That gate's clock arrives
 about 180 ps ahead of the mean register arrival, and its enable setup
 time (45 ps) follows its clock pin's slew (47 ps) more than the enable's.
@@ -96,7 +97,7 @@ miss stands in the open list.
    ====================================  =========================  ===============  ==========
    Layout                                Setup at SS                Hold             Slew
    ====================================  =========================  ===============  ==========
-   After the clock skew stage            -3.2 ps, 2 ends            -0.42 ps, shift  2 pins over
-   Shift round on the layout extraction  -43.9 ps, 561 ends         +1.8 ps          pass
-   Final (touch rounds)                  -2.4 ps, 1 end             +1.3 ps          pass
+   After the clock skew stage (S75)      -3.2 ps, 2 ends            -0.42 ps, shift  2 pins over
+   Shift round on the layout extr. (S76) -43.9 ps, 561 ends         +1.8 ps          pass
+   Final, touch rounds (S77, S78)        -2.4 ps, 1 end             +1.3 ps          pass
    ====================================  =========================  ===============  ==========
