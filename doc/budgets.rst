@@ -73,7 +73,8 @@ hold buffers inside the partition.
 Drivers are ``BUFx2_ASAP7_75t_L`` on every input. Loads are 40 fF on
 ``drn_data`` and ``scan_out``, in both modes: the top's wires from these
 pins to the drain FIFO and to the next scan segment load them with up to
-about 38 fF, and the partition drives each from a strong buffer at its pin.
+31.8 fF (run L01 over three tops), and the partition drives each from a
+strong buffer at its pin.
 
 4 Shift mode
 ============

@@ -214,8 +214,8 @@ Sign-off feeds the grid at these straps. The chip must connect every strap
 of both nets, because the grid was analysed with all of them as sources.
 The static drop limit of 3% per rail is shared between the levels of the
 block, with 1.5% for the partition and 1.4% for the top (2.9% in all), at
-3 mW for each SRAM macro. The partition drops 1.09% (run S64), and the top
-0.64% at revision A (S65) and 0.65% at revision B (S66) with each partition
+3 mW for each SRAM macro. The partition drops 1.27% (run S72), and the top
+0.54% at revision A (S73) and 0.66% at revision B (S74) with each partition
 drawing its own power, both within their shares. The chip's own drop up to
 the M9 straps is not part of these figures and comes on top of them.
 
