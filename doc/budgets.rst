@@ -282,7 +282,11 @@ it (check run P07), so the check passes. The clock skew stage (record P08)
 moves some clock buffers' and gates' Vt, and on its layout (check run P09,
 with the SS extraction of sign-off run S64) the layout's mean is 390.17 ps
 and the view's 390.20 ps. The worst port register, one behind ``seq_*``,
-lies -27.5 ps from both, so the check still passes.
+lies -27.5 ps from both. On the partition of record, laid out again under
+the 40 fF output load with its touch rounds (record C28; check run P10,
+with the SS extraction of sign-off run S72), the layout's mean is
+384.77 ps and the view's 384.80 ps, and every port register lies within
+30 ps of both (worst -23.45 ps), so the check passes.
 
 .. table:: Port register offsets at SS, final layout of run C20 (P03)
 

@@ -22,12 +22,13 @@ partition. Revision B gives up a strip along the south edge to the
 neighbour south of it (section 9). Both are ASAP7 blocks with signals routed
 up to M7 and the supply grid up to M9.
 
-The block is not signed off. The last sign-off runs (S64 for the
-partition, S65 for revision A and S66 for revision B) end SIGNOFF OPEN: the
-partition on its die area goal alone, both revisions of the top on setup at
-SS (21.0 ps short at A and 27.5 ps at B), on hold in the shift mode (6.6 ps
-short at A, 0.06 ps at B), on the partition's level and on their own die
-areas. ``signoff/pending`` lists each miss with its figure.
+The block is not signed off. The last sign-off runs (S72 for the
+partition, S73 for revision A and S74 for revision B) end SIGNOFF OPEN: the
+partition on one setup end (2.4 ps short) and its die area goal, both
+revisions of the top on setup at SS (10.8 ps short at A and 32.3 ps at B),
+on small hold misses (1.5 ps at A, 1.0 ps at B), on the partition's level
+and on their own die areas. ``signoff/pending`` lists each miss with its
+figure.
 
 2 Outline and pins
 ==================
@@ -109,23 +110,23 @@ and the top's register tree, whose registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H07).
+rising edge over the range of input slews of the view (run H08).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
    ======  ==============  ==============  ==============  ==============
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
-   SS      741 to 932      743 to 929      791 to 950      766 to 924
-   TT      568 to 731      569 to 729      620 to 717      600 to 696
-   FF      470 to 615      471 to 613      530 to 597      513 to 579
+   SS      729 to 937      735 to 943      744 to 802      765 to 818
+   TT      559 to 729      565 to 734      582 to 629      600 to 640
+   FF      462 to 609      468 to 614      500 to 540      515 to 550
    ======  ==============  ==============  ==============  ==============
 
 Each range runs from the least early insertion to the greatest late one.
 
 The register tree is delayed after the trunk's split until its mean
 arrival trails the partition pins by the partition views' mean register
-arrival at SS (390.2 ps), at most one delay cell short of it and never
+arrival at SS (384.8 ps), at most one delay cell short of it and never
 beyond it. The balance is set at SS alone, so it holds at FF only where
 both clock paths scale alike between the corners, as the partition's own
 tree does (by 1.57, against 248.8 ps at FF). The delay chains are therefore
@@ -282,16 +283,15 @@ corner's name. The views stay in the build folder and are never committed.
 The top's timing models come from the final layouts of the top after their
 ECO rounds and hold trim, with extracted wires. Each contains the partitions through the
 partition's own timing views. Those views were written from the final
-partition (the route of run C20 after the Vt stage V03, the sizing rounds
-E04 and E06, the route mend, Vt pass and length repair of record M01, and
-the clock skew stage of record P08), whose detailed route is clean and
-whose timing is met (sign-off run S64: 27 checks pass, open only the die
-area goal). The views are timed on the open extractor's parasitics of the
-layout's DEF, as the hand-off is. The partition's mean register clock
-arrival in them is 390.2 ps at SS and 248.8 ps at FF (specification,
-section 7.1). Before the clock skew stage it was 390.1 ps, within 0.1 ps of
-the mean that the port-latency check read on sign-off's extraction at SS
-(check run P07); views on the layout tool's
+partition (the route of run C28 after its Vt stage, sizing rounds, route
+mend, Vt pass, length repair, clock skew stage and touch rounds, record
+C28), whose detailed route is clean and whose timing misses on one end by
+2.4 ps (sign-off run S72: 26 checks pass). The views are timed on the open
+extractor's parasitics of the layout's DEF, as the hand-off is. The
+partition's mean register clock arrival in them is 384.8 ps at SS and
+243.9 ps at FF (specification, section 7.1), within 0.03 ps of the mean
+that the port-latency check read on sign-off's extraction at SS (check run
+P10); views on the layout tool's
 extraction had put it 5.0 ps later (P06), and earlier views on global
 route estimates 10.6 ps later.
 
@@ -303,11 +303,9 @@ estimate.
 The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
-tighter than sign-off's. At SS the models of both revisions of the T12
-layouts gave a minimum ``clk`` period above 673.4 ps (711.9 ps for A and
-708.9 ps for B, run H05), in line with the setup miss of section 1; that
-figure was not read again from the models of the layouts of record (run
-H07).
+tighter than sign-off's. At SS the models of both revisions give a
+minimum ``clk`` period above 673.4 ps (681.6 ps for A and 682.0 ps for B,
+run H08), in line with the setup miss of section 1.
 
 9 Revision B
 ============
@@ -318,7 +316,7 @@ strip belongs to the neighbour. Every other coordinate is that of revision
 A: the partitions, the FIFO macros, the north and west pins, and the x
 positions and order of the south pins. The pin comparison of the final
 layouts found the 4,627 north and 191 west pins unchanged and the 1,045
-south pins at the same x in the same order (check-pins on the final layouts of runs T12 and T26).
+south pins at the same x in the same order (check-pins on the final layouts of runs T12, T26 and T29).
 
 The abstract of revision B has its origin at its own lower left corner and
 places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um

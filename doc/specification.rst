@@ -499,25 +499,25 @@ given below as its timing views state it, at zero input slew. The mean is
 the midpoint of early and late arrival averaged over every register, which
 the port budgets count from and which the views step writes beside each
 view. The top's tree is balanced to that mean. The views' own
-``max_clock_tree_path`` is the latest register and lies 32 to 43 ps past
-the mean. The tree is built of ``BUFx12f`` cells with wires priced on M5.
+``max_clock_tree_path`` is the latest clock pin and lies 104 ps past the
+mean at SS. The tree is built of ``BUFx12f`` cells with wires priced on M5.
 These figures come from the views of the final partition (the route of run
-C20 after its Vt stage V03, its sizing rounds E04 and E06, and the route
-mend, Vt pass and length repair of record M01, and the clock skew stage of
-record P08), timed on the open extractor's parasitics of its DEF, which put
-the mean at 390.2 ps at SS (390.1 ps before the clock skew stage, against
-390.01 ps by sign-off's extraction in S36). The layout tool's own
-extraction, which takes the route now that it is clean, put it 5.0 ps
-later (check run P06), so the views keep the open extractor.
+C28 after its Vt stage, sizing rounds, route mend, Vt pass, length repair,
+clock skew stage and touch rounds), timed on the open extractor's
+parasitics of its DEF, which put the mean at 384.8 ps at SS, against
+384.77 ps by sign-off's extraction in S72 (check run P10). The layout
+tool's own extraction put an earlier layout's mean 5.0 ps later (check run
+P06), so the views keep the open extractor. The table gives the earliest
+and latest clock pins at the view's smallest input slew.
 
 .. table:: Partition clock arrival, rising edge
 
    ==========  ==========  ===================  ===================
    Corner      Mean (ps)   Earliest (ps)        Latest (ps)
    ==========  ==========  ===================  ===================
-   SS          390.2       342.5                433.4
-   TT          299.2       262.2                334.1
-   FF          248.8       217.4                280.3
+   SS          384.8       336.6                489.2
+   TT          294.4       258.3                388.7
+   FF          243.9       214.4                331.8
    ==========  ==========  ===================  ===================
 
 7.2 Resets
