@@ -94,10 +94,10 @@ miss stands in the open list.
 
 .. table:: Sign-off slack checks on the layouts of C28
 
-   ====================================  =========================  ===============  ==========
-   Layout                                Setup at SS                Hold             Slew
-   ====================================  =========================  ===============  ==========
-   After the clock skew stage (S75)      -3.2 ps, 2 ends            -0.42 ps, shift  2 pins over
-   Shift round on the layout extr. (S76) -43.9 ps, 561 ends         +1.8 ps          pass
-   Final, touch rounds (S77, S78)        -2.4 ps, 1 end             +1.3 ps          pass
-   ====================================  =========================  ===============  ==========
+   ========================================  ==================  ===============  ===========
+   Layout                                    Setup at SS         Hold             Slew
+   ========================================  ==================  ===============  ===========
+   After the clock skew stage (S75)          -3.2 ps, 2 ends     -0.42 ps, shift  2 pins over
+   Shift round on the layout extr. (S76)     -43.9 ps, 561 ends  +1.8 ps          pass
+   Final, touch rounds (S77, S78)            -2.4 ps, 1 end      +1.3 ps          pass
+   ========================================  ==================  ===============  ===========
