@@ -9,64 +9,65 @@ identical hardened partitions (`cla_part`, 16 lanes and 16
 `fakeram7_64x256` each) and a top (`cla_top`) with the link control, the
 sequencer, the AXI4-Lite registers and an eight-macro drain FIFO.
 
-![Top, revision A, routed (run T26a)](runs/T26a_top_routed.png)
+![Top, revision A, routed (run T29a)](runs/T29a_top_routed.png)
 
-Revision B: `runs/T26b_top_routed.png`. Partition, final layout:
-`runs/M01_part_routed.png` (the clock skew stage changed no cell's place).
+Revision B: `runs/T29b_top_routed.png`. Partition, final layout:
+`runs/C28_part_routed.png`.
 
 **Status: not signed off.** Both levels and both revisions of the top go
 through every stage to GDS, and the sign-off command has run in full on
-each final layout (runs S64, S65 and S66). None passes. The partition's
-timing is now met: a clock skew stage after the length repair swaps 21
-clock buffers and gates to their Vt twins, with no cell moved and no wire
-changed (record P08), and the partition ends SIGNOFF OPEN with 27 checks
-passing (S64), open only on the specification's die area goal. At the top
-the register tree now shares its trunk from the `clk` port with the
-partition branch, the output and skid gates are copied down to their
-registers, the drain FIFO's macro enables and clock gates no longer wait
-for `drn_ready` (two RTL changes, through the testbench, coverage and
-mutants), the link data's input buffers are sized, and a second ECO round
-and a hold trim stage follow the first (record T19). Revision A ends
-SIGNOFF OPEN with 26 checks passing (S65): setup misses by 21.0 ps over
-659 ends, hold by 6.6 ps at FF in the shift mode on 11 AXI input ends, the
-partition level is open on its die area and the top's die area misses its
-goal. Revision B ends the same way (S66), with setup 27.5 ps short over 173
-ends and hold 0.06 ps short on one end in the shift mode. Each miss stands
-in `signoff/pending` with its figure and cause. The tools and their
-versions are listed in `tools/README.rst`.
+each final layout. None passes; each miss stands in `signoff/pending` with
+its figure and cause.
 
-**Figures.** The layouts of record are the partition of the flow of
-`c33e0ed` (its stages up to the length repair unchanged since `680503b`)
-with its views, and both tops of the flow of `874ddb8` (T26a, and T26b,
-whose hold trim was taken back, so that its layout is that of T25b). Every
-figure below comes from the runs named with it on those layouts; the
-commits after `874ddb8` change the open list, the records, the documents
-and two own checks: flat timing now fails on slack misses, and the top's
-equivalence proof goes in two steps.
-The pictures were drawn from the final DEF files of T26 and M01.
+- **Partition** (S72): SIGNOFF OPEN, 26 checks pass. It is now constrained
+  with the top's load on its outputs (40 fF on `drn_data` and `scan_out`)
+  and was laid out again under it (record C28). Two touch rounds after its
+  clock skew stage took setup from -3.2 to -2.4 ps and cleared its slew and
+  shift hold misses. One setup end stays open (`lnk_beat` into a clock
+  gate's enable), and so does the die area goal.
+- **Top, revision A** (S73): SIGNOFF OPEN, 26 checks pass. Setup misses by
+  10.8 ps over 141 ends, hold by 1.5 ps at FF on five link data ends and by
+  0.7 ps in the shift mode on one. The partition level is open since the
+  partition's own run is, and the die area misses its goal.
+- **Top, revision B** (S74): the same, with setup 32.3 ps short over 763
+  ends and hold 1.0 ps short in the shift mode on two AXI write data ends.
+- **Drain order** (record T29): a row completed behind the words of earlier
+  rows now sends its first word ahead of them, and a row pair's drain
+  starts when its job is seen. The link is no longer refused at P of 2 or
+  more in the cases that held it for up to 255 cycles. The row latency
+  after a south stall stays a miss of the requirement (15 cycles against
+  12).
+
+The tools and their versions are listed in `tools/README.rst`.
+
+**Figures.** The layouts of record are the partition of C28 and the tops
+of T29, built by the flow of commit `b27d5f4`, which a clean-checkout CI
+run rebuilt with the same stage figures (run K04). Every figure below
+comes from the runs named with it on those layouts. The pictures were drawn
+from their final DEF files.
 
 **RTL freeze** was declared at commit `671cb56`. After it, the RTL
-assertions were made to wait for the synchronized reset, and the drain
-FIFO changed twice for timing (commits `35dc3b0` and `bb34e4d`, record
-T19): a bypassed word is written into its slot as well, and the output
-register's gate opens on a word on offer while `drn_ready` selects its
-load. The port behaviour is unchanged, and the testbench, coverage and
-mutant runs pass on both.
+assertions were made to wait for the synchronized reset, the drain FIFO
+changed twice for timing (commits `35dc3b0` and `bb34e4d`, record T19),
+and the sequencer and the drain FIFO changed for the drain order (commits
+`d3b6cd2`, `954fdf3` and `ec949f2`, record T29): each drain job's column 0
+goes ahead of the bodies of earlier jobs, a pair's completing beat needs
+U <= 6 behind an empty ring, and the FIFO's tag copy compares a cycle
+ahead. The testbench, coverage and mutant runs pass on the RTL of record.
 
 The runs are recorded in `runs/`: `runs/runs.csv` holds every run, and each
-run that decided something has a record (C08 for the partition's closure
-attempts, C23 for its outline attempts, C27 for router calls on its final
-database, V02 for its Vt stage (V02, V03), E04 for its sizing rounds (E04
-to E07), M01 for its route mend, Vt pass and length repair and the tops
-built on them (T13 to T18), P08 for its clock skew stage, T19 for the tops
-T19 to T26, T04, T06, T07, T08, T10 and T11 for earlier tops (T11 covers
-T11 and T12), H01 for the hand-off views, S02 for the earlier sign-off
-runs), with short excerpts of the sign-off reports
-(`runs/S64_cla_part.txt`, `runs/S65_cla_top_a.txt`,
-`runs/S66_cla_top_b.txt`, and the earlier S06 to S54) and of the release
-runs of release 1.0 (`runs/R02_cla_part.txt` to `runs/R04_cla_top_b.txt`,
-and the earlier R01). `runs/signoff.csv` is written by the sign-off command
-(`--record`).
+run that decided something has a record (C28 for the partition of record
+and its touch rounds, T29 for the tops T27 to T29, C08 for the partition's
+earlier closure attempts, C23 for its outline attempts, C27 for router
+calls on an earlier final database, V02 for its Vt stage, E04 for its
+sizing rounds, M01 for its route mend, Vt pass and length repair, P08 for
+its clock skew stage, T19 for the tops T19 to T26, T04 to T11 for earlier
+tops, H01 for the hand-off views, S02 for the earlier sign-off runs), with
+short excerpts of the sign-off reports (`runs/S72_cla_part.txt`,
+`runs/S73_cla_top_a.txt`, `runs/S74_cla_top_b.txt`, and the earlier S06 to
+S66) and of the release runs of release 1.0 (`runs/R02_cla_part.txt` to
+`runs/R04_cla_top_b.txt`, and the earlier R01). `runs/signoff.csv` is
+written by the sign-off command (`--record`).
 
 ## Targets and results
 
@@ -75,79 +76,81 @@ limits, the measured figure and the run that gave it.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup met (+0.07 ps), hold met at every corner (+1.8 ps); -12.2 ps over 15 ends before the clock skew stage (S36) | S64, P08 | met |
-| Core clock, top A | same | setup -21.0 ps (659 ends, 4.45 ns in all: `drn_ready` into the output registers' load select and the FIFO's ring state, then the link data into the partitions); hold -6.6 ps at FF in the shift mode on 11 AXI input ends; minimum period met | S65, S71 | open |
-| Core clock, top B | same | setup -27.5 ps (173 ends, 0.39 ns in all: `drn_ready` into the FIFO's ring state and the output registers' select, the partitions' `drn_data` into the FIFO macros, the link data); hold -0.06 ps at FF in the shift mode on one link end; minimum period met | S66, S70 | open |
-| Flat timing over both levels | setup and hold met at SS and FF | SS setup -36.7 ps (4,535 ends); hold met at SS (+3.4 ps), -1.9 ps at FF (9 ends); in shift, hold -22.2 ps at SS (4 ends) and -12.8 ps at FF (35 ends) | F08 | open |
-| Routing, partition | clean, to M6 | clean: no router violation and no open net; the deck's 88 windows pass and LVS passes | S64 | met |
-| Routing, top | clean, to M7 | 0 router violations, LVS and the deck's windows pass at both revisions | S65, S66 | met |
-| Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 381.7 ps (A) and 376.9 ps (B) at SS on the routed extraction against the partition's mean of 390.2 ps; at FF 259.6 and 252.8 ps on placement estimates against 248.8 ps | T25a, T25b | met |
-| Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's (worst -27.5 ps, a register behind `seq_*`; the view's mean 390.20 ps against 390.17 ps) | P09 | met |
-| SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | 5 to 43 ps, median 26 ps, at route | C20 | met |
+| Core clock, partition | 673.4 ps at SS with 5% OCV, hold at FF | setup -2.4 ps on one end (`lnk_beat` into the enable of `g_slot[0].u_slot.u_align1_gate.u_icg_copy1`); hold met at every corner and mode (+1.3 ps); -3.2 ps on two ends before the touch rounds (S75) | S72, S77 | open |
+| Core clock, top A | same | setup -10.8 ps (141 ends, 0.55 ns in all: `drn_ready` into the drain FIFO's output registers); hold -1.5 ps at FF on 5 link data ends into `u_part0` and -0.7 ps at FF in the shift mode on one; minimum period met | S73, S81 | open |
+| Core clock, top B | same | setup -32.3 ps (763 ends, 11.5 ns in all: `drn_ready` into the drain FIFO's output registers); hold -1.0 ps at FF in the shift mode on 2 AXI write data ends; minimum period met | S74, S82 | open |
+| Flat timing over both levels | setup and hold met at SS and FF | A: SS setup -32.7 ps (4,806 ends), hold -9.6 ps at SS (46 ends) and -8.3 ps at FF (105 ends); in shift, hold -29.1 ps at SS (18 ends) and -10.0 ps at FF (36 ends). B: SS setup -46.8 ps (3,270 ends), hold met at SS (+2.9 ps) and -2.8 ps at FF (118 ends); in shift, hold -25.8 ps at SS (6 ends) and -6.3 ps at FF (78 ends). 62 endpoints are unconstrained in the functional mode at both revisions: the scan inputs of the chains' first flops and 26 AXI input bits that no register reads | F09 (A), F10 (B) | open |
+| Routing, partition | clean, to M6 | clean: no router violation and no open net; the deck and LVS pass | S72 | met |
+| Routing, top | clean, to M7 | 0 router violations, no open net; LVS and the deck pass at both revisions | S73, S74 | met |
+| Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 368.7 to 379.3 ps (A) and 374.4 to 384.4 ps (B) at SS against the view's mean of 384.8 ps, and by 242.5 to 251.6 ps at FF against 243.9 ps, on the route stage's extraction | T29a, T29b | met |
+| SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | median 28.1 ps; from 46.1 ps ahead to 52.5 ps behind the mean register arrival, on global route estimates at the route stage; sign-off times every SRAM path as met | C28, S72 | open (spread) |
+| Row latency | <= 12 cycles | 11 with `drn_ready` high from three cycles before the completing beat; 13 at P = 2 and 15 at P = 1 after a south stall in those three cycles (specification 6.1) | bench `workload`, `stalls` | open |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
-| Row latency | <= 12 cycles | 11 | bench `workload` | met |
-| One-row layer after a row pair at P = 2 | never stalled | held about 250 cycles | bench `layers` | requirement conflict (review R23) |
-| Idle power at SS | <= 15% of full load | A 3.95% with no layer and with a paused layer, B 3.97% and 3.97% (SS, 0.63 V, 100 C; TT 1.60% at A and 1.62% at B); final netlists with extracted wires, activity from the gate-level workload | I07 | met |
-| Static IR drop | partition 1.5%, top 1.4% | 1.09% partition; 0.64% top A and 0.65% top B with each partition's 96.3 mW (1.22% and 1.08% with the root delay chains beside the port, S53, S54) | S64, S65, S66 | met |
-| SLVT share | <= 25% per level | 24.0% partition, 18.8% top A, 19.8% top B | vt-share on the final netlists of S64, S65 and S66 | met |
-| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,437 synthesized, 51,823 routed | S64 | met |
-| Cells, top | ceiling 60,000 (estimate 30,000) | 11,740 synthesized; 26,194 (A) and 25,520 (B) placed | S65, S66 | met |
-| Die area, partition | 38,300 um2 (the specification's goal) | 41,249 um2 (181.872 x 226.80 um); three attempts at the goal failed the route, the one that met it (C25, 38,249 um2) with 1,049 router violations | C20, C23 to C25 | open |
-| Die area, top | 213,000 um2 (A), 208,800 um2 (B) | 226,857 um2 (A), 222,409 um2 (B); set by the partition's outline | T12 | open |
-| Partition utilization | about 62% | 47.2% placed, 56.4% after global route; channels sized at 50% for their wires | C20 | open |
-| Top aspect ratio | about 2:1 | 2.71 (784.512 x 289.17 um) | T12a | open |
-| Channels between partitions | <= 12 um | 11.664 um | T12a | met |
-| Band utilization | 55% (A), 65% (B) | 7.4% (A), 8.8% (B) by the floorplan check | H01 | cannot be met (review R8) |
-| Scan | 8 chains per partition, 4 at the top | all 36 chains shift on the final netlists | scan-sim on the netlists of S64 and S65 | met |
-| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared on the final layouts, equal | check-pins on T26 | met |
-| Control outputs after reset | none unknown (four states) | none unknown over 200 cycles | xcheck on the RTL of `bb34e4d` | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.72% and 99.64% | S64, S65 | met |
-| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 90% and 95% | S64, S65 | met (partition 83.3% by the top's bench alone, which binds at a release) |
-| Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its clock skew stage, and revision A's after its hold trim, in two steps (the RTL against the netlist of synthesis, then the layout netlist against that, with the copied clock gates allowed) | S64, S65, S66, equiv-part and equiv-top on T26a | met |
-| Gate-level runs | pass from random and all-ones starts | pass at both levels | S64, S65 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (27 checks pass; open goals, S64) and both revisions of the top (26 checks pass each; open slack, levels and goals, S65 and S66) | S64, S65, S66 | open |
+| Layers of two or more passes never stalled | no refusal with `drn_ready` high | no refusal in the sequences that held the link before: one-row layers after a row pair at P = 2 and 3 (up to 255 cycles before), a two-pass layer after one-pass layers (7 cycles before) | bench `layers` | met |
+| Idle power at SS | <= 15% of full load | A 3.96% with no layer and 3.95% with a paused layer, B 3.98% and 3.98% (SS, 0.63 V, 100 C; TT 1.71% at A and 1.69% at B); final netlists with extracted wires, activity from the gate-level workload | I08 | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.27% partition; 0.54% top A and 0.66% top B with each partition's 96.9 mW | S72, S73, S74 | met |
+| SLVT share | <= 25% per level | 24.0% partition, 13.6% top A, 17.2% top B | vt-share on the final netlists of S72, S73 and S74 | met |
+| Cells, partition | ceiling 120,000 (estimate 60,000) | 29,488 synthesized, 51,108 routed | S72 | met |
+| Cells, top | ceiling 60,000 (estimate 30,000) | 12,382 synthesized; 29,407 (A) and 26,633 (B) at route | S73, S74 | met |
+| Die area, partition | 38,300 um2 (the specification's goal) | 41,347 um2 (182.304 x 226.80 um; the channels follow the synthesized area under the new load); three attempts at the goal failed the route, the one that met it (C25, 38,249 um2) with 1,049 router violations | S72, C23 to C25 | open |
+| Die area, top | 213,000 um2 (A), 208,800 um2 (B) | 226,857 um2 (A), 222,409 um2 (B); set by the partition's outline | S73, S74 | open |
+| Partition utilization | about 62% | 46.5% placed, 56.2% after global route; channels sized at 50% for their wires | C28 | open |
+| Top aspect ratio | about 2:1 | 2.71 (A), 2.77 (B) | floorplan check on T29 | open |
+| Channels between partitions | <= 12 um | 11.232 um | floorplan check on T29 | met |
+| Band utilization | 55% (A), 65% (B) | 8.1% (A), 9.6% (B) by the floorplan check | floorplan check on T29 | cannot be met (review R8) |
+| Loads on the partition's outputs | the partition's constraint covers the top's load | worst 28.9 fF (A, `u_part3/drn_data[247]`) and 27.9 fF (B) over 1,056 pins each, against the partition's 40 fF | port-loads on S73 and S74 | met |
+| Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's (worst -23.45 ps; the view's mean 384.80 ps against the layout's 384.77 ps) | P10 | met |
+| Scan | 8 chains per partition, 4 at the top | all 36 chains shift on the final netlists of both revisions | scan-sim on the netlists of S72, S73 and S74 | met |
+| Pins of revision B | north, west, east unchanged; south order and x kept | 5,863 pins compared on the final layouts, equal | check-pins on T29 | met |
+| Control outputs after reset | none unknown (four states) | none unknown over 200 cycles | xcheck on the RTL of record | met |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.73% and 99.67% | S72, S73 | met |
+| Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 86.7% and 95% | S72, S73 | met (partition 83.3% by the top's bench alone, which binds at a release) |
+| Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its touch rounds, and revision A's after its ECO rounds, in two steps (the RTL against the netlist of synthesis, then the layout netlist against that, with the copied clock gates allowed) | S72, S73, S74, equiv-part and equiv-top on T29a | met |
+| Gate-level runs | pass from random and all-ones starts | pass at both levels | S72, S73 | met |
+| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (26 checks pass; open slack and goals, S72) and both revisions of the top (26 checks pass each; open slack, levels and goals, S73 and S74) | S72, S73, S74 | open |
 
 ## Open
 
-- **Top timing.** Setup misses by 21.0 ps at SS at A (659 ends, 4.45 ns
-  in all) and by 27.5 ps at B (173 ends, 0.39 ns). Most of the failing
-  ends are `drn_ready` into the output registers' load select and into the
-  FIFO's ring state and tags: the pin stands in the middle of the south
-  edge, and the far output registers lie 300 um away, so the select passes
-  a shared hold buffer, the input buffer, its gate (about 68 ps) and about
-  140 ps of repair buffers. The input delay counts from a register that
-  sign-off clocks late against the early capture, with no common-path
-  credit for a reference pin, so these paths pay the derates on the whole
-  insertion of both ends. The worst ends move by up to 60 ps from one build
-  to the next with no change to the paths' structure (T19 to T25), as
-  repair buffers them anew at each placement. The link data into the
-  partitions miss by up to 8.4 ps (A) and 5.0 ps (B), and they trade
-  against the partitions' `drn_data` into the FIFO macros through the
-  balance of the two trees. Hold misses by 6.6 ps at FF in the shift mode
-  on 11 AXI input ends at A, which the ECO rounds, timed in the functional
-  mode, do not repair. The layout tool's extraction reads the long
-  `drn_ready` paths about 8 ps better than sign-off's, and the hold trim
-  stage judges its own changes on it (record T19).
-- **Flat timing.** Setup -36.7 ps at SS over 4,535 ends; hold -1.9 ps at
-  FF in the functional mode and -22.2 and -12.8 ps in the shift mode
-  (F08). The check now fails on these misses.
-- **Route mend stages.** The mend worked on the second sizing round's
-  route; on a third round's route its like left 5,805 violations (M01s).
-  It was not seen to converge on any other input, so a change upstream of
-  it may leave the partition unrouted again; its guard then fails the
-  build. The clock skew stage after it changes no wire.
-- **Hold buffers.** 8,698 in the partition's route (C20), 80% of them on
-  the ingress and alignment registers, and 154 more from the sizing rounds'
-  repair of the ends that missed. Their cause is the link's minimum budget
-  of -20 ps and the alignment stages on separately gated branches; the
-  budget was not changed.
-- **Outline.** The die areas miss the specification's goals by 7.7%
+- **Top timing.** Setup misses by 10.8 ps at SS at A (141 ends, 0.55 ns in all) and by 32.3 ps at B (763 ends, 11.5 ns). Hold misses by 1.5 ps at FF on five link data ends into `u_part0` and by 0.7 ps in the shift mode at A, and by 1.0 ps in the shift mode on two AXI write data ends at B. Most failing ends are `drn_ready` into the
+  drain FIFO's output registers (`out_data`), whose load select it reaches
+  across the band through the input buffer, its gate and repair buffers.
+  The input delay of 270 ps counts from a register that sign-off clocks
+  late against the early capture, with no common-path credit for a
+  reference pin. The worst ends move by tens of ps from one build to the
+  next with no change to the paths' structure (-21.0, -37.6 and -10.8 ps at
+  A on T26, T27 and T29), as repair buffers them anew at each placement.
+  The ECO rounds time hold only in the functional mode and on the layout
+  tool's extraction, so the small hold misses in the shift mode and on the
+  link data stay (records T19 and T29).
+- **Partition timing.** One end misses setup by 2.4 ps at SS: `lnk_beat`
+  into the enable of a copy of `g_slot[0]`'s align gate, whose clock
+  arrives about 180 ps ahead of the mean and whose clock buffer also
+  drives the port budgets' reference register (record C28).
+- **Row latency after a south stall.** With `drn_ready` low in the three
+  cycles before a completing beat, the row's first word leaves up to 15
+  cycles after it (13 measured at P = 2, 15 at P = 1, run `stalls`),
+  against the requirements' 12. The permit for a beat is decided three
+  cycles ahead and cannot see the stall, and holding every completing beat
+  against it would refuse a beat at the end of every layer at P = 2
+  (specification 6.1).
+- **Flat timing.** Setup -32.7 ps (A) and -46.8 ps (B) at SS over both levels, and hold misses of up to 9.6 ps in the functional mode and 29.1 ps in the shift mode (F09, F10). The 62 endpoints that the functional mode leaves unconstrained are the scan inputs of the 36 chains' first flops and 26 AXI input bits that no register reads (a session on the outputs of S73). The check fails on these misses.
+- **Drain order.** Column 0 of a row may now arrive between two columns of
+  an earlier row, so a receiver places each word by its tags, as the
+  interface states. The bound of cycle a+5 on a head's decision is an
+  argument, not a proof, and the started-job queue of eight was not shown
+  to suffice beyond the three jobs that the runs reach (verification plan,
+  limits of the testbench).
+- **Hold buffers.** 9,094 in the partition at global route (C28), most of
+  them on the ingress, alignment and logic registers. Their cause is the
+  link's minimum budget of -20 ps and the alignment stages on separately
+  gated branches; the budget was not changed.
+- **Outline.** The die areas miss the specification's goals by 8.0%
   (partition) and 6.5% (both tops). Three attempts on the partition, by
   its channels, by its row gaps with the channels and by its bands with the
   row gaps, failed the route (C23 to C25); the top's outline follows from
-  the partition's. Utilization is 47.2% against 62%, the aspect ratio 2.71,
-  and the band utilization cannot reach its target (review R8). The
-  one-row layer case conflicts with the latency bound (review R23).
+  the partition's. Utilization is 46.5% against 62%, the aspect ratio 2.71
+  (A) and 2.77 (B), and the band utilization cannot reach its target
+  (review R8).
 - **Release bars.** The partition's mutants are caught at 83.3% by the top
   testbench alone against 85%; the five survivors cannot reach the top's
   ports (verification plan, mutant survivors).
@@ -174,38 +177,43 @@ limits, the measured figure and the run that gave it.
 
 ## Use
 
-The test command is `make ci`. It runs the model's tests, the testbench,
-its coverage and mutants at both levels through the sign-off command, the
-four-state control-output check, the flow at full size to GDS at both
-levels (both revisions of the top) with its stage gates against the open
-list, the floorplan, scan and pin checks, early sign-off of both levels and
-the equivalence proofs of the final netlists (the partition's after its
-clock skew stage, the top's after its ECO rounds and hold trim). It passed
-in 91 minutes from a clean checkout of `6268f10` on this machine with an
-empty HOME (run K03, the flow of the layouts of record), and wrote the same
-final DEF files, byte for byte, as the layouts of record: the partition
-after its clock skew stage, revision A after its hold trim and revision B's
-routed top (CI runs no ECO round at B). The commits after `6268f10` change
+The test command is `make ci`. It runs the model's and the stage gate's
+tests, the testbench, its coverage and mutants at both levels through the
+sign-off command, the four-state control-output check, the flow at full
+size to GDS at both levels and both revisions of the top, the floorplan,
+scan and pin checks of both revisions, early sign-off of the partition and
+of both revisions, and the equivalence proofs of the final netlists (the
+partition's after its touch rounds, the top's after its ECO rounds and hold
+trim). The stage gates hold every stage figure of both levels and both
+revisions to its row's figure in `signoff/pending`, and fail on any net
+without wire. A clean checkout of `b27d5f4` passed it in 67 minutes on this
+machine with an empty HOME and `SIGNOFF_CORES=3` (run K04), and wrote the
+same final partition DEF, the same partition views and the same routed top
+DEF files of both revisions, byte for byte, as the layouts of record (CI
+runs no ECO round at the top). The commits after `b27d5f4` change
 documents and records only.
 
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
-sizing rounds, route mend, Vt pass, length repair and clock skew stage and
-the top's two ECO rounds and hold trim, runs
-the sign-off command on the partition and then on both revisions of the top
-(`cla_top_a`, `cla_top_b`), and then the
-project's own checks on their final netlists: the scan shift through every
-chain (`scan-sim`), flat timing (`flat-timing-signoff`), the partition's
-port register latency (`port-latency-signoff`), the idle power ratios of
-both revisions at SS and TT (`idle-power-signoff`), the SLVT share
-(`vt-share-signoff`), the pin comparison of the revisions' final layouts
-(`check-pins`) and the four-state check (`xcheck`). Each own check has a
-fault target that must fail. The build folder `build/` is made by the flow.
+sizing rounds, route mend, Vt pass, length repair, clock skew stage and
+touch rounds and the top's two ECO rounds and hold trim, runs the sign-off
+command on the partition and then on both revisions of the top
+(`cla_top_a`, `cla_top_b`), and then the project's own checks on their
+final netlists, each for both revisions where the top is concerned: the
+scan shift through every chain (`scan-sim`, `scan-sim-top-b`), flat timing
+(`flat-timing-signoff`, `flat-timing-signoff-b`), the partition's port
+register latency (`port-latency-signoff`), the top's loads on the
+partition's outputs against its constraint (`port-loads-signoff`), the
+idle power ratios at SS and TT (`idle-power-signoff`), the SLVT share
+(`vt-share-signoff`, `vt-share-signoff-b`), the pin comparison of the
+revisions' final layouts (`check-pins`) and the four-state check
+(`xcheck`). Each own check has a fault target that must fail. The build
+folder `build/` is made by the flow.
 
 `make handoff` brings the layouts up to date (from a clean checkout it
 builds both levels and both revisions first) and writes the hand-off views
 of the partition and of both revisions from the final layouts into
 `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and
-the SDC of each mode (run H07).
+the SDC of each mode (run H08).
 The integration notes (`doc/integration.rst`) say how the block is
 instanced and what the views rest on.
 
