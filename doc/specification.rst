@@ -90,8 +90,9 @@ reached the start of its row's column 127 when the head's job is seen
 the order in which they complete, and a job that finds no earlier body left
 leaves exactly in the order above.
 
-This order gives every row its first word within the latency bound, even
-behind the words of a row pair, and frees the buffer of row H-2 after 258
+With ``drn_ready`` high, this order gives every row its first word within
+the latency bound (section 6.1), even behind the words of a row pair, and
+frees the buffer of row H-2 after 258
 words of its job, in time for the next layer (section 6.3).
 
 2.3 Tags
