@@ -280,7 +280,7 @@ ci-xcheck: xcheck xcheck-fault
 PYTHON_TEST ?= /usr/bin/python3
 
 ci-model:
-	$(PYTHON_TEST) -m pytest -q tests/test_model.py tests/test_stage_gate.py
+	$(PYTHON_TEST) -m pytest -q tests/test_model.py tests/test_stage_gate.py tests/test_open_violations.py
 
 # Coverage runs in CI from the RTL freeze on
 ci-bench:
@@ -363,7 +363,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts -o signoff-layout -o signoff-part -o signoff-top -o signoff-top-b || status=1; \
 	exit $$status
 
-ci-checks: check-floorplan-part check-floorplan-top check-pins check-pins-faults
+ci-checks: check-floorplan-part check-floorplan-top check-floorplan-faults check-pins check-pins-faults
 	$(MAKE) --no-print-directory check-floorplan-top TOP_REVISION=B
 
 ci-early:

@@ -337,28 +337,31 @@ pins stay on track.
 
 Revision B's band is the FIFO row alone. The requirements expect the strip to
 take 15% of the band's free area and so to raise the band from 55% to 65%.
-The strip of the current outline (5.67 um, section 2) takes 4,409
-um\ :sup:`2`, which is 15.3% of revision A's free area, so the ratio holds.
+The strip of the current outline (5.67 um, section 2) takes 4,448
+um\ :sup:`2`, which is 15.2% of revision A's free area (run Q01), so the
+ratio holds.
 The band cannot reach either target, because the FIFO macros fix its height,
 the partition row fixes its width and the top's band logic fills less than a
 tenth of it (review R8). The strip raises the band's utilization by the
 same ratio from that low start.
 
 The table below gives both revisions as the floorplan check measures them
-on the placed layouts of runs T03a and T03b (run H01). The check counts tap
-cells with the logic, so revision A reads 7.4% where the placement figures
-of run T03a, which leave taps out, read 6.9%.
+on the placed layouts of runs T29a and T29b (run Q01). The check counts tap
+cells with the logic, so revision A reads 8.1% where the placement figures
+of run T29a, which leave taps out, read 7.7%. The check holds the band to
+7 points below its target to 8 above it, the range that holds the
+partition's 62% (55 to 70%): 48 to 63% at A and 58 to 73% at B.
 
 .. table:: Band utilization of both revisions
 
    ======================================  ============  ============  ======
    Figure                                  Revision A    Revision B    Run
    ======================================  ============  ============  ======
-   Band height (um)                        56.97         51.30         H01
-   Free area (um\ :sup:`2`)                28,893.8      24,484.8      H01
-   Cell area in the band (um\ :sup:`2`)    2,125.4       2,158.3       H01
-   Utilization, floorplan check            7.4%          8.8%          H01
-   Utilization, placement figures          6.9%          not measured  T03a
+   Band height (um)                        56.97         51.30         Q01
+   Free area (um\ :sup:`2`)                29,287.5      24,839.4      Q01
+   Cell area in the band (um\ :sup:`2`)    2,382.8       2,382.2       Q01
+   Utilization, floorplan check            8.1%          9.6%          Q01
+   Utilization, placement figures          7.7%          not measured  T29a
    Expected by the requirements            55%           65%
    ======================================  ============  ============  ======
 
@@ -366,11 +369,11 @@ of run T03a, which leave taps out, read 6.9%.
 ===========
 
 The partition is built in arrangement 1: each lane half's datapath stands in
-the channel between its two banks, and the outline is 181.872 x 226.80 um,
-with channels of 24.192 um sized at 50% utilization for their wires and the
-two middle macro columns 0.446 um apart (run C20). The top built on this
-outline is 784.512 x 289.17 um (aspect ratio 2.71), with channels of
-11.664 um between the partitions and a strip of 5.67 um (run T06). The
+the channel between its two banks, and the outline is 182.304 x 226.80 um,
+with channels of 24.624 um (west) and 24.192 um (east) sized at 50%
+utilization for their wires (run C28). The top built on this outline is
+784.512 x 289.17 um (aspect ratio 2.71), with channels of 11.232 um between
+the partitions and a strip of 5.67 um (run T29a, floorplan check Q01). The
 table of section 1.6 gives the earlier outline of 173.664 x 227.88 um.
 Its sizes and the sizing of its regions are derived in the partition budgets
 document, section 6. Arrangement 2 (158.976 x 246.78 um) would give the top
@@ -378,7 +381,7 @@ an aspect ratio of 2.23, but its global route fails, because every adder
 reads and writes all four macro rows and the narrow channels carry too few
 vertical tracks for those nets (runs G06 and G07).
 
-The outline is 7.7% over the specification's die area goal of
+The outline is 8.0% over the specification's die area goal of
 38,300 um\ :sup:`2`. Three attempts at the goal failed the route: the
 channels alone at 75% (C23), the macro rows abutted with the channels at
 64% (C24), and the rows abutted with the bands at 78% and the channels at

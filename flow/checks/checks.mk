@@ -51,8 +51,11 @@ endef
 check-floorplan-part: $(PART_CHECK_DEF) $(PART_CHECK_CONFIG) $(PART_CHECK_REGIONS)
 	$(call floorplan_check,$(PART_CHECK_DEF),$(PART_CHECK_CONFIG),$(PART_CHECK_REGIONS),$(PLATFORM_LEFS),floorplan_part,part_floorplan)
 
+# The open list's keys of revision B start with top_b
+TOP_CHECK_KEY := $(if $(filter B,$(TOP_REVISION)),top_b,top)_floorplan
+
 check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_CHECK_CONFIG) $(PART_LEF)
-	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top_$(TOP_REVISION),top_floorplan)
+	$(call floorplan_check,$(TOP_CHECK_DEF),$(TOP_CHECK_CONFIG),none,$(PLATFORM_LEFS) $(PART_LEF),floorplan_top_$(TOP_REVISION),$(TOP_CHECK_KEY))
 
 # ---------------------------------------------------------------------------
 # Faults

@@ -21,9 +21,24 @@ close $config_file
 
 set violations 0
 
-proc violation {text} {
+# A violation of a range gives its figure after the text, as
+# "[figure KEY VALUE below|above]", so that the gate of CI can hold it to
+# the open list's row for KEY
+proc violation {text {key {}} {value {}} {side {}}} {
     incr ::violations
-    puts "VIOLATION $text"
+    if {$key eq ""} {
+        puts "VIOLATION $text"
+    } else {
+        puts "VIOLATION $text \[figure $key $value $side\]"
+    }
+}
+
+# Checks VALUE, printed with FORMAT and UNIT, against the range LOW to HIGH
+proc range_check {label key value format low high {unit ""}} {
+    set shown [format $format $value]
+    if {$value >= $low && $value <= $high} return
+    set side [expr {$value < $low ? "below" : "above"}]
+    violation "$label $shown$unit lies $side the range $low to $high$unit" $key $shown $side
 }
 
 proc figure {name value} {
@@ -337,9 +352,7 @@ if {$level eq "cla_part"} {
     figure free_area_um2 [format %.1f $free]
     figure cell_area_um2 [format %.1f $used]
     figure utilization_pct [format %.1f $utilization]
-    if {$utilization < 55 || $utilization > 70} {
-        violation [format "utilization %.1f%% lies outside 55 to 70%%" $utilization]
-    }
+    range_check utilization utilization $utilization %.1f 55 70 %
 
     # Regions as the floorplan step wrote them beside its database
     set part_geometry {}
@@ -353,7 +366,8 @@ if {$level eq "cla_part"} {
         set region_utilization [expr {$free > 0 ? 100 * [cell_area $box] / $free : 0.0}]
         figure utilization_${region}_pct [format %.1f $region_utilization]
         if {$region_utilization > 75} {
-            violation [format "region %s at %.1f%%, above 75%%" $region $region_utilization]
+            set shown [format %.1f $region_utilization]
+            violation "region $region at $shown%, above 75%" utilization_$region $shown above
         }
     }
 
@@ -466,9 +480,7 @@ if {$level eq "cla_top"} {
 
     set aspect [expr {$die_width / $die_height}]
     figure aspect_ratio [format %.2f $aspect]
-    if {$aspect < 1.8 || $aspect > 2.4} {
-        violation [format "aspect ratio %.2f lies outside 1.8 to 2.4" $aspect]
-    }
+    range_check "aspect ratio" aspect $aspect %.2f 1.8 2.4
 
     # -----------------------------------------------------------------------
     # Partition row
@@ -570,7 +582,14 @@ if {$level eq "cla_top"} {
     figure band_height_um [format %.3f [expr {$row_bottom - $die_y1}]]
     figure band_free_area_um2 [format %.1f $free]
     figure band_cell_area_um2 [format %.1f $used]
-    figure band_utilization_pct [format %.1f [expr {100 * $used / $free}]]
+    set band_utilization [expr {100 * $used / $free}]
+    figure band_utilization_pct [format %.1f $band_utilization]
+
+    # The band's target is 55% at A and 65% at B; it is held to the range
+    # that the partition's 62% is held to, 7 points below to 8 above
+    set band_target [expr {$::env(CHECK_REVISION) eq "B" ? 65 : 55}]
+    range_check "band utilization" band_utilization $band_utilization %.1f \
+        [expr {$band_target - 7}] [expr {$band_target + 8}] %
 
     # -----------------------------------------------------------------------
     # Pins

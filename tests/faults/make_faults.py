@@ -101,9 +101,9 @@ def partition_faults(width, height, regions):
                                                            swap("- scan_out[0] + NET", "- scan_out[1] + NET")], []),
         "chains_not_stitched": ("not stitched after global placement", [replace(r" \( \S+ SI \)", "", count=0)], []),
         "region_overfilled": ("region channel_1_0 at",
-                              [add_cells("ICGx8DC_ASAP7_75t_L", 600, channel)], []),
-        "partition_overfilled": ("lies outside 55 to 70%",
-                                 [add_cells("ICGx8DC_ASAP7_75t_L", 4000, (0, 1080, width - 2600, height - 1350))], []),
+                              [add_cells("ICGx8DC_ASAP7_75t_L", 800, channel)], []),
+        "partition_overfilled": ("lies above the range 55 to 70%",
+                                 [add_cells("ICGx8DC_ASAP7_75t_L", 7000, (0, 1080, width - 2600, height - 1350))], []),
     }
 
 
@@ -121,9 +121,12 @@ def top_faults(width, height, regions):
         "drain_pin_west": ("drn_* pins off the south edge", [move_pin("drn_data[0]", 9, 150000)], []),
         "west_pin_north": ("other signal pins off the west edge", [move_pin("irq", 300000, height - 12)], []),
         "west_pin_low": ("west pins below the floor", [move_pin("s_axi_awvalid", 100, 20000)], []),
-        "aspect_narrow": ("aspect ratio", [replace(r"^DIEAREA [^\n]*$", f"DIEAREA ( 0 0 ) ( {width} {height + 80000} ) ;")], []),
+        "aspect_narrow": ("lies below the range 1.8 to 2.4",
+                          [replace(r"^DIEAREA [^\n]*$", f"DIEAREA ( 0 0 ) ( {width} {height + 160000} ) ;")], []),
         "routing_layer_config": ("MAX_ROUTING_LAYER is M8", [],
                                  [replace(r"^(export MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8")]),
+        "band_overfilled": ("lies above the range 48 to 63%",
+                            [add_cells("ICGx8DC_ASAP7_75t_L", 24000, (1000, 1000, width - 1000, 50000))], []),
         "strip_filled": ("no strip south of the FIFO row",
                          [replace(r"^(DIEAREA [^\n]*\n)", r"\1ROW ROW_strip asap7sc7p5t 0 0 N DO 100 BY 1 STEP 54 0 ;\n")], []),
     }
