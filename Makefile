@@ -280,7 +280,7 @@ ci-xcheck: xcheck xcheck-fault
 PYTHON_TEST ?= /usr/bin/python3
 
 ci-model:
-	$(PYTHON_TEST) -m pytest -q tests/test_model.py tests/test_stage_gate.py tests/test_open_violations.py
+	$(PYTHON_TEST) -m pytest -q tests/test_model.py tests/test_stage_gate.py tests/test_open_violations.py tests/test_load_comments.py
 
 # Coverage runs in CI from the RTL freeze on
 ci-bench:

@@ -14,12 +14,12 @@ Cause
 =====
 
 The partition had been constrained with 3 fF on ``drn_data`` and 5 fF on
-``scan_out``, while the top's wires load these pins with about 38 fF and
-the placement step puts a BUFx12f at each pin for that reason. The
-partition's closure and its output budget were therefore shown at a load
-that the top does not present. The constraint now gives 40 fF on both in
-both modes, the sign-off configuration asks for the same, and the budgets
-document states it. The top's loads are measured on each final top by the
+``scan_out``, while the top's wires load these pins with up to 31.8 fF
+(run L01) and the placement step puts a BUFx12f at each pin for that
+reason. The partition's closure and its output budget were therefore
+shown at a load that the top does not present. The constraint now gives 40
+fF on both in both modes, the sign-off configuration asks for the same, and
+the budgets document states it. The top's loads are measured on each final top by the
 own check ``port-loads-signoff``.
 
 The new constraint changes every stage from synthesis on, so the partition

@@ -44,7 +44,7 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # The top's wires to the drain FIFO and to the next scan segment load these
-# pins with up to about 38 fF (budgets, section 3)
+# pins with up to 31.8 fF (budgets, section 3)
 set_load 40 [get_ports drn_data*]
 set_load 40 [get_ports scan_out*]
 

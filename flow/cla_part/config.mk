@@ -78,7 +78,8 @@ export PRE_GLOBAL_PLACE_TCL   = $(PART_FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PART_FLOW_DIR)/place_repair.tcl
 
-# Drives the top's load on drn_data and scan_out, about 38 fF
+# Drives the top's load on drn_data and scan_out, up to 31.8 fF (budgets,
+# section 3)
 export PART_PORT_BUFFER       = BUFx12f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------

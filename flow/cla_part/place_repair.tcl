@@ -10,10 +10,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Port buffers
 # ---------------------------------------------------------------------------
 
-# The top loads drn_data and scan_out with about 38 fF, far more than the
-# constraints give, and saw 374 ps edges from buffers that repair had sized
-# for 3 fF and left up to 200 um from the pin. Each of these ports therefore
-# gets a strong buffer right at its pin, kept from later repair.
+# The top loads drn_data and scan_out with up to 31.8 fF (budgets, section
+# 3). Each of these ports gets a strong buffer right at its pin, kept from
+# later repair, so that the load is driven at the pin and not by a repair
+# buffer up to 200 um away.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set port_buffer [get_lib_cells $::env(PART_PORT_BUFFER)]
