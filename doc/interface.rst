@@ -126,8 +126,12 @@ reset.
 Half h of column c of output row y carries channel 16p+8h+j on
 ``drn_data[256p+32j+31 : 256p+32j]``. Order, latency and throughput are given
 in the specification, sections 2.2 and 6. Column 0 of a row can arrive
-between two columns of an earlier row, so a receiver places every word by
-its ``drn_row`` tag. Rows end in the order in which they complete.
+between two columns of an earlier row. Two rows with one ``drn_row`` can
+then be open at once (one-row layers behind a row pair). Columns 1 to 127
+of rows leave in the order in which their columns 0 left, so both halves of
+a column 0 start a new row, and a word of columns 1 to 127 belongs to the
+oldest row with its ``drn_row`` whose column 127 has not yet arrived. Rows
+end in the order in which they complete.
 
 4 AXI4-Lite port
 ================

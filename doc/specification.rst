@@ -424,11 +424,9 @@ completing beat accepted in cycle a while ``drn_ready`` is high from cycle
 a-3 until the row's first word is taken. The permit for cycle a is decided
 in cycle a-3 from the words still ahead of the row, so a stall in cycles a-3
 to a-1 is not seen in time and delays that row's first word by up to the
-length of the stall, to at most 15 cycles. The testbench measures 13 cycles
-at P = 2 with ``drn_ready`` low in a-2 and a-1, and 15 at P = 1 with it low
-in a-3 to a-1. Holding every completing beat against such a stall would
-refuse one beat at the end of every layer at P = 2, which the requirements
-forbid.
+length of the stall, to at most 15 cycles. Holding every completing beat
+against such a stall would refuse one beat at the end of every layer at
+P = 2, which the requirements forbid.
 
 6.2 Throughput
 --------------
