@@ -94,10 +94,10 @@ limits, the measured figure and the run that gave it.
 | Cells, top | ceiling 60,000 (estimate 30,000) | 12,382 synthesized; 29,407 (A) and 26,633 (B) at route | S73, S74 | met |
 | Die area, partition | 38,300 um2 (the specification's goal) | 41,347 um2 (182.304 x 226.80 um; the channels follow the synthesized area under the new load); three attempts at the goal failed the route, the one that met it (C25, 38,249 um2) with 1,049 router violations | S72, C23 to C25 | open |
 | Die area, top | 213,000 um2 (A), 208,800 um2 (B) | 226,857 um2 (A), 222,409 um2 (B); set by the partition's outline | S73, S74 | open |
-| Partition utilization | about 62% | 46.5% placed, 56.2% after global route; channels sized at 50% for their wires | C28 | open |
-| Top aspect ratio | about 2:1 | 2.71 (A), 2.77 (B) | floorplan check on T29 | open |
-| Channels between partitions | <= 12 um | 11.232 um | floorplan check on T29 | met |
-| Band utilization | 55% (A), 65% (B) | 8.1% (A), 9.6% (B) by the floorplan check | floorplan check on T29 | cannot be met (review R8) |
+| Partition utilization | about 62% (the check's range 55 to 70%) | 46.5% placed, 56.2% after global route; channels sized at 50% for their wires | C28, floorplan check Q01 | open |
+| Top aspect ratio | about 2:1 (the check's range 1.8 to 2.4) | 2.71 (A), 2.77 (B) | floorplan check Q01 on T29 | open |
+| Channels between partitions | <= 12 um | 11.232 um | floorplan check Q01 on T29 | met |
+| Band utilization | 55% (A), 65% (B) (the check's ranges 48 to 63% and 58 to 73%) | 8.1% (A), 9.6% (B) by the floorplan check | floorplan check Q01 on T29 | cannot be met (review R8) |
 | Loads on the partition's outputs | the partition's constraint covers the top's load | worst 28.9 fF (A, `u_part3/drn_data[247]`) and 27.9 fF (B) over 1,056 pins each, against the partition's 40 fF | port-loads on S73 and S74 | met |
 | Port registers | within 30 ps of the mean arrival | all 1,566 within 30 ps of the layout's mean and of the view's (worst -23.45 ps; the view's mean 384.80 ps against the layout's 384.77 ps) | P10 | met |
 | Scan | 8 chains per partition, 4 at the top | all 36 chains shift on the final netlists of both revisions | scan-sim on the netlists of S72, S73 and S74 | met |
@@ -180,21 +180,27 @@ limits, the measured figure and the run that gave it.
 
 ## Use
 
-The test command is `make ci`. It runs the model's and the stage gate's
-tests, the testbench, its coverage and mutants at both levels through the
-sign-off command, the four-state control-output check, the flow at full
-size to GDS at both levels and both revisions of the top, the floorplan,
-scan and pin checks of both revisions, early sign-off of the partition and
-of both revisions, and the equivalence proofs of the final netlists (the
-partition's after its touch rounds, the top's after its ECO rounds and hold
-trim). The stage gates hold every stage figure of both levels and both
-revisions to its row's figure in `signoff/pending`, and fail on any net
-without wire. A clean checkout of `b27d5f4` passed it in 67 minutes on this
-machine with an empty HOME and `SIGNOFF_CORES=3` (run K04), and wrote the
-same final partition DEF, the same partition views and the same routed top
-DEF files of both revisions, byte for byte, as the layouts of record (CI
-runs no ECO round at the top). The commits after `b27d5f4` change
-documents and records only.
+The test command is `make ci`. It runs the tests of the model, of the
+stage gate, of the floorplan gate and of the load comments, the testbench,
+its coverage and mutants at both levels through the sign-off command, the
+four-state control-output check, the flow at full size to GDS at both
+levels and both revisions of the top, the floorplan checks of the
+partition and of both revisions with a harness of 29 faulty layouts that
+must fail them, the scan and pin checks, early sign-off of the partition
+and of both revisions, and the equivalence proofs of the final netlists
+(the partition's after its touch rounds, the top's after its ECO rounds and
+hold trim). The stage gates and the floorplan gate hold every listed miss
+of both levels and both revisions to its row's figure in
+`signoff/pending`; the stage gates also fail on any net without wire. A
+clean checkout of `b27d5f4` passed it in 67 minutes on this machine with
+an empty HOME and `SIGNOFF_CORES=3` (run K04), and wrote the same final
+partition DEF, the same partition views and the same routed top DEF files
+of both revisions, byte for byte, as the layouts of record (CI runs no ECO
+round at the top). After `b27d5f4` the flow's commands and settings are
+unchanged. The later commits change documents, records, the floorplan
+check, its gate and fault harness, and the comments on the partition's
+output load in its constraints, flow configuration and placement hook; the
+new text of those three makes a build redo every stage from synthesis.
 
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
 sizing rounds, route mend, Vt pass, length repair, clock skew stage and
