@@ -41,10 +41,11 @@ its figure and cause.
 The tools and their versions are listed in `tools/README.rst`.
 
 **Figures.** The layouts of record are the partition of C28 and the tops
-of T29, built by the flow of commit `b27d5f4`, which a clean-checkout CI
-run rebuilt with the same stage figures (run K04). Every figure below
-comes from the runs named with it on those layouts. The pictures were drawn
-from their final DEF files.
+of T29, built by the flow of commit `b27d5f4`, which clean-checkout CI runs
+rebuilt with the same stage figures and final layouts at `b27d5f4` (run
+K04) and at `0b22350` (run K05). Every figure below comes from the runs
+named with it on those layouts. The pictures were drawn from their final
+DEF files.
 
 **RTL freeze** was declared at commit `671cb56`. After it, the RTL
 assertions were made to wait for the synchronized reset, the drain FIFO
@@ -191,16 +192,19 @@ and of both revisions, and the equivalence proofs of the final netlists
 (the partition's after its touch rounds, the top's after its ECO rounds and
 hold trim). The stage gates and the floorplan gate hold every listed miss
 of both levels and both revisions to its row's figure in
-`signoff/pending`; the stage gates also fail on any net without wire. A
-clean checkout of `b27d5f4` passed it in 67 minutes on this machine with
-an empty HOME and `SIGNOFF_CORES=3` (run K04), and wrote the same final
-partition DEF, the same partition views and the same routed top DEF files
-of both revisions, byte for byte, as the layouts of record (CI runs no ECO
-round at the top). After `b27d5f4` the flow's commands and settings are
-unchanged. The later commits change documents, records, the floorplan
-check, its gate and fault harness, and the comments on the partition's
-output load in its constraints, flow configuration and placement hook; the
-new text of those three makes a build redo every stage from synthesis.
+`signoff/pending`; the stage gates also fail on any net without wire. The
+layouts of record were built by the flow of `b27d5f4`, whose clean checkout
+passed `make ci` in 67 minutes (run K04). After `b27d5f4` the flow's
+commands and settings are unchanged; the later commits change documents,
+records, the floorplan check, its gate and fault harness, and the comments
+on the partition's output load in its constraints, flow configuration and
+placement hook, whose new text makes a build redo every stage from
+synthesis. A clean checkout of `0b22350`, which holds all of these, passed
+`make ci` in 60 minutes on this machine with an empty HOME and
+`SIGNOFF_CORES=3` (run K05), and wrote the same synthesized netlists, the
+same final partition DEF and views and the same routed top DEF files of
+both revisions, byte for byte, as the layouts of record (CI runs no ECO
+round at the top).
 
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
 sizing rounds, route mend, Vt pass, length repair, clock skew stage and
