@@ -149,7 +149,10 @@ shares the channels.
 
 The partition is built in arrangement 1, with the datapath of each lane half
 in the channel between its two banks. The resulting sizes are given in the
-table below for the netlist of 9,093 registers.
+table below for the netlist of 9,093 registers of run C20. The partition of
+record (run C28), whose channels follow its synthesized area under the
+40 fF output load, is 182.304 um wide, with a west channel of 24.624 um
+and an east channel of 24.192 um (floorplan document, section 2).
 
 .. table:: Sizes of the partition
 

@@ -323,9 +323,9 @@ places the GDS cell at (0, -5.67 um). A chip that places revision B 5.67 um
 above the point where it would place revision A finds every kept pin where
 revision A has it. The south pins of revision B lie 5.67 um higher.
 
-The strip takes 15.3% of the band's free area, so revision B's band is
-8.8% utilized against 7.4% for revision A (floorplan document, section
-1.11).
+The strip takes 15.2% of the band's free area, so revision B's band is
+9.6% utilized against 8.1% for revision A (floorplan check Q01; floorplan
+document, section 1.11).
 
 10 Fixed items
 ==============
