@@ -41,7 +41,7 @@ cla_top_a,exceptions,9
 cla_top_a,hold_slack_ns,-0.00152
 cla_top_a,max_delays_ns,2.0202
 cla_top_a,period_ns,0.6734
-cla_top_a,power_mw,47.746
+cla_top_a,power_mw,435.37
 cla_top_a,setup_slack_ns,-0.010787
 cla_top_a,synth_cells,12382
 cla_top_a,timed_endpoints,27838
@@ -65,7 +65,7 @@ cla_top_b,exceptions,9
 cla_top_b,hold_slack_ns,-0.001037
 cla_top_b,max_delays_ns,2.0202
 cla_top_b,period_ns,0.6734
-cla_top_b,power_mw,47.5003
+cla_top_b,power_mw,435.124
 cla_top_b,setup_slack_ns,-0.032323
 cla_top_b,synth_cells,12382
 cla_top_b,timed_endpoints,27838

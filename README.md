@@ -25,12 +25,15 @@ its figure and cause.
   clock skew stage took setup from -3.2 to -2.4 ps and cleared its slew and
   shift hold misses. One setup end stays open (`lnk_beat` into a clock
   gate's enable), and so does the die area goal.
-- **Top, revision A** (S73): SIGNOFF OPEN, 26 checks pass. Setup misses by
+- **Top, revision A** (S83): SIGNOFF OPEN, 26 checks pass. Setup misses by
   10.8 ps over 141 ends, hold by 1.5 ps at FF on five link data ends and by
   0.7 ps in the shift mode on one. The partition level is open since the
-  partition's own run is, and the die area misses its goal.
-- **Top, revision B** (S74): the same, with setup 32.3 ps short over 763
-  ends and hold 1.0 ps short in the shift mode on two AXI write data ends.
+  partition's own run (S72) is, and the die area misses its goal. S83 is
+  the whole run again on the layout of S73, which had run beside S72 and so
+  had counted no partition power and found no partition run.
+- **Top, revision B** (S84, on the layout of S74): the same, with setup
+  32.3 ps short over 763 ends and hold 1.0 ps short in the shift mode on two
+  AXI write data ends.
 - **Drain order** (record T29): a row completed behind the words of earlier
   rows now sends its first word ahead of them, and a row pair's drain
   starts when its job is seen. The link is no longer refused at P of 2 or
@@ -65,9 +68,10 @@ sizing rounds, M01 for its route mend, Vt pass and length repair, P08 for
 its clock skew stage, T19 for the tops T19 to T26, T04 to T11 for earlier
 tops, H01 for the hand-off views, S02 for the earlier sign-off runs), with
 short excerpts of the sign-off reports (`runs/S72_cla_part.txt`,
-`runs/S73_cla_top_a.txt`, `runs/S74_cla_top_b.txt`, and the earlier S06 to
-S66) and of the release runs of release 1.0 (`runs/R02_cla_part.txt` to
-`runs/R04_cla_top_b.txt`, and the earlier R01). `runs/signoff.csv` is
+`runs/S83_cla_top_a.txt`, `runs/S84_cla_top_b.txt`, the earlier S73 and
+S74 on the same layouts, and S06 to S66) and of the release runs on the
+layouts of record (`runs/R05_cla_part.txt` to `runs/R07_cla_top_b.txt`)
+and of release 1.0 (R01 to R04). `runs/signoff.csv` is
 written by the sign-off command (`--record`).
 
 ## Targets and results
@@ -89,7 +93,7 @@ limits, the measured figure and the run that gave it.
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Layers of two or more passes never stalled | no refusal with `drn_ready` high | no refusal in the sequences that held the link before: one-row layers after a row pair at P = 2 and 3 (up to 255 cycles before), a two-pass layer after one-pass layers (7 cycles before) | bench `layers` | met |
 | Idle power at SS | <= 15% of full load | A 3.96% with no layer and 3.95% with a paused layer, B 3.98% and 3.98% (SS, 0.63 V, 100 C; TT 1.71% at A and 1.69% at B); final netlists with extracted wires, activity from the gate-level workload | I08 | met |
-| Static IR drop | partition 1.5%, top 1.4% | 1.27% partition; 0.54% top A and 0.66% top B with each partition's 96.9 mW | S72, S73, S74 | met |
+| Static IR drop | partition 1.5%, top 1.4% | 1.27% partition; 0.644% top A (at `u_part0`) and 0.661% top B with each partition's 96.91 mW from its own run (435.4 and 435.1 mW in all at TT); S73 and S74 had read 0.54% and 0.66% without the partitions' power | S72, S83, S84 | met |
 | SLVT share | <= 25% per level | 24.0% partition, 13.6% top A, 17.2% top B | vt-share on the final netlists of S72, S73 and S74 | met |
 | Cells, partition | ceiling 120,000 (estimate 60,000) | 29,488 synthesized, 51,108 routed | S72 | met |
 | Cells, top | ceiling 60,000 (estimate 30,000) | 12,382 synthesized; 29,407 (A) and 26,633 (B) at route | S73, S74 | met |
@@ -108,7 +112,7 @@ limits, the measured figure and the run that gave it.
 | Mutants | 85% over all modules, 70% in control logic | partition 90% and 80%, top 86.7% and 95% | S72, S73 | met (partition 83.3% by the top's bench alone, which binds at a release) |
 | Equivalence | final netlist of each flow equal to the RTL | sign-off's check passes at every level; the project's own proofs pass on the last netlist of each level (exit 0): the partition's after its touch rounds, and revision A's after its ECO rounds, in two steps (the RTL against the netlist of synthesis, then the layout netlist against that, with the copied clock gates allowed) | S72, S73, S74, equiv-part and equiv-top on T29a | met |
 | Gate-level runs | pass from random and all-ones starts | pass at both levels | S72, S73 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (26 checks pass; open slack and goals, S72) and both revisions of the top (26 checks pass each; open slack, levels and goals, S73 and S74) | S72, S73, S74 | open |
+| Sign-off | SIGNOFF PASS at every level | not signed off at any level: SIGNOFF OPEN (every miss listed) for the partition (26 checks pass; open slack and goals, S72) and both revisions of the top (26 checks pass each; open slack, levels and goals, S83 and S84); the release runs R05 to R07 end SIGNOFF FAIL on the same items, and the partition's also on the mutants caught by the top's bench alone | S72, S83, S84, R05 to R07 | open |
 
 ## Open
 
@@ -158,12 +162,12 @@ limits, the measured figure and the run that gave it.
 - **Release bars.** The partition's mutants are caught at 83.3% by the top
   testbench alone against 85%; the five survivors cannot reach the top's
   ports (verification plan, mutant survivors).
-- **Release runs.** `signoff run --release` ran on each level's final
-  layout of release 1.0 (the tops of T10) and has not run on the layouts
-  of record. R02 on the partition (`runs/R02_cla_part.txt`) ended SIGNOFF
-  FAIL with 23 checks passing; R03 and R04 on the tops ended SIGNOFF FAIL
-  with 26 checks passing. Under the release bars the open items above
-  fail.
+- **Release runs.** `signoff run --release` on the layouts of record ends
+  SIGNOFF FAIL with 26 checks passing at each level: R05 on the partition
+  fails mutants (83.3% by the top's bench alone), slack and goals; R06 and
+  R07 on the tops fail slack, levels, goals and record (the tops' power
+  recorded by S73 and S74 left out the partitions; S83 and S84 renewed
+  it). Under the release bars the open items above fail.
 
 ## Layout
 
