@@ -139,7 +139,7 @@ the test or run that covers it.
      - minor
      - A south stall in the three cycles before a completing beat delays that row's first word past 12 cycles (found by the testbench)
      - None without a refusal at every layer end at P = 2. The bound is met with ``drn_ready`` high from three cycles before the completing beat and is otherwise a miss of the requirement, up to 15 cycles (specification 6.1)
-     - ``stalls`` (13 cycles at P = 2, 15 at P = 1), ``random``
+     - ``stalls``, probe B02 (15 cycles at P = 1 and P = 2), ``random``
    * - R23
      - serious
      - A one-row layer after a layer of two or more rows completes its row while the row pair's words still leave, and latency pacing held the link for about 512 - 128 P cycles at P of 2 and 3 (found by the testbench)

@@ -89,7 +89,7 @@ limits, the measured figure and the run that gave it.
 | Routing, top | clean, to M7 | 0 router violations, no open net; LVS and the deck pass at both revisions | S73, S74 | met |
 | Top clock balance | partition registers at the top's mean, within the budgets' 30 ps between the levels | partition pins lead by 368.7 to 379.3 ps (A) and 374.4 to 384.4 ps (B) at SS against the view's mean of 384.8 ps, and by 242.5 to 251.6 ps at FF against 243.9 ps, on the route stage's extraction | T29a, T29b | met |
 | SRAM clock lead | 30 ps at SS, by design (budgets, section 5) | median 28.1 ps; from 46.1 ps ahead to 52.5 ps behind the mean register arrival, on global route estimates at the route stage; sign-off times every SRAM path as met | C28, S72 | open (spread) |
-| Row latency | <= 12 cycles | 11 with `drn_ready` high from three cycles before the completing beat; after a south stall in those three cycles, up to 12 plus the stall's length and at most 15 (specification 6.1): 13 measured at P = 2 (stall in a-2 and a-1) and 15 at P = 1 (stall in a-3 to a-1) | bench `workload`, `stalls`, probe B01 | open |
+| Row latency | <= 12 cycles | 11 with `drn_ready` high from three cycles before the completing beat; after a south stall in those three cycles, up to 12 plus the stall's length and at most 15 (specification 6.1), reached at P = 1 and P = 2; 14 at P = 2 with the stall in a-2 and a-1 | bench `workload`, `stalls`, probe B02 | open |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Layers of two or more passes never stalled | no refusal with `drn_ready` high | no refusal in the sequences that held the link before: one-row layers after a row pair at P = 2 and 3 (up to 255 cycles before), a two-pass layer after one-pass layers (7 cycles before) | bench `layers` | met |
 | Idle power at SS | <= 15% of full load | A 3.96% with no layer and 3.95% with a paused layer, B 3.98% and 3.98% (SS, 0.63 V, 100 C; TT 1.71% at A and 1.69% at B); final netlists with extracted wires, activity from the gate-level workload | I08 | met |
@@ -133,12 +133,13 @@ limits, the measured figure and the run that gave it.
   drives the port budgets' reference register (record C28).
 - **Row latency after a south stall.** With `drn_ready` low in the three
   cycles before a completing beat, the row's first word leaves up to 15
-  cycles after it (13 measured at P = 2 with a two-cycle stall and 15 at
-  P = 1 with a three-cycle stall, run `stalls` and probe B01), against the
-  requirements' 12. The permit for a beat is decided three
-  cycles ahead and cannot see the stall, and holding every completing beat
-  against it would refuse a beat at the end of every layer at P = 2
-  (specification 6.1).
+  cycles after it, at P = 1 and at P = 2, and up to 14 with the stall in
+  a-2 and a-1 (run `stalls` and probe B02), against the requirements' 12.
+  The permit for a beat is decided three cycles ahead and cannot see the
+  stall, and holding every completing beat against it would refuse a beat
+  at the end of every layer at P = 2 (specification 6.1). The `stalls`
+  run holds `drn_ready` low in a-2 and a-1 of every row at P = 2 and does
+  not drive the stimulus that reaches 14 or 15 there (probe B02).
 - **Flat timing.** Setup -32.7 ps (A) and -46.8 ps (B) at SS over both levels, and hold misses of up to 9.6 ps in the functional mode and 29.1 ps in the shift mode (F09, F10). The 62 endpoints that the functional mode leaves unconstrained are the scan inputs of the 36 chains' first flops and 26 AXI input bits that no register reads (a session on the outputs of S73). The check fails on these misses.
 - **Drain order.** Column 0 of a row may now arrive between two columns of
   an earlier row, and two rows with one `drn_row` can be open at once
