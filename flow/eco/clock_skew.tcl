@@ -214,17 +214,22 @@ proc port_offsets {arrivals} {
 }
 
 # The register that the SDC's at_mean_arrival picks: the one whose largest
-# distance from the mean over both corners is least
+# distance from the mean over both corners is least. A register with no
+# arrival of this clock (one of another clock, at the top) is no candidate.
 proc nearest_register {arrivals} {
     set means [dict map {corner times} $arrivals { mean_of $times }]
     set ranked {}
     dict for {name pin} $::register_pin {
         set off 0.0
+        set known 1
         dict for {corner mean} $means {
-            if {[dict exists $arrivals $corner $name]} {
-                set off [expr {max($off, abs([dict get $arrivals $corner $name] - $mean))}]
+            if {![dict exists $arrivals $corner $name]} {
+                set known 0
+                break
             }
+            set off [expr {max($off, abs([dict get $arrivals $corner $name] - $mean))}]
         }
+        if {!$known} continue
         lappend ranked [list $off [get_full_name $pin] $name]
     }
     lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2
