@@ -9,6 +9,8 @@ include flow/eco/eco.mk
 include flow/eco/mend.mk
 include flow/eco/trim.mk
 include flow/eco/skew.mk
+include flow/eco/skew_top.mk
+include flow/eco/size_top.mk
 include flow/eco/touch.mk
 
 .DEFAULT_GOAL := all
@@ -309,7 +311,8 @@ ci-flow: final-part views-part final-top report-top reports-top
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Rebuilds both levels to GDS, the top's ECO round and hold trim included, runs the
+# Rebuilds both levels to GDS, the top's ECO rounds, hold trim, clock skew
+# stage and sizing round included, runs the
 # sign-off command on the partition and then on both revisions of the top,
 # and the project's own checks on the final netlists. Every step runs, and
 # the target fails at the end if any of them failed.
@@ -320,9 +323,13 @@ SIGNOFF_OUT := build/signoff
 signoff-layout: final-part views-part final-top
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory trim-top
+	$(MAKE) --no-print-directory skew-top
+	$(MAKE) --no-print-directory size-top
 	$(MAKE) --no-print-directory final-top TOP_REVISION=B
 	$(MAKE) --no-print-directory eco-top TOP_REVISION=B
 	$(MAKE) --no-print-directory trim-top TOP_REVISION=B
+	$(MAKE) --no-print-directory skew-top TOP_REVISION=B
+	$(MAKE) --no-print-directory size-top TOP_REVISION=B
 
 signoff-part: signoff-layout
 	$(SIGNOFF) run signoff/cla_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_part
