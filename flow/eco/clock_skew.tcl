@@ -20,6 +20,7 @@ set slew_limit   [setting SKEW_SLEW_LIMIT_PS 60.0]
 set port_limit   [setting SKEW_PORT_LIMIT_PS 30.0]
 set slvt_limit   [setting SKEW_SLVT_LIMIT_PCT 25.0]
 set rounds       [setting SKEW_ROUNDS 12]
+set max_regs     [setting SKEW_MAX_REGISTERS 0]
 set check_only   [setting SKEW_CHECK_ONLY 0]
 set port_inputs  [setting SKEW_PORT_INPUTS {lnk_data* lnk_beat seq_* drn_rd_*}]
 set port_outputs [setting SKEW_PORT_OUTPUTS {drn_data*}]
@@ -395,8 +396,23 @@ proc candidates {path} {
     }
     lmap entry $found {
         if {[dict exists $::held [lindex $entry 0]]} continue
+        if {$::max_regs > 0 && [registers_below [lindex $entry 0]] > $::max_regs} continue
         set entry
     }
+}
+
+# Registers that a swap of a tree cell moves: those under its driver, whose
+# whole fanout a twin's input load moves
+set registers_moved [dict create]
+proc registers_below {name} {
+    if {![dict exists $::registers_moved $name]} {
+        set count 0
+        foreach cell [subtree [dict get $::driver_of $name]] {
+            foreach sink [dict get $::sinks $cell] { if {[dict exists $::register_pin $sink]} { incr count } }
+        }
+        dict set ::registers_moved $name $count
+    }
+    dict get $::registers_moved $name
 }
 
 proc try_swap {name direction} {
@@ -456,6 +472,10 @@ set wns [dict get $start wns]
 set tns [dict get $start tns]
 set tried 0
 set kept {}
+# A swap taken back is judged the same again as long as no swap has been kept
+# since, so it is not tried again until then
+set taken_back [dict create]
+set repeats 0
 set log [open $::env(ECO_REPORTS_DIR)/skew_trials.txt w]
 for {set round 1} {$round <= $rounds} {incr round} {
     # Paths found are dropped by the next timing update, so the names come first
@@ -465,13 +485,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lassign $item end choices
         foreach entry $choices {
             lassign $entry name direction
+            if {[dict exists $taken_back $entry]} {
+                incr repeats
+                continue
+            }
             lassign [try_swap $name $direction] done reason
             puts $log [format "%2d %-50s %-44s %-8s %s %s" $round $end $name $direction \
                            [expr {$done ? "kept" : "back"}] $reason]
             if {$done} {
+                set taken_back [dict create]
                 incr gained
                 break
             }
+            dict set taken_back $entry 1
         }
     }
     flush $log
@@ -493,7 +519,8 @@ set arrivals [measure_arrivals [dict keys $register_pin]]
 set offsets  [port_offsets $arrivals]
 set end      [figures]
 
-puts "skew: swaps tried $tried, kept [llength $kept]"
+puts "skew: swaps tried $tried, kept [llength $kept], $repeats repeats of a swap taken back left out"
+if {$max_regs > 0} { puts "skew: tree cells that move more than $max_regs registers are left out" }
 foreach entry $kept {
     lassign $entry name from to wns_after tns_after
     puts [format "skew: kept %-48s %-22s -> %-22s WNS %7.2f TNS %8.2f" $name $from $to $wns_after $tns_after]

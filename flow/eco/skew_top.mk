@@ -19,6 +19,11 @@
 # so that the scan paths into a delayed register are timed too. Sign-off
 # bounds clock pin slew at TT at 60 ps; the stage reads SS.
 SKEW_TOP_SLEW_LIMIT_PS ?= 60
+# A swap above the tree's lower levels moves thousands of registers and was
+# never kept on either revision, while each trial of one took over a second:
+# at B the first round took 90 minutes over 818 ends. Such cells are left
+# out.
+SKEW_TOP_MAX_REGISTERS ?= 1000
 SKEW_TOP_PORT_INPUTS   := lnk_valid lnk_data* lnk_row* lnk_pass* drn_ready
 SKEW_TOP_PORT_OUTPUTS  := lnk_ready drn_valid drn_data* drn_row* drn_col* drn_half
 SKEW_TOP_SDC           := sdc/cla_top_skew.sdc
@@ -36,6 +41,7 @@ $(SKEW_TOP_DIR)/skew.sha256: $(SKEW_TOP_INPUT)/6_final.gds FORCE
 	@$(STAMP) $@ $(SKEW_TOP_INPUT)/6_1_fill.odb $(SKEW_TOP_INPUT)/6_1_fill.sdc $(SKEW_TOP_INPUT)/6_final.def \
 	    flow/eco/extract_def.tcl $(TOP_SDC) $(TOP_CONFIG) $(PART_VIEWS) $(SKEW_TOP_FILES) -- \
 	    $(TOP_STAGE_SETTINGS) "$(SKEW_TOP_SLEW_LIMIT_PS)" "$(SKEW_TOP_PORT_INPUTS)" "$(SKEW_TOP_PORT_OUTPUTS)" \
+	    "$(SKEW_TOP_MAX_REGISTERS)" \
 	    "$$($(PNR_VERSION))"
 
 # The input's wires from the open extractor, which sign-off's extraction
@@ -59,6 +65,7 @@ $(SKEW_TOP_DIR)/6_final.gds: $(SKEW_TOP_DIR)/skew.sha256 $(SKEW_TOP_DIR)/input.s
 	    ECO_SPEF=$(SKEW_TOP_DIR)/input.spef ECO_SDC=$(SKEW_TOP_SDC) ECO_REPORTS_DIR=$(SKEW_TOP_DIR)/reports/pass$$pass \
 	    ECO_PLATFORM_DIR="$$(setting PLATFORM_DIR)" ECO_SLOW_LIBS="$$(setting SLOW_LIB_FILES)" \
 	    ECO_FAST_LIBS="$$(setting FAST_LIB_FILES)" SKEW_SLEW_LIMIT_PS=$(SKEW_TOP_SLEW_LIMIT_PS) \
+	    SKEW_MAX_REGISTERS=$(SKEW_TOP_MAX_REGISTERS) \
 	    SKEW_PORT_INPUTS="$(SKEW_TOP_PORT_INPUTS)" SKEW_PORT_OUTPUTS="$(SKEW_TOP_PORT_OUTPUTS)" \
 	    $(PNR_BATCH) flow/eco/clock_skew.tcl > $(SKEW_TOP_DIR)/logs/skew$$pass.log 2>&1 \
 	        || { tail -20 $(SKEW_TOP_DIR)/logs/skew$$pass.log; exit 1; }; \
