@@ -23,10 +23,10 @@ neighbour south of it (section 9). Both are ASAP7 blocks with signals routed
 up to M7 and the supply grid up to M9.
 
 The block is not signed off. The last sign-off runs (S72 for the
-partition, S83 for revision A and S84 for revision B) end SIGNOFF OPEN: the
+partition, S86 for revision A and S89 for revision B) end SIGNOFF OPEN: the
 partition on one setup end (2.4 ps short) and its die area goal, both
-revisions of the top on setup at SS (10.8 ps short at A and 32.3 ps at B),
-on small hold misses (1.5 ps at A, 1.0 ps at B), on the partition's level
+revisions of the top on setup at SS (2.0 ps short at A and 28.3 ps at B),
+on small hold misses (0.37 ps at A, 1.3 ps at B), on the partition's level
 and on their own die areas. ``signoff/pending`` lists each miss with its
 figure.
 
@@ -216,7 +216,7 @@ of both nets, because the grid was analysed with all of them as sources.
 The static drop limit of 3% per rail is shared between the levels of the
 block, with 1.5% for the partition and 1.4% for the top (2.9% in all), at
 3 mW for each SRAM macro. The partition drops 1.27% (run S72), and the top
-0.644% at revision A (S83) and 0.661% at revision B (S84) with each
+0.644% at revision A (S86) and 0.661% at revision B (S89) with each
 partition drawing its own run's 96.91 mW, both within their shares. The chip's own drop up to
 the M9 straps is not part of these figures and comes on top of them.
 
@@ -281,7 +281,8 @@ corner's name. The views stay in the build folder and are never committed.
 ---------------------------
 
 The top's timing models come from the final layouts of the top after their
-ECO rounds and hold trim, with extracted wires. Each contains the partitions through the
+ECO rounds, hold trim, clock skew stage and sizing round, with extracted
+wires. Each contains the partitions through the
 partition's own timing views. Those views were written from the final
 partition (the route of run C28 after its Vt stage, sizing rounds, route
 mend, Vt pass, length repair, clock skew stage and touch rounds, record

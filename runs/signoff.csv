@@ -33,19 +33,19 @@ cla_top_a,bench_stall_row_latency_p1_cycles,15
 cla_top_a,bench_stall_row_latency_p2_cycles,13
 cla_top_a,bench_workload_end_ns,2126.47
 cla_top_a,bench_workload_start_ns,56.616
-cla_top_a,cell_area_um2,3896.02
+cla_top_a,cell_area_um2,3901.27
 cla_top_a,core_area_um2,221986
 cla_top_a,die_area_um2,226857
 cla_top_a,excepted_endpoints,84
 cla_top_a,exceptions,9
-cla_top_a,hold_slack_ns,-0.00152
+cla_top_a,hold_slack_ns,-0.000367
 cla_top_a,max_delays_ns,2.0202
 cla_top_a,period_ns,0.6734
-cla_top_a,power_mw,435.37
-cla_top_a,setup_slack_ns,-0.010787
+cla_top_a,power_mw,435.388
+cla_top_a,setup_slack_ns,-0.002018
 cla_top_a,synth_cells,12382
 cla_top_a,timed_endpoints,27838
-cla_top_a,wire_length_um,539101
+cla_top_a,wire_length_um,539137
 cla_top_b,bench_drain_latency_cycles,11
 cla_top_b,bench_idle_nolayer_end_ns,5531.88
 cla_top_b,bench_idle_nolayer_start_ns,4531.88
@@ -57,16 +57,16 @@ cla_top_b,bench_stall_row_latency_p1_cycles,15
 cla_top_b,bench_stall_row_latency_p2_cycles,13
 cla_top_b,bench_workload_end_ns,2126.47
 cla_top_b,bench_workload_start_ns,56.616
-cla_top_b,cell_area_um2,3753.61
+cla_top_b,cell_area_um2,3754.96
 cla_top_b,core_area_um2,221986
 cla_top_b,die_area_um2,222409
 cla_top_b,excepted_endpoints,84
 cla_top_b,exceptions,9
-cla_top_b,hold_slack_ns,-0.001037
+cla_top_b,hold_slack_ns,-0.001337
 cla_top_b,max_delays_ns,2.0202
 cla_top_b,period_ns,0.6734
-cla_top_b,power_mw,435.124
-cla_top_b,setup_slack_ns,-0.032323
+cla_top_b,power_mw,435.133
+cla_top_b,setup_slack_ns,-0.028292
 cla_top_b,synth_cells,12382
 cla_top_b,timed_endpoints,27838
-cla_top_b,wire_length_um,532721
+cla_top_b,wire_length_um,532744
