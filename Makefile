@@ -330,6 +330,25 @@ signoff-layout: final-part views-part final-top
 	$(MAKE) --no-print-directory trim-top TOP_REVISION=B
 	$(MAKE) --no-print-directory skew-top TOP_REVISION=B
 	$(MAKE) --no-print-directory size-top TOP_REVISION=B
+	$(MAKE) --no-print-directory final-sync
+	$(MAKE) --no-print-directory final-sync TOP_REVISION=B
+
+# Each stage copies its layout into its level's final folder when it runs.
+# A stage redone alone, whose outputs came out as before so that the stages
+# after it are not redone, would leave its own layout there, so the final
+# folders are set from each level's last stage once every stage has run.
+.PHONY: final-sync
+final-sync:
+	@for file in $(PART_LAST)/6_final.def $(PART_LAST)/6_final.gds $(PART_LAST)/6_final.v $(PART_LAST)/6_1_fill.sdc \
+	             $(TOP_LAST)/6_final.def $(TOP_LAST)/6_final.gds; do \
+	    test -f $$file || { echo "final-sync: no $$file"; exit 1; }; \
+	done
+	cmp -s $(PART_LAST)/6_final.def $(PART_FINAL_DIR)/cla_part.def || cp $(PART_LAST)/6_final.def $(PART_FINAL_DIR)/cla_part.def
+	cmp -s $(PART_LAST)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds || cp $(PART_LAST)/6_final.gds $(PART_FINAL_DIR)/cla_part.gds
+	cmp -s $(PART_LAST)/6_final.v $(PART_FINAL_DIR)/cla_part.v || cp $(PART_LAST)/6_final.v $(PART_FINAL_DIR)/cla_part.v
+	cmp -s $(PART_LAST)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc || cp $(PART_LAST)/6_1_fill.sdc $(PART_FINAL_DIR)/cla_part.sdc
+	cmp -s $(TOP_LAST)/6_final.def $(TOP_FINAL_DIR)/cla_top.def || cp $(TOP_LAST)/6_final.def $(TOP_FINAL_DIR)/cla_top.def
+	cmp -s $(TOP_LAST)/6_final.gds $(TOP_FINAL_DIR)/cla_top.gds || cp $(TOP_LAST)/6_final.gds $(TOP_FINAL_DIR)/cla_top.gds
 
 signoff-part: signoff-layout
 	$(SIGNOFF) run signoff/cla_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cla_part
