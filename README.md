@@ -230,8 +230,8 @@ ends under 0 on its timing, against 14).
 `make signoff` rebuilds both levels to GDS, with the partition's Vt stage,
 sizing rounds, route mend, Vt pass, length repair, clock skew stage and
 touch rounds and the top's two ECO rounds, hold trim, clock skew stage and
-sizing round, runs the sign-off
-command on the partition and then on both revisions of the top
+sizing round, sets each final folder from its level's last stage, runs
+the sign-off command on the partition and then on both revisions of the top
 (`cla_top_a`, `cla_top_b`), and then the project's own checks on their
 final netlists, each for both revisions where the top is concerned: the
 scan shift through every chain (`scan-sim`, `scan-sim-top-b`), flat timing
