@@ -110,7 +110,8 @@ and the top's register tree, whose registers are clocked one partition mean
 arrival later. Port budgets count from the mean clock arrival at the
 registers of the block (section 7). The timing views give the block's clock
 insertion, from the clock port to the registers, as stated below for the
-rising edge over the range of input slews of the view (run H08).
+rising edge over the range of input slews of the view (run H09, on the
+layouts of T30; H08 on those of T29 gave the same ranges within 1 ps).
 
 .. table:: Clock insertion of the top from its timing views, rising edge (ps)
 
@@ -118,7 +119,7 @@ rising edge over the range of input slews of the view (run H08).
    Corner  ``clk`` A       ``clk`` B       ``aclk`` A      ``aclk`` B
    ======  ==============  ==============  ==============  ==============
    SS      729 to 937      735 to 943      744 to 802      765 to 818
-   TT      559 to 729      565 to 734      582 to 629      600 to 640
+   TT      558 to 729      565 to 734      582 to 629      600 to 640
    FF      462 to 609      468 to 614      500 to 540      515 to 550
    ======  ==============  ==============  ==============  ==============
 
@@ -305,8 +306,9 @@ The models are written from the functional constraints without the driving
 cell, which would otherwise be counted into every arc. They cannot hold the
 false paths to ``scan_out``, so their functional arcs to those ports are
 tighter than sign-off's. At SS the models of both revisions give a
-minimum ``clk`` period above 673.4 ps (681.6 ps for A and 682.0 ps for B,
-run H08), in line with the setup miss of section 1.
+minimum ``clk`` period above 673.4 ps (681.6 ps for A and 676.4 ps for B,
+run H09; 681.6 and 682.0 ps on T29, H08), in line with the setup miss of
+section 1.
 
 9 Revision B
 ============

@@ -248,7 +248,7 @@ folder `build/` is made by the flow.
 builds both levels and both revisions first) and writes the hand-off views
 of the partition and of both revisions from the final layouts into
 `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and
-the SDC of each mode (run H08).
+the SDC of each mode (run H09 for the tops of T30, H08 for the partition).
 The integration notes (`doc/integration.rst`) say how the block is
 instanced and what the views rest on.
 
