@@ -99,7 +99,7 @@ limits, the measured figure and the run that gave it.
 | Row latency | <= 12 cycles | 11 with `drn_ready` high from three cycles before the completing beat; after a south stall in those three cycles, up to 12 plus the stall's length and at most 15 (specification 6.1), reached at P = 1 and P = 2; 14 at P = 2 with the stall in a-2 and a-1 | bench `workload`, `stalls`, probe B02 | open |
 | Throughput | 128 cycles per row-pass | 128.000 | bench `workload` | met |
 | Layers of two or more passes never stalled | no refusal with `drn_ready` high | no refusal in the sequences that held the link before: one-row layers after a row pair at P = 2 and 3 (up to 255 cycles before), a two-pass layer after one-pass layers (7 cycles before) | bench `layers` | met |
-| Idle power at SS | <= 15% of full load | A 3.96% with no layer and 3.95% with a paused layer, B 3.98% and 3.98% (SS, 0.63 V, 100 C; TT 1.71% at A and 1.69% at B); final netlists of T29 with extracted wires, activity from the gate-level workload; not run again on T30, whose stages changed 339 cells at A and 51 at B | I08 | met |
+| Idle power at SS | <= 15% of full load | A 3.96% with no layer and 3.96% with a paused layer, B 3.98% and 3.98% (SS, 0.63 V, 100 C; TT 1.71% at A and 1.69% at B); final netlists of T30 with extracted wires, activity from the gate-level workload | I09 | met |
 | Static IR drop | partition 1.5%, top 1.4% | 1.27% partition; 0.644% top A (at `u_part0`) and 0.661% top B with each partition's 96.91 mW from its own run (435.4 and 435.1 mW in all at TT); S73 and S74 had read 0.54% and 0.66% without the partitions' power | S72, S86, S89 | met |
 | SLVT share | <= 25% per level | 24.0% partition, 14.4% top A, 17.3% top B | vt-share on the final netlists of S72, S86 and S89 | met |
 | Cells, partition | ceiling 120,000 (estimate 60,000) | 29,488 synthesized, 51,108 routed | S72 | met |
